@@ -1,0 +1,584 @@
+.. ======================================================================
+.. interface.rst    Ports, formats, events and registers of tme
+.. ======================================================================
+
+=====================================
+Meizhou-TME interface specification
+=====================================
+
+This document specifies what is seen at the ports and registers of the
+``tme`` block. It is complete enough to verify the block from its ports
+alone. Bit fields are given most significant bit first, and reserved
+fields are driven as zero and ignored on input.
+
+1. Ports
+========
+
+The block has one core clock domain (``clk``), the configuration ring
+domain (``ring_clk``) and the test access port domain (``tck``). The
+three clocks are asynchronous to each other in functional operation.
+The ports are listed below.
+
+.. table:: Ports
+
+   ==================  ====  =====  ==========  =====  ===============================
+   Port                Dir   Width  Clock       Side   Function
+   ==================  ====  =====  ==========  =====  ===============================
+   ``clk``             in    1                  south  Core clock, 850 MHz
+   ``rst_n``           in    1      clk         south  Core reset, active low
+   ``desc_valid``      in    1      clk         west   Descriptor valid
+   ``desc_data``       in    128    clk         west   Descriptor
+   ``desc_ready``      out   1      clk         west   Descriptor ready
+   ``post_valid``      in    1      clk         north  Posting valid
+   ``post_data``       in    128    clk         north  Posting or cancel
+   ``post_ready``      out   1      clk         north  Posting ready
+   ``dma_valid``       out   1      clk         east   DMA write valid
+   ``dma_data``        out   128    clk         east   DMA write
+   ``dma_ready``       in    1      clk         east   DMA write ready
+   ``cpl_valid``       out   1      clk         east   Completion event valid
+   ``cpl_data``        out   64     clk         east   Completion event
+   ``cpl_ready``       in    1      clk         east   Completion event ready
+   ``ring_clk``        in    1                  south  Ring clock, 200 MHz
+   ``ring_rst_n``      in    1      ring_clk    south  Ring reset, active low
+   ``ring_in_valid``   in    1      ring_clk    south  Ring byte valid from upstream
+   ``ring_in_data``    in    8      ring_clk    south  Ring byte from upstream
+   ``ring_out_valid``  out   1      ring_clk    south  Ring byte valid to downstream
+   ``ring_out_data``   out   8      ring_clk    south  Ring byte to downstream
+   ``tck``             in    1                  south  Test clock, 50 MHz
+   ``trst_n``          in    1      tck         south  Test reset, active low
+   ``tms``             in    1      tck         south  Test mode select
+   ``tdi``             in    1      tck         south  Test data in
+   ``tdo``             out   1      tck         south  Test data out
+   ``scan_en``         in    1      clk         south  Scan shift enable
+   ``scan_in``         in    16     clk         south  Scan chain inputs (chains hold clk and ring_clk flops)
+   ``scan_out``        out   16     clk         south  Scan chain outputs
+   ==================  ====  =====  ==========  =====  ===============================
+
+2. Transfers
+============
+
+Each valid/ready port transfers one word on a rising ``clk`` edge at
+which both valid and ready are high. A source holds its valid and data
+until the transfer. Every ready output is driven by a register and is
+low while the logic behind it is in reset, is being cleared, or is
+fenced by a BIST run. A ready output may rise and fall while valid is
+low.
+
+``dma_valid`` and ``cpl_valid`` obey the same rule as sources. Once
+raised, each stays high with its data unchanged until the transfer,
+except that a core reset or a BIST start drops it and discards the
+word.
+
+3. Descriptors
+==============
+
+A descriptor comes from the packet parser and is either the first
+fragment of a message or a later fragment. Bit 127 tells them apart.
+
+3.1 First fragment
+------------------
+
+A first fragment carries the match key of the message and its own
+partition. Its format is given below.
+
+.. table:: First fragment (``desc_data[127] = 1``)
+
+   =========  ===========  =============================================
+   Bits       Field        Meaning
+   =========  ===========  =============================================
+   127        first        1
+   126:111    context      Communicator context
+   110:87     rank         Source rank
+   86:63      tag          Message tag
+   62:59      fragments    Fragments per partition, 1 to 15
+   58:51      partition    Partition index of this fragment
+   50:34      offset       Byte offset of this fragment in its partition
+   33:14      payload      Payload reference for the DMA engine
+   13:1       length       Payload length in bytes
+   0          reserved     0
+   =========  ===========  =============================================
+
+3.2 Later fragment
+------------------
+
+A later fragment names the template that the first fragment was bound
+to. It also carries the context and source rank of its message, which
+are checked against the bound message. Its format is given below.
+
+.. table:: Later fragment (``desc_data[127] = 0``)
+
+   =========  ===========  =============================================
+   Bits       Field        Meaning
+   =========  ===========  =============================================
+   127        first        0
+   126:120    handle       Template handle, 0 to 127
+   119:112    partition    Partition index
+   111:95     offset       Byte offset of this fragment in its partition
+   94:75      payload      Payload reference for the DMA engine
+   74:62      length       Payload length in bytes
+   61:46      context      Communicator context of the message
+   45:22      rank         Source rank of the message
+   21:0       reserved     0
+   =========  ===========  =============================================
+
+4. Postings
+===========
+
+A posting comes from the host queue. It either posts a receive or
+cancels one. Its format is given below.
+
+.. table:: Posting
+
+   =========  ===========  =============================================
+   Bits       Field        Meaning
+   =========  ===========  =============================================
+   127:126    opcode       ``01`` post, ``10`` cancel, others invalid
+   125        any_rank     Rank wildcard: the rank field is ignored
+   124        any_tag      Tag wildcard: the tag field is ignored
+   123:108    context      Communicator context
+   107:84     rank         Source rank
+   83:60      tag          Message tag
+   59:20      base         Buffer base in 64-byte lines
+   19:9       size         Partition size in 64-byte lines
+   8:1        count        Partition count minus one (1 to 256 partitions)
+   0          reserved     0
+   =========  ===========  =============================================
+
+The base is the host's name for a posted receive. The host must not
+have two live receives with one base. The bind, cancel and reject
+events name the receive by it.
+
+5. DMA writes
+=============
+
+Each accepted fragment whose checks pass produces exactly one DMA
+write. The address is formed as below, in byte units, modulo
+:math:`2^{48}`.
+
+.. math::
+
+   \mathit{address} = 64\,(\mathit{base} + \mathit{partition}\cdot\mathit{size}) + \mathit{offset}
+
+The format of the DMA write is given below.
+
+.. table:: DMA write
+
+   =========  ===========  =============================================
+   Bits       Field        Meaning
+   =========  ===========  =============================================
+   127:80     address      Byte address in host memory
+   79:60      payload      Payload reference, from the descriptor
+   59:47      length       Payload length, from the descriptor
+   46:40      handle       Template handle
+   39:32      partition    Partition index
+   31         first        1 for the first fragment of a message
+   30:0       reserved     0
+   =========  ===========  =============================================
+
+6. Completion events
+====================
+
+Events leave on ``cpl_data`` one at a time. Their order is fixed in
+three streams, and is otherwise free.
+
+* Events of first fragments and postings (BIND, SOURCE, UNEXPECTED,
+  CANCELLED, REJECTED, and ERROR with causes 1, 3, 6 and 7 from a first
+  fragment or a posting) leave in the order in which the engine took
+  those requests. A first fragment and a posting accepted at the same
+  edge may be taken in either order. A BIND is followed directly by its
+  SOURCE, if any, and then by its PARTITION_RANGE error, if any.
+* Events of one template leave in order: its BIND first, then its
+  PARTITIONS_READY events with rising pointers, then TEMPLATE_DONE.
+* ERROR events of later fragments leave in the order of those
+  fragments.
+
+The code in bits 63:60 selects the format. The codes are listed below.
+
+.. table:: Event codes
+
+   ====  ================  =============================================
+   Code  Event             Cause
+   ====  ================  =============================================
+   1     BIND              A first fragment was bound to a posted receive
+   2     SOURCE            Source of a wildcard bind, right after its BIND
+   3     PARTITIONS_READY  The template's pointer advanced
+   4     TEMPLATE_DONE     The pointer reached the partition count
+   5     UNEXPECTED        A first fragment matched no posted receive
+   6     ERROR             A descriptor or posting was refused
+   7     CANCELLED         Answer to every cancel
+   8     REJECTED          A posting found the wildcard list full
+   ====  ================  =============================================
+
+The fields of each event are given below. Fields not listed are zero.
+
+.. table:: Event fields
+
+   ================  =========  ===========  ===================================
+   Event             Bits       Field        Meaning
+   ================  =========  ===========  ===================================
+   BIND              59:53      handle       Template handle
+   BIND              52:13      base         Base of the bound receive
+   SOURCE            59:53      handle       Template handle
+   SOURCE            52:29      rank         Source rank of the message
+   SOURCE            28:5       tag          Tag of the message
+   PARTITIONS_READY  59:53      handle       Template handle
+   PARTITIONS_READY  52:44      first        Pointer before the advance
+   PARTITIONS_READY  43:35      pointer      Pointer after the advance
+   TEMPLATE_DONE     59:53      handle       Template handle, now free
+   TEMPLATE_DONE     52:44      first        Pointer before the advance
+   TEMPLATE_DONE     43:35      pointer      Pointer after, equal to the count
+   UNEXPECTED        59:40      payload      Payload reference of the fragment
+   UNEXPECTED        39:16      rank         Source rank of the message
+   UNEXPECTED        15:8       partition    Partition index of the fragment
+   UNEXPECTED        7:4        fragments    Fragments per partition
+   ERROR             59:56      cause        See the table of causes
+   ERROR             55:49      handle       Handle of a later fragment, else 0
+   ERROR             48:41      partition    Partition index, else 0
+   ERROR             40:21      payload      Payload reference, else 0
+   CANCELLED         59         removed      1 if a receive was removed, 0 if none was found
+   CANCELLED         58:19      base         Base named by the cancel
+   REJECTED          58:19      base         Base of the rejected posting
+   ================  =========  ===========  ===================================
+
+The causes of an ERROR event are listed below. A later fragment that
+fails several checks reports the first in this order: 2, 3, 5, 4.
+
+.. table:: Error causes
+
+   =====  ==================  ===================================================
+   Cause  Name                Condition
+   =====  ==================  ===================================================
+   1      NO_TEMPLATE         A first fragment matched but no template was free
+   2      BAD_HANDLE          A later fragment names a template that is not bound
+   3      PARTITION_RANGE     The partition index is not below the partition count
+   4      EXTRA_FRAGMENT      The partition's outstanding count is already zero
+   5      SOURCE_MISMATCH     Context or rank differ from the bound message
+   6      BAD_COUNT           A first fragment gives zero fragments per partition
+   7      BAD_OPCODE          A posting's opcode is ``00`` or ``11``
+   =====  ==================  ===================================================
+
+A descriptor or posting that produces an ERROR event changes no state
+and produces no DMA write. The one exception is PARTITION_RANGE on a
+first fragment, described in section 7.3.
+
+7. Matching and binding
+=======================
+
+7.1 Bins and the wildcard list
+------------------------------
+
+A posted receive with neither wildcard is stored in one of 64 bins of
+four ways, or in the wildcard list. A receive with a wildcard is always
+stored in the wildcard list, which holds ``WILDCARD_ENTRIES`` receives
+in order of posting. The bin of a key is computed as below, where
+``seed`` is the HASH_SEED field of the CONTROL register.
+
+.. code-block:: text
+
+   x   = {8'h00, context} ^ rank ^ tag                  24 bits
+   bin = x[5:0] ^ x[11:6] ^ x[17:12] ^ x[23:18] ^ seed  6 bits
+
+A list entry *could match* a key when its context equals the key's and
+its rank and tag equal the key's or are wildcards. A specific receive
+is appended to the wildcard list when some list entry could match its
+own key, or when its bin has no free way. Otherwise it takes a free way
+of its bin. A posting that is to be appended while the list is full is
+answered with REJECTED and stored nowhere. A successful posting
+produces no event.
+
+With this rule every bin entry that could match the same message as a
+list entry is older than that entry, so the order of posting is kept
+for every message.
+
+7.2 Cancel
+----------
+
+A cancel names a receive by the same fields as its posting: opcode
+``10``, both wildcard flags, context, rank unless ``any_rank``, tag
+unless ``any_tag``, and base. Size and count are ignored. The oldest
+stored receive with all these fields equal is removed. Every cancel is
+answered with exactly one CANCELLED event, with ``removed`` set to 1 if
+a receive was removed and 0 if none was found.
+
+A receive that a message has already bound is no longer stored. A
+cancel that follows such a bind therefore answers with ``removed`` 0,
+and its CANCELLED event leaves after the BIND event of that bind.
+
+7.3 Bind
+--------
+
+A first fragment is matched against the bin of its key and the
+wildcard list at once. A bin way matches when it holds exactly the key.
+A list entry matches when it could match the key. The receive bound is
+the oldest match: a matching bin way if there is one, the oldest of
+them, and otherwise the oldest matching list entry.
+
+The outcomes of a first fragment are listed below.
+
+.. table:: Outcomes of a first fragment
+
+   ==================================  =============================================================
+   Condition                           Outcome
+   ==================================  =============================================================
+   ``fragments`` is 0                  ERROR BAD_COUNT, nothing else
+   No receive matches                  UNEXPECTED, no DMA write
+   A receive matches, no free handle   ERROR NO_TEMPLATE, the receive stays posted
+   A receive matches                   The receive is removed, BIND, then SOURCE for a wildcard receive,
+                                       then the fragment is counted as in section 8
+   ==================================  =============================================================
+
+On a bind the lowest free handle is taken. The template holds the
+receive's base, size and count, the fragments per partition, and the
+context, rank and tag of the message. Its pointer starts at 0 and
+every partition's outstanding count starts at ``fragments``. The first
+fragment then counts against its own partition. If its partition is
+not below the count, it produces ERROR PARTITION_RANGE in place of its
+DMA write, and the template stays bound.
+
+8. Fragments and completion
+===========================
+
+8.1 Counting
+------------
+
+Each later fragment is checked against its template in the order of
+the error causes of section 6. A fragment that passes decrements its
+partition's outstanding count and produces its DMA write. When the
+count reaches zero, the partition has arrived.
+
+8.2 Pointer and events
+----------------------
+
+Each template has a pointer, the number of leading partitions that
+have all arrived. When a partition arrives and its index equals the
+pointer, the pointer advances to the lowest partition that has not yet
+arrived, or to the count if all have. The advance produces
+PARTITIONS_READY, or TEMPLATE_DONE when the pointer reaches the count.
+A partition that arrives above the pointer produces no event. After
+TEMPLATE_DONE the handle is free and may be bound again. A later
+fragment that names it before that bind is refused with BAD_HANDLE.
+
+8.3 Order of the outputs
+------------------------
+
+DMA writes leave in the order of their descriptors. An event never
+leaves ahead of a DMA write that the engine produced before it. In
+particular, when PARTITIONS_READY or TEMPLATE_DONE leaves, the DMA
+writes of every fragment of the partitions it reports have already
+left. DMA writes may leave ahead of events produced before them.
+
+9. Where requests meet
+======================
+
+Postings and descriptors enter on separate ports and may meet on one
+bin, one receive or one resource. The outcome in each such case is
+listed below.
+
+.. table:: Outcomes where requests meet
+
+   ===========================================  =========================================================
+   Case                                         Outcome
+   ===========================================  =========================================================
+   Posting and first fragment on one bin,       The order is free. Either the posting is stored first and
+   accepted at the same edge                    the fragment may bind it, or the fragment is matched first
+                                                and the posting is stored after it. Each is atomic.
+   Posting accepted at an edge before           The fragment sees the posting.
+   a first fragment
+   Cancel and bind on one receive               The one accepted first wins. At the same edge the order is
+                                                free. The loser is answered: CANCELLED with ``removed`` 0,
+                                                or UNEXPECTED (or a bind to another match).
+   Bind while the map cache is full             The least recently used entry is written back. No stall
+                                                is seen at the ports beyond ``desc_ready``.
+   Two completions of one uncached template     The second waits for the first's map. Both are counted.
+   Bind with no free template                   ERROR NO_TEMPLATE. The descriptor stream never waits for
+                                                a free template.
+   Posting with the wildcard list full          REJECTED if the posting needs the list. ``post_ready``
+                                                never waits for list space, so a cancel behind it is taken.
+   ===========================================  =========================================================
+
+10. Resets
+==========
+
+Each clock domain has its own reset. ``rst_n`` and ``ring_rst_n`` are
+sampled by two-flop synchronizers in their domains, so that both the
+assertion and the release act on a clock edge. Each must be held low
+for at least four cycles of its clock. ``trst_n`` resets the TAP
+asynchronously. The effect of each reset alone is given below.
+
+.. table:: Reset of one domain
+
+   ===============  ==========================================================================
+   Reset            Effect
+   ===============  ==========================================================================
+   ``rst_n``        Discards every descriptor, posting, DMA write and event in flight. Clears
+                    the templates, pointers, map cache and wildcard list, returns the applied
+                    configuration to its default, aborts a BIST run, then clears the 64 bins
+                    in 64 cycles. ``desc_ready`` and ``post_ready`` stay low until the bins
+                    are clear. A transfer is accepted in the first cycle in which ready is high.
+   ``ring_rst_n``   Returns the ring registers to their defaults and discards a frame in
+                    progress. The core keeps its applied configuration.
+   ``trst_n``       Selects IDCODE, leaves test mode and withdraws the BIST request, which
+                    aborts a running BIST.
+   ===============  ==========================================================================
+
+A configuration write in flight when either side is reset may be lost,
+but is never applied in part. After a core reset the CONTROL register
+must be written again if a value other than the default is wanted.
+
+11. Configuration ring
+======================
+
+11.1 Frames
+-----------
+
+The ring carries frames of three bytes, each byte marked by
+``ring_in_valid``. Bytes of one frame need not be consecutive. The
+node forwards every byte one ``ring_clk`` cycle later on
+``ring_out_*``. The frame format is given below.
+
+.. table:: Ring frame
+
+   ====  ========  =============================================
+   Byte  Bits      Field
+   ====  ========  =============================================
+   0     7         op: 0 write, 1 read
+   0     6:4       hop count
+   0     3:0       register address
+   1     7:0       data, low byte
+   2     7:0       data, high byte
+   ====  ========  =============================================
+
+Each node forwards the header with the hop count decremented by one,
+modulo 8, and acts on a frame that arrives with hop count 0. On a
+write it loads the register from the data bytes and forwards them
+unchanged. On a read it forwards the register's value in place of the
+data bytes.
+
+11.2 Registers
+--------------
+
+The ring registers are listed below. Addresses not listed read as 0
+and ignore writes.
+
+.. table:: Ring registers
+
+   =======  ========  ======  =======  ==================================================
+   Address  Name      Access  Reset    Fields
+   =======  ========  ======  =======  ==================================================
+   0x0      RING_ID   RO      0x7E01   Block identity
+   0x1      CONTROL   RW      0x0001   [0] ENABLE, [13:8] HASH_SEED
+   0x2      STATUS    RO      0x0000   [7:0] free templates, [12:8] wildcard entries in use,
+                                       [13] core cleared or fenced
+   0x3      SCRATCH   RW      0x0000   No effect on the engine
+   =======  ========  ======  =======  ==================================================
+
+A write to CONTROL is carried to the core, where it applies within 20
+``clk`` cycles and 10 ``ring_clk`` cycles of the frame's last byte.
+While ENABLE is 0, ``desc_ready`` and ``post_ready`` are low. HASH_SEED
+may be changed only while no receive is posted. STATUS is refreshed
+from the core continually, at least once every 20 ``ring_clk`` cycles.
+
+12. Test access port
+====================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures ``0001``. ``tdo`` changes on the falling edge of ``tck``. The
+instructions are listed below.
+
+.. table:: TAP instructions
+
+   ======  ===========  ===========  ================================================
+   Code    Instruction  Register     Function
+   ======  ===========  ===========  ================================================
+   0001    IDCODE       32 bits      Selected at reset. Captures 0x1A7E0001
+   0010    SCAN         1 bit        Bypass. Test mode is held while selected
+   0100    BIST_CTRL    1 bit        BIST request level: 1 runs, 0 aborts
+   0101    BIST_STATUS  120 bits     Per-macro results, read only
+   others  BYPASS       1 bit        Bypass
+   ======  ===========  ===========  ================================================
+
+BIST_CTRL captures the current request level and updates it in
+Update-DR. A rising request starts a run and a falling request aborts
+it. A request held at 1 after the run ends starts nothing.
+
+BIST_STATUS captures ten bits for each macro. Macro *i* occupies bits
+``10i+9`` to ``10i``, with bit ``10i`` shifted out first. The fields and
+the macro order are given below.
+
+.. table:: BIST_STATUS fields of macro *i*
+
+   ===========  ==========================================================
+   Bits         Field
+   ===========  ==========================================================
+   10i          done: the last run ended and every macro finished
+   10i+1        fail: a read differed from the expected word
+   10i+9:10i+2  first failing address, 0 if none
+   ===========  ==========================================================
+
+.. table:: Macro order
+
+   =====  ===============  =====  ===============
+   *i*    Macro            *i*    Macro
+   =====  ===============  =====  ===============
+   0      ``u_bucket0``    6      ``u_arrival2``
+   1      ``u_bucket1``    7      ``u_arrival3``
+   2      ``u_template0``  8      ``u_counter0``
+   3      ``u_template1``  9      ``u_counter1``
+   4      ``u_arrival0``   10     ``u_counter2``
+   5      ``u_arrival1``   11     ``u_counter3``
+   =====  ===============  =====  ===============
+
+All fields read as 0 from a start until the run ends, and after an
+abort.
+
+13. Memory BIST
+===============
+
+A run applies March C- to all twelve macros at once at the ``clk``
+rate, with an all-zero and an all-one background. The elements are
+``(w0)``, up ``(r0, w1)``, up ``(r1, w0)``, down ``(r0, w1)``, down
+``(r1, w0)`` and ``(r0)``. A run ends after about 2,600 ``clk`` cycles,
+set by the 256-word macros.
+
+A run is fenced from traffic. At its start the core is cleared as by a
+core reset, before the macros are switched to the BIST, and the ready
+outputs fall. They stay low until the run ends or is aborted and the
+bins have been cleared again. Descriptors and postings in flight at
+the start are discarded, as are DMA writes and events not yet
+transferred.
+
+14. Scan
+========
+
+Scan is used with the SCAN instruction selected, which holds test mode.
+In test mode ``rst_n`` and ``ring_rst_n`` bypass their synchronizers.
+While ``scan_en`` is high, the sixteen chains shift from ``scan_in`` to
+``scan_out`` on rising edges of ``clk`` and ``ring_clk``, which the
+tester drives from one timing at 100 MHz. The chain description is
+handed over with the netlist. In functional operation ``scan_en`` must
+be low.
+
+15. Throughput and latency
+==========================
+
+The rates below hold with the outputs ready and descriptors offered in
+every cycle. They are averages over a stream. With more than four
+templates completing in turn, each arrival that misses the map cache
+takes two cycles of the arrival banks, and a queue of eight arrivals
+absorbs bursts. A stream in which no window of *W* fragments holds
+more than *W*/2 + 8 such misses keeps the stated rate.
+
+.. table:: Throughput
+
+   ====================================================  ==================
+   Stream                                                Cycles per item
+   ====================================================  ==================
+   Later fragments across banks, two or more fragments   1.0
+   per partition, any number of templates
+   Later fragments of one bank                           2.0
+   First fragments that bind                             2.0
+   ====================================================  ==================
+
+Without contention, a fragment accepted at edge 0 gives ``dma_valid``
+at edge 5 at the latest, and an event that it causes gives
+``cpl_valid`` at edge 7 at the latest.
