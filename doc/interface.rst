@@ -412,13 +412,15 @@ asynchronously. The effect of each reset alone is given below.
    ===============  ==========================================================================
    ``rst_n``        Discards every descriptor, posting, DMA write and event in flight. Clears
                     the templates, pointers, map cache and wildcard list, returns the applied
-                    configuration to its default, aborts a BIST run, then clears the 64 bins
+                    configuration to its default, aborts a BIST run and clears the BIST
+                    results, then clears the 64 bins
                     in 64 cycles. ``desc_ready`` and ``post_ready`` stay low until the bins
                     are clear. A transfer is accepted in the first cycle in which ready is high.
    ``ring_rst_n``   Returns the ring registers to their defaults and discards a frame in
                     progress. The core keeps its applied configuration.
    ``trst_n``       Selects IDCODE, leaves test mode and withdraws the BIST request, which
-                    aborts a running BIST.
+                    aborts a running BIST. The Test-Logic-Reset state reached by ``tms``
+                    does the same.
    ===============  ==========================================================================
 
 A configuration write in flight when either side is reset may be lost,
@@ -472,8 +474,10 @@ and ignore writes.
    0x3      SCRATCH   RW      0x0000   No effect on the engine
    =======  ========  ======  =======  ==================================================
 
-A write to CONTROL is carried to the core, where it applies within 20
-``clk`` cycles and 10 ``ring_clk`` cycles of the frame's last byte.
+A write to CONTROL is carried to the core, where it applies within 10
+``ring_clk`` cycles plus 20 ``clk`` cycles of the frame's last byte. A
+write that arrives while the previous one is still being carried is
+sent after it, and only the latest value is kept.
 While ENABLE is 0, ``desc_ready`` and ``post_ready`` are low. HASH_SEED
 may be changed only while no receive is posted. STATUS is refreshed
 from the core continually, at least once every 20 ``ring_clk`` cycles.
