@@ -358,6 +358,12 @@ A partition that arrives above the pointer produces no event. After
 TEMPLATE_DONE the handle is free and may be bound again. A later
 fragment that names it before that bind is refused with BAD_HANDLE.
 
+The handle is freed within five cycles of the edge that accepted the
+template's last fragment. Within that window two outcomes are free. A
+bind may take the handle or the lowest handle that was already free,
+and a later fragment that names the handle is refused with either
+EXTRA_FRAGMENT or BAD_HANDLE.
+
 8.3 Order of the outputs
 ------------------------
 

@@ -1,0 +1,151 @@
+// ======================================================================
+// tme_complete.sv    Partition pointers and completion events
+// ======================================================================
+
+module tme_complete
+  import tme_pkg::*;
+(
+  input  logic         clk,
+  input  logic         core_clear,
+  input  logic         scan_en,
+
+  // Pointer read, one cycle ahead of the update
+  input  logic         read_valid,
+  input  logic [6:0]   read_handle,
+
+  // Update
+  input  logic         update_valid,
+  input  logic [1:0]   update_op,
+  input  logic [63:0]  update_word,
+  input  logic [255:0] map_in,
+  output logic [255:0] map_out,
+  output logic         release_valid,
+  output logic [6:0]   release_handle,
+
+  // Event
+  output logic         event_valid,
+  output logic [63:0]  event_data
+);
+
+  map_request_t request;
+  logic         is_install;
+  logic         is_complete;
+  logic         sets_bit;
+  logic [8:0]   pointer_old;
+  logic [8:0]   pointer_new;
+  logic [8:0]   count;
+  logic [255:0] arrived;
+  logic [255:0] below;
+  logic [255:0] searched;
+  logic         write_pointer;
+  logic         advance;
+  logic         done;
+  logic [8:0]   read_pointer;
+  logic [8:0]   update_pointer;
+  logic [8:0]   pointer_value [128];
+
+  assign request     = map_request_t'(update_word);
+  assign is_install  = update_op == OP_INSTALL;
+  assign is_complete = (update_op == OP_COMPLETE) || (update_op == OP_MISS);
+  assign sets_bit    = is_complete || (is_install && request.own);
+
+  // ====================================================================
+  // Pointer store
+  // ====================================================================
+
+  for (genvar i = 0; i < 128; i++) begin : g_entry
+    logic       gate_enable;
+    logic       gated_clk;
+    logic [8:0] pointer;
+
+    assign gate_enable = core_clear || (write_pointer && request.handle == 7'(i));
+
+    tme_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (gate_enable),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (core_clear) begin
+        pointer <= '0;
+      end else begin
+        pointer <= pointer_new;
+      end
+    end
+
+    assign pointer_value[i] = pointer;
+  end
+
+  // Read ahead, with the update of this cycle forwarded
+  always_comb begin
+    read_pointer = pointer_value[read_handle];
+    if (write_pointer && request.handle == read_handle) begin
+      read_pointer = pointer_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      update_pointer <= read_pointer;
+    end
+  end
+
+  // ====================================================================
+  // Advance
+  // ====================================================================
+
+  assign pointer_old = is_install ? 9'd0 : update_pointer;
+  assign count       = {1'b0, request.last} + 9'd1;
+
+  always_comb begin
+    arrived = map_in;
+    if (sets_bit) begin
+      arrived[request.partition] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      below[i] = 9'(i) < pointer_old;
+    end
+  end
+
+  assign searched = arrived | below;
+  assign map_out  = arrived;
+
+  tme_first_zero #(.WIDTH(256)) u_first_zero (
+    .bits  (searched),
+    .index (pointer_new)
+  );
+
+  assign write_pointer = update_valid && (is_install || is_complete);
+  assign advance       = sets_bit && pointer_new != pointer_old;
+  assign done          = pointer_new == count;
+
+  assign release_valid  = write_pointer && advance && done;
+  assign release_handle = request.handle;
+
+  // ====================================================================
+  // Event
+  // ====================================================================
+
+  always_comb begin
+    event_valid = 1'b0;
+    event_data  = update_word;
+    if (update_valid) begin
+      if (update_op == OP_EVENT) begin
+        event_valid = 1'b1;
+      end else if (is_install && request.range_error) begin
+        event_valid = 1'b1;
+        event_data  = error_event(CAUSE_PARTITION_RANGE, 7'd0, request.partition, request.payload);
+      end else if (advance) begin
+        event_valid = 1'b1;
+        event_data  = {done ? EVENT_TEMPLATE_DONE : EVENT_PARTITIONS_READY,
+                       request.handle, pointer_old, pointer_new, 35'd0};
+      end
+    end
+  end
+
+endmodule
