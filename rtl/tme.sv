@@ -5,7 +5,7 @@
 module tme
   import tme_pkg::*;
 #(
-  parameter int WILDCARD_ENTRIES = 16
+  parameter int WILDCARD_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -158,6 +158,7 @@ module tme
 
   // Ingress and stage registers
   logic                            post_request;
+  logic                            post_search;
   logic                            post_grant;
   logic                            issue_valid;
   logic                            issue_first;
@@ -185,7 +186,11 @@ module tme
   logic                            clearing;
 
   // Wildcard list
-  logic [WILDCARD_ENTRIES-1:0]     list_valid;
+  key_t                            issue_key;
+  key_t                            s1_key;
+  logic [WILDCARD_ENTRIES-1:0]     list_match;
+  logic [5:0]                      search_bin;
+  logic [3:0]                      way_key_match;
   receive_t [WILDCARD_ENTRIES-1:0] list_entry;
   logic [COUNT_BITS-1:0]           list_count;
   logic                            list_remove;
@@ -276,6 +281,7 @@ module tme
     .desc_data    (desc_data),
     .desc_ready   (desc_ready),
     .post_request (post_request),
+    .post_search  (post_search),
     .post_grant   (post_grant),
     .queue_count  (queue_count),
     .dma_sent     (dma_sent),
@@ -303,6 +309,7 @@ module tme
     .post_data         (post_data),
     .post_ready        (post_ready),
     .post_request      (post_request),
+    .post_search       (post_search),
     .post_grant        (post_grant),
     .bucket_ce         (post_bucket_ce),
     .bucket_we         (post_bucket_we),
@@ -311,7 +318,11 @@ module tme
     .bucket_wdata_high (post_bucket_wdata_high),
     .bucket_rdata_low  (bucket_rdata_low),
     .bucket_rdata_high (bucket_rdata_high),
-    .list_valid        (list_valid),
+    .issue_key         (issue_key),
+    .s1_key            (s1_key),
+    .list_match        (list_match),
+    .search_bin        (search_bin),
+    .way_key_match     (way_key_match),
     .list_entry        (list_entry),
     .list_count        (list_count),
     .bind_remove       (list_remove),
@@ -325,7 +336,6 @@ module tme
   ) u_bind (
     .clk               (clk),
     .core_clear        (core_clear),
-    .hash_seed         (hash_seed),
     .issue_valid       (issue_valid),
     .issue_first       (issue_first),
     .issue_desc        (issue_desc),
@@ -334,7 +344,11 @@ module tme
     .s1_valid          (s1_valid),
     .s1_first          (s1_first),
     .s1_desc           (s1_desc),
-    .list_valid        (list_valid),
+    .issue_key         (issue_key),
+    .s1_key            (s1_key),
+    .list_match        (list_match),
+    .issue_bin         (search_bin),
+    .way_key_match     (way_key_match),
     .list_entry        (list_entry),
     .list_remove       (list_remove),
     .list_remove_index (list_remove_index),

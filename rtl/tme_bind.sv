@@ -5,12 +5,11 @@
 module tme_bind
   import tme_pkg::*;
 #(
-  parameter int WILDCARD_ENTRIES = 16,
+  parameter int WILDCARD_ENTRIES = 8,
   localparam int INDEX_BITS = $clog2(WILDCARD_ENTRIES)
 ) (
   input  logic                              clk,
   input  logic                              core_clear,
-  input  logic [5:0]                        hash_seed,
 
   // Cycle 1
   input  logic                              issue_valid,
@@ -24,8 +23,14 @@ module tme_bind
   input  logic                              s1_first,
   input  logic [127:0]                      s1_desc,
 
+  // Searches in the posting unit
+  output key_t                              issue_key,
+  output key_t                              s1_key,
+  input  logic [WILDCARD_ENTRIES-1:0]       list_match,
+  input  logic [5:0]                        issue_bin,
+  input  logic [3:0]                        way_key_match,
+
   // Wildcard list
-  input  logic [WILDCARD_ENTRIES-1:0]       list_valid,
   input  receive_t [WILDCARD_ENTRIES-1:0]   list_entry,
   output logic                              list_remove,
   output logic [INDEX_BITS-1:0]             list_remove_index,
@@ -65,8 +70,6 @@ module tme_bind
 
   first_fragment_t issue_bind;
   first_fragment_t s1_bind;
-  key_t            issue_key;
-  key_t            s1_key;
 
   assign issue_bind = first_fragment_t'(issue_desc);
   assign s1_bind    = first_fragment_t'(s1_desc);
@@ -74,12 +77,10 @@ module tme_bind
   assign s1_key     = '{context_id: s1_bind.context_id, rank: s1_bind.rank, tag: s1_bind.tag};
 
   // ====================================================================
-  // Cycle 1: bin address and wildcard_bind list compare
+  // Cycle 1: wildcard list result
   // ====================================================================
 
   logic                  bind_read;
-  logic [5:0]            issue_bin;
-  logic [WILDCARD_ENTRIES-1:0] list_match;
   logic                  list_hit;
   logic [INDEX_BITS-1:0] list_index;
 
@@ -89,15 +90,8 @@ module tme_bind
   receive_t              bind_list_entry;
 
   assign bind_read = issue_valid && issue_first;
-  assign issue_bin = bin_of(issue_key, hash_seed);
 
   always_comb begin
-    for (int i = 0; i < WILDCARD_ENTRIES; i++) begin
-      list_match[i] = list_valid[i]
-                   && list_entry[i].key.context_id == issue_key.context_id
-                   && (list_entry[i].any_rank || list_entry[i].key.rank == issue_key.rank)
-                   && (list_entry[i].any_tag || list_entry[i].key.tag == issue_key.tag);
-    end
     list_hit   = list_match != '0;
     list_index = '0;
     for (int i = WILDCARD_ENTRIES - 1; i >= 0; i--) begin
@@ -112,11 +106,15 @@ module tme_bind
       bin             <= issue_bin;
       bind_list_hit   <= list_hit;
       bind_list_index <= list_index;
-      bind_list_entry <= list_entry[list_index];
       bind_handle     <= free_handle;
       bind_handle_ok  <= free_any;
     end
   end
+
+  // The list changes only in cycle 2 of a posting or a bind, and neither
+  // shares a cycle with the cycle 1 of a bind, so the entry found in
+  // cycle 1 is still at its index.
+  assign bind_list_entry = list_entry[bind_list_index];
 
   // ====================================================================
   // Cycle 2: way compare and oldest match
@@ -146,7 +144,7 @@ module tme_bind
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_match[w] = ways[w].valid && ways[w].key == s1_key;
+      way_match[w] = ways[w].valid && way_key_match[w];
     end
     for (int w = 0; w < 4; w++) begin
       way_oldest[w] = way_match[w] && (ways[w].older & way_match) == 4'd0;

@@ -35,8 +35,6 @@ module tme_complete
   logic [8:0]   pointer_new;
   logic [8:0]   count;
   logic [255:0] arrived;
-  logic [255:0] below;
-  logic [255:0] searched;
   logic         write_pointer;
   logic         advance;
   logic         done;
@@ -106,17 +104,14 @@ module tme_complete
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      below[i] = 9'(i) < pointer_old;
-    end
-  end
+  assign map_out = arrived;
 
-  assign searched = arrived | below;
-  assign map_out  = arrived;
-
+  // No mask below the pointer is needed. A map starts from zero at its
+  // bind and only gains bits, and each pointer is the first zero of its
+  // map, so every bit below the pointer is already set. An install
+  // starts from pointer 0 whatever a freed handle left in its entry.
   tme_first_zero #(.WIDTH(256)) u_first_zero (
-    .bits  (searched),
+    .bits  (arrived),
     .index (pointer_new)
   );
 

@@ -48,54 +48,70 @@ module tme_counter
   assign s1_later    = later_fragment_t'(s1_desc);
 
   // ====================================================================
-  // Initial words of a bind
-  // ====================================================================
-
-  // Every count starts at fragments. The first fragment's own count is
-  // written already decremented, in the word that holds it.
-  function automatic logic [127:0] start_word(
-    input logic [3:0] fragments,
-    input logic [7:0] partition,
-    input logic [1:0] bank,
-    input logic       upper
-  );
-    logic [127:0] word;
-    word = {32{fragments}};
-    if (partition[1:0] == bank && partition[7] == upper) begin
-      word[4*partition[6:2] +: 4] = fragments - 4'd1;
-    end
-    start_word = word;
-  endfunction
-
-  // ====================================================================
   // Decrement in cycle 2
   // ====================================================================
 
-  logic [1:0]  s1_bank;
-  logic [4:0]  s1_nibble;
-  logic [3:0]  count [4];
-  logic [3:0]  selected;
-  logic        extra;
-  logic        arrived;
-  logic        later_write;
-  logic        bind_write_upper;
-  logic        bind_write_lower;
+  logic [1:0]   s1_bank;
+  logic [4:0]   s1_nibble;
+  logic [127:0] read_word;
+  logic [3:0]   selected;
+  logic         extra;
+  logic         arrived;
+  logic         later_write;
+  logic         bind_write_upper;
+  logic         bind_write_lower;
 
   assign s1_bank   = s1_later.partition[1:0];
   assign s1_nibble = s1_later.partition[6:2];
+  assign read_word = bank_rdata[s1_bank];
+  assign selected  = read_word[4*s1_nibble +: 4];
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      count[b] = bank_rdata[b][4*s1_nibble +: 4];
-    end
-  end
-
-  assign selected         = count[s1_bank];
   assign extra            = selected == 4'd0;
   assign arrived          = selected == 4'd1;
   assign later_write      = s1_valid && !s1_first && check_cause == 4'd0 && !extra;
   assign bind_write_upper = s1_valid && s1_first && bind_handle_ok;
   assign bind_write_lower = issue_valid && issue_first && free_any;
+
+  // ====================================================================
+  // Shared write word
+  // ====================================================================
+
+  // At most one bank word is modified per cycle, because the ingress
+  // never issues a bind next to a later fragment in cycle 2. A later
+  // fragment modifies its read word. A bind writes every count as
+  // fragments, and its own count already decremented in its own bank.
+  logic         binding;
+  logic [3:0]   bind_fragments;
+  logic [7:0]   bind_partition;
+  logic [127:0] base_word;
+  logic [4:0]   nibble;
+  logic [3:0]   nibble_value;
+  logic [3:0]   own_bank;
+
+  assign binding        = bind_write_upper || bind_write_lower;
+  assign bind_fragments = bind_write_upper ? s1_bind.fragments : issue_bind.fragments;
+  assign bind_partition = bind_write_upper ? s1_bind.partition : issue_bind.partition;
+  assign base_word      = binding ? {32{bind_fragments}} : read_word;
+  assign nibble         = binding ? bind_partition[6:2] : s1_nibble;
+  assign nibble_value   = binding ? bind_fragments - 4'd1 : selected - 4'd1;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      own_bank[b] = !binding || (bind_partition[1:0] == 2'(b) && bind_partition[7] == bind_write_upper);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 32; k++) begin
+        if (own_bank[b] && nibble == 5'(k)) begin
+          bank_wdata[b][4*k +: 4] = nibble_value;
+        end else begin
+          bank_wdata[b][4*k +: 4] = base_word[4*k +: 4];
+        end
+      end
+    end
+  end
 
   // ====================================================================
   // Bank ports
@@ -105,27 +121,23 @@ module tme_counter
   // bank held by a later fragment is never read by the issue.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_ce[b]    = 1'b0;
-      bank_we[b]    = 1'b0;
-      bank_addr[b]  = {issue_later.handle, issue_later.partition[7]};
-      bank_wdata[b] = bank_rdata[b];
-      bank_wdata[b][4*s1_nibble +: 4] = count[b] - 4'd1;
+      bank_ce[b]   = 1'b0;
+      bank_we[b]   = 1'b0;
+      bank_addr[b] = {issue_later.handle, issue_later.partition[7]};
       if (bind_write_upper) begin
-        bank_ce[b]    = 1'b1;
-        bank_we[b]    = 1'b1;
-        bank_addr[b]  = {bind_handle, 1'b1};
-        bank_wdata[b] = start_word(s1_bind.fragments, s1_bind.partition, 2'(b), 1'b1);
+        bank_ce[b]   = 1'b1;
+        bank_we[b]   = 1'b1;
+        bank_addr[b] = {bind_handle, 1'b1};
       end else if (s1_valid && !s1_first && s1_bank == 2'(b)) begin
-        bank_ce[b]    = later_write;
-        bank_we[b]    = 1'b1;
-        bank_addr[b]  = {s1_later.handle, s1_later.partition[7]};
+        bank_ce[b]   = later_write;
+        bank_we[b]   = 1'b1;
+        bank_addr[b] = {s1_later.handle, s1_later.partition[7]};
       end else if (bind_write_lower) begin
-        bank_ce[b]    = 1'b1;
-        bank_we[b]    = 1'b1;
-        bank_addr[b]  = {free_handle, 1'b0};
-        bank_wdata[b] = start_word(issue_bind.fragments, issue_bind.partition, 2'(b), 1'b0);
+        bank_ce[b]   = 1'b1;
+        bank_we[b]   = 1'b1;
+        bank_addr[b] = {free_handle, 1'b0};
       end else if (issue_valid && !issue_first && issue_later.partition[1:0] == 2'(b)) begin
-        bank_ce[b]    = 1'b1;
+        bank_ce[b]   = 1'b1;
       end
     end
   end

@@ -15,6 +15,7 @@ module tme_ingress (
 
   // Bucket store arbitration with the posting unit
   input  logic         post_request,
+  output logic         post_search,
   output logic         post_grant,
 
   // Credits
@@ -203,12 +204,15 @@ module tme_ingress (
   assign issue_first = head_first;
   assign issue_desc  = head_data;
 
-  assign post_grant = post_request
+  // A bind issues only while post_search is low, so the posting unit's
+  // list search and hash can serve both.
+  assign post_search = post_request && !older_first;
+
+  assign post_grant = post_search
                    && !core_clear
                    && !clearing
                    && !bucket_busy
                    && !(issue_valid && issue_first)
-                   && !older_first
                    && queue_room >= 5'd4;
 
   // ====================================================================

@@ -5,7 +5,7 @@
 module tme_post
   import tme_pkg::*;
 #(
-  parameter int WILDCARD_ENTRIES = 16,
+  parameter int WILDCARD_ENTRIES = 8,
   localparam int INDEX_BITS = $clog2(WILDCARD_ENTRIES),
   localparam int COUNT_BITS = $clog2(WILDCARD_ENTRIES + 1)
 ) (
@@ -22,6 +22,7 @@ module tme_post
 
   // Bucket store arbitration
   output logic                              post_request,
+  input  logic                              post_search,
   input  logic                              post_grant,
 
   // Bucket macros through the bind matcher
@@ -33,8 +34,14 @@ module tme_post
   input  logic [255:0]                      bucket_rdata_low,
   input  logic [255:0]                      bucket_rdata_high,
 
+  // Searches shared with the bind matcher
+  input  key_t                              issue_key,
+  input  key_t                              s1_key,
+  output logic [WILDCARD_ENTRIES-1:0]       list_match,
+  output logic [5:0]                        search_bin,
+  output logic [3:0]                        way_key_match,
+
   // Wildcard list
-  output logic [WILDCARD_ENTRIES-1:0]       list_valid,
   output receive_t [WILDCARD_ENTRIES-1:0]   list_entry,
   output logic [COUNT_BITS-1:0]             list_count,
   input  logic                              bind_remove,
@@ -73,11 +80,15 @@ module tme_post
   end
 
   // ====================================================================
-  // Cycle 1: bin read and list compare
+  // Cycle 1: bin read and list search
   // ====================================================================
 
+  // A posting and a bind never read the bucket store in the same cycle,
+  // so one set of list comparators and one bin hash serve both. The held
+  // posting's key is searched whenever the posting may be granted.
   key_t                        held_key;
-  logic [WILDCARD_ENTRIES-1:0] could_match;
+  key_t                        search_key;
+  logic [WILDCARD_ENTRIES-1:0] list_valid;
   logic [WILDCARD_ENTRIES-1:0] same_receive;
   logic [INDEX_BITS-1:0]       same_index;
 
@@ -88,20 +99,22 @@ module tme_post
   logic                        list_same;
   logic [INDEX_BITS-1:0]       list_same_index;
 
-  assign held_key = '{context_id: held.context_id, rank: held.rank, tag: held.tag};
+  assign held_key   = '{context_id: held.context_id, rank: held.rank, tag: held.tag};
+  assign search_key = post_search ? held_key : issue_key;
+  assign search_bin = bin_of(search_key, hash_seed);
 
   always_comb begin
     for (int i = 0; i < WILDCARD_ENTRIES; i++) begin
-      could_match[i]  = list_valid[i]
-                     && list_entry[i].key.context_id == held.context_id
-                     && (list_entry[i].any_rank || list_entry[i].key.rank == held.rank)
-                     && (list_entry[i].any_tag || list_entry[i].key.tag == held.tag);
+      list_match[i]   = list_valid[i]
+                     && list_entry[i].key.context_id == search_key.context_id
+                     && (list_entry[i].any_rank || list_entry[i].key.rank == search_key.rank)
+                     && (list_entry[i].any_tag || list_entry[i].key.tag == search_key.tag);
       same_receive[i] = list_valid[i]
                      && list_entry[i].any_rank == held.any_rank
                      && list_entry[i].any_tag == held.any_tag
-                     && list_entry[i].key.context_id == held.context_id
-                     && (held.any_rank || list_entry[i].key.rank == held.rank)
-                     && (held.any_tag || list_entry[i].key.tag == held.tag)
+                     && list_entry[i].key.context_id == search_key.context_id
+                     && (held.any_rank || list_entry[i].key.rank == search_key.rank)
+                     && (held.any_tag || list_entry[i].key.tag == search_key.tag)
                      && list_entry[i].base == held.base;
     end
     same_index = '0;
@@ -123,8 +136,8 @@ module tme_post
   always_ff @(posedge clk) begin
     if (post_grant) begin
       posting          <= held;
-      posting_bin      <= bin_of(held_key, hash_seed);
-      list_could_match <= could_match != '0;
+      posting_bin      <= search_bin;
+      list_could_match <= list_match != '0;
       list_same        <= same_receive != '0;
       list_same_index  <= same_index;
     end
@@ -135,6 +148,7 @@ module tme_post
   // ====================================================================
 
   key_t       posting_key;
+  key_t       way_key;
   receive_t   posting_receive;
   way_t       ways [4];
   way_t       ways_new [4];
@@ -176,10 +190,15 @@ module tme_post
   assign is_post   = posting_valid && posting.opcode == OPCODE_POST;
   assign is_cancel = posting_valid && posting.opcode == OPCODE_CANCEL;
 
+  // The way keys are compared once for a posting or a bind in cycle 2,
+  // which never share a cycle.
+  assign way_key = posting_valid ? posting_key : s1_key;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_valid[w] = ways[w].valid;
-      way_same[w]  = ways[w].valid && specific && ways[w].key == posting_key && ways[w].base == posting.base;
+      way_key_match[w] = ways[w].key == way_key;
+      way_valid[w]     = ways[w].valid;
+      way_same[w]      = ways[w].valid && specific && way_key_match[w] && ways[w].base == posting.base;
     end
     for (int w = 0; w < 4; w++) begin
       way_oldest[w] = way_same[w] && (ways[w].older & way_same) == 4'd0;
@@ -235,7 +254,7 @@ module tme_post
     end else begin
       bucket_ce = post_grant;
       bucket_we = 1'b0;
-      bucket_addr = bin_of(held_key, hash_seed);
+      bucket_addr = search_bin;
     end
     bucket_wdata_low  = {ways_new[1], ways_new[0]};
     bucket_wdata_high = {ways_new[3], ways_new[2]};
