@@ -371,7 +371,8 @@ DMA writes leave in the order of their descriptors. An event never
 leaves ahead of a DMA write that the engine produced before it. In
 particular, when PARTITIONS_READY or TEMPLATE_DONE leaves, the DMA
 writes of every fragment of the partitions it reports have already
-left. DMA writes may leave ahead of events produced before them.
+left, at an earlier edge. DMA writes may leave ahead of events
+produced before them.
 
 9. Where requests meet
 ======================
@@ -555,7 +556,9 @@ core reset, before the macros are switched to the BIST, and the ready
 outputs fall. They stay low until the run ends or is aborted and the
 bins have been cleared again. Descriptors and postings in flight at
 the start are discarded, as are DMA writes and events not yet
-transferred.
+transferred. The applied configuration is kept across a run. The
+results of the last run are kept until the next start or a core reset,
+and a TAP reset leaves them readable.
 
 14. Scan
 ========

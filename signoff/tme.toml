@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------
+# tme.toml    Meizhou-TME sign-off configuration
+# ------------------------------------------------------------------
+
+include = ["signoff/tme.limits.toml", "signoff/implementation.toml"]
+design  = "design.json"
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]

@@ -1,0 +1,139 @@
+// ====================================================================
+// tme_score.sv    Scoreboard over the open orderings of the model
+// ====================================================================
+
+package tme_score;
+
+  import tme_ref::*;
+
+  localparam int MOST_ORDERINGS = 64;
+
+  // Each candidate is one order of events that the specification allows
+  // so far. Where it leaves the order free, both are kept until the
+  // outputs tell them apart.
+  class tme_scoreboard;
+    tme_model candidate [$];
+    string    failure;
+    int       forks;
+
+    // One ordering for each list depth in range, until postings tell the depth
+    function new(int unsigned least_depth, int unsigned most_depth);
+      for (int unsigned depth = least_depth; depth <= most_depth; depth++) begin
+        tme_model one = new(depth);
+        candidate.push_back(one);
+      end
+      failure = "";
+      forks = 0;
+    endfunction
+
+    function tme_model lead();
+      return candidate[0];
+    endfunction
+
+    function void clear(bit default_config);
+      foreach (candidate[i]) begin
+        candidate[i].clear();
+        if (default_config) candidate[i].seed = 6'd0;
+      end
+      merge();
+    endfunction
+
+    function void set_seed(logic [5:0] seed);
+      foreach (candidate[i]) candidate[i].seed = seed;
+      merge();
+    endfunction
+
+    // A configuration write that a reset may have lost
+    function void maybe_seed(logic [5:0] seed);
+      int n = candidate.size();
+      for (int i = 0; i < n; i++) begin
+        tme_model other = candidate[i].copy();
+        other.seed = seed;
+        candidate.push_back(other);
+      end
+      merge();
+    endfunction
+
+    function void merge();
+      tme_model kept [$];
+      foreach (candidate[i]) begin
+        bit seen = 0;
+        foreach (kept[k])
+          if (!seen && kept[k].same(candidate[i])) seen = 1;
+        if (!seen) kept.push_back(candidate[i]);
+      end
+      candidate = kept;
+    endfunction
+
+    // Inputs taken at one edge; a posting and a descriptor at the same edge may go in either order.
+    function bit take_inputs(bit desc_fire, logic [127:0] desc_data, bit post_fire, logic [127:0] post_data);
+      if (desc_fire && post_fire) begin
+        tme_model next [$];
+        foreach (candidate[i]) begin
+          tme_model other = candidate[i].copy();
+          other.post(post_data);
+          other.descriptor(desc_data);
+          candidate[i].descriptor(desc_data);
+          candidate[i].post(post_data);
+          next.push_back(other);
+          next.push_back(candidate[i]);
+        end
+        candidate = next;
+        forks++;
+        merge();
+        if (candidate.size() > MOST_ORDERINGS) begin
+          failure = $sformatf("bench limit: more than %0d open orderings", MOST_ORDERINGS);
+          return 0;
+        end
+      end else if (desc_fire) begin
+        foreach (candidate[i]) candidate[i].descriptor(desc_data);
+      end else if (post_fire) begin
+        foreach (candidate[i]) candidate[i].post(post_data);
+      end
+      return 1;
+    endfunction
+
+    // Outputs that left at one edge
+    function bit take_outputs(bit dma_fire, logic [127:0] dma_data, bit cpl_fire, logic [63:0] cpl_data);
+      tme_model kept [$];
+      string reason = "";
+      foreach (candidate[i]) begin
+        bit good = 1;
+        if (cpl_fire) good = candidate[i].take_event(cpl_data);
+        if (good && dma_fire) good = candidate[i].take_dma(dma_data);
+        if (good)
+          kept.push_back(candidate[i]);
+        else if (reason == "")
+          reason = candidate[i].note;
+      end
+      if (kept.size() == 0) begin
+        failure = reason;
+        return 0;
+      end
+      candidate = kept;
+      return 1;
+    endfunction
+
+    function bit idle();
+      foreach (candidate[i])
+        if (candidate[i].idle()) return 1;
+      return 0;
+    endfunction
+
+    // Orderings still waiting for outputs that never came are dropped.
+    function bit settle();
+      tme_model kept [$];
+      foreach (candidate[i])
+        if (candidate[i].idle()) kept.push_back(candidate[i]);
+      if (kept.size() == 0) begin
+        failure = $sformatf("outputs never left: %s", candidate[0].pending());
+        return 0;
+      end
+      candidate = kept;
+      merge();
+      return 1;
+    endfunction
+
+  endclass
+
+endpackage
