@@ -52,7 +52,7 @@
       "+test=errors",
       "+test=resets",
       "+test=ring_tap",
-      "+test=bist",
+      "+test=bist +stuck=u_arrival2:77:13:0",
       "+test=bist_fault +stuck=u_counter2:165:77:1"
     ]
   },

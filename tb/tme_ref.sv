@@ -53,6 +53,23 @@ package tme_ref;
     logic [8:0]  pointer;
   } template_t;
 
+  // An expected event and the streams that order it. Requests are first
+  // fragments and postings, owner is the bind that made a template, and
+  // fragments are the errors of later fragments.
+  typedef struct packed {
+    logic [63:0] data;
+    logic        in_requests;
+    logic        in_fragments;
+    logic [31:0] owner;
+    logic [31:0] dma_after;
+    logic        leads;
+  } expected_t;
+
+  localparam logic [31:0] NO_OWNER = '1;
+
+  // Edges after a template's last fragment in which its handle may still look bound
+  localparam int FREE_WINDOW = 5;
+
   // ==================================================================
   // Formats
   // ==================================================================
@@ -144,18 +161,28 @@ package tme_ref;
     receive_t       list [$];
     template_t      slot [TEMPLATES];
     logic [1023:0]  outstanding [TEMPLATES];
+    logic [31:0]    owner [TEMPLATES];
+    logic [31:0]    binds;
     logic [31:0]    age;
 
+    // Handles freed at most FREE_WINDOW edges ago
+    int unsigned    edge_now;
+    int unsigned    freed_edge [TEMPLATES];
+    bit             bind_open [TEMPLATES];
+    bit             fragment_open [TEMPLATES];
+
     logic [127:0]   dma_queue [$];
-    logic [63:0]    event_queue [$];
-    int unsigned    event_after [$];
+    expected_t      expected [$];
+    bit             glued;
     int unsigned    dma_made;
     int unsigned    dma_taken;
+    tme_model       spawned [$];
     string          note;
 
     function new(int unsigned depth);
       list_depth = depth;
       seed = 6'd0;
+      edge_now = 0;
       clear();
     endfunction
 
@@ -169,13 +196,19 @@ package tme_ref;
       for (int h = 0; h < TEMPLATES; h++) begin
         slot[h] = '0;
         outstanding[h] = '0;
+        owner[h] = NO_OWNER;
+        freed_edge[h] = 0;
+        bind_open[h] = 1'b0;
+        fragment_open[h] = 1'b0;
       end
+      binds = 0;
       age = 0;
       dma_queue.delete();
-      event_queue.delete();
-      event_after.delete();
+      expected.delete();
+      glued = 1'b0;
       dma_made = 0;
       dma_taken = 0;
+      spawned.delete();
       note = "";
     endfunction
 
@@ -187,27 +220,34 @@ package tme_ref;
       other.list = list;
       other.slot = slot;
       other.outstanding = outstanding;
+      other.owner = owner;
+      other.binds = binds;
       other.age = age;
+      other.edge_now = edge_now;
+      other.freed_edge = freed_edge;
+      other.bind_open = bind_open;
+      other.fragment_open = fragment_open;
       other.dma_queue = dma_queue;
-      other.event_queue = event_queue;
-      other.event_after = event_after;
+      other.expected = expected;
+      other.glued = glued;
       other.dma_made = dma_made;
       other.dma_taken = dma_taken;
       return other;
     endfunction
 
     function bit same(tme_model other);
-      if (list_depth != other.list_depth || seed != other.seed || age != other.age || dma_made != other.dma_made || dma_taken != other.dma_taken)
+      if (list_depth != other.list_depth || seed != other.seed || age != other.age || binds != other.binds ||
+          dma_made != other.dma_made || dma_taken != other.dma_taken || glued != other.glued)
         return 0;
       if (list.size() != other.list.size() || dma_queue.size() != other.dma_queue.size() ||
-          event_queue.size() != other.event_queue.size())
+          expected.size() != other.expected.size())
         return 0;
       foreach (list[i])
         if (list[i] != other.list[i]) return 0;
       foreach (dma_queue[i])
         if (dma_queue[i] != other.dma_queue[i]) return 0;
-      foreach (event_queue[i])
-        if (event_queue[i] != other.event_queue[i] || event_after[i] != other.event_after[i]) return 0;
+      foreach (expected[i])
+        if (expected[i] != other.expected[i]) return 0;
       for (int b = 0; b < BINS; b++)
         for (int w = 0; w < WAYS; w++) begin
           if (way_valid[b][w] != other.way_valid[b][w]) return 0;
@@ -215,7 +255,11 @@ package tme_ref;
         end
       for (int h = 0; h < TEMPLATES; h++) begin
         if (slot[h].valid != other.slot[h].valid) return 0;
-        if (slot[h].valid && (slot[h] != other.slot[h] || outstanding[h] != other.outstanding[h])) return 0;
+        if (slot[h].valid && (slot[h] != other.slot[h] || outstanding[h] != other.outstanding[h] ||
+                              owner[h] != other.owner[h]))
+          return 0;
+        if (bind_open[h] != other.bind_open[h] || fragment_open[h] != other.fragment_open[h]) return 0;
+        if ((bind_open[h] || fragment_open[h]) && freed_edge[h] != other.freed_edge[h]) return 0;
       end
       return 1;
     endfunction
@@ -248,24 +292,60 @@ package tme_ref;
     endfunction
 
     function bit idle();
-      return dma_queue.size() == 0 && event_queue.size() == 0;
+      return dma_queue.size() == 0 && expected.size() == 0;
     endfunction
 
     function string pending();
       if (dma_queue.size() > 0)
         return $sformatf("%0d DMA writes, the first %s", dma_queue.size(), describe_dma(dma_queue[0]));
-      if (event_queue.size() > 0)
-        return $sformatf("%0d events, the first %s", event_queue.size(), describe_event(event_queue[0]));
+      if (expected.size() > 0)
+        return $sformatf("%0d events, the first %s", expected.size(), describe_event(expected[0].data));
       return "nothing";
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Freed handles
+    // ----------------------------------------------------------------
+
+    // Requests taken at this edge see a handle freed more than FREE_WINDOW edges ago as free.
+    function void at_edge(int unsigned clock_edge);
+      edge_now = clock_edge;
+      for (int h = 0; h < TEMPLATES; h++)
+        if ((bind_open[h] || fragment_open[h]) && clock_edge > freed_edge[h] + FREE_WINDOW) begin
+          bind_open[h] = 1'b0;
+          fragment_open[h] = 1'b0;
+        end
+    endfunction
+
+    function void close_all();
+      for (int h = 0; h < TEMPLATES; h++) begin
+        bind_open[h] = 1'b0;
+        fragment_open[h] = 1'b0;
+      end
     endfunction
 
     // ----------------------------------------------------------------
     // Outputs
     // ----------------------------------------------------------------
 
-    function void push_event(logic [63:0] data);
-      event_queue.push_back(data);
-      event_after.push_back(dma_made);
+    function void push_event(logic [63:0] data, bit in_requests, bit in_fragments, logic [31:0] owner_id,
+                             logic [31:0] dma_after, bit leads);
+      expected_t item;
+      item.data         = data;
+      item.in_requests  = in_requests;
+      item.in_fragments = in_fragments;
+      item.owner        = owner_id;
+      item.dma_after    = dma_after;
+      item.leads        = leads;
+      expected.push_back(item);
+    endfunction
+
+    function void request_event(logic [63:0] data);
+      push_event(data, 1'b1, 1'b0, NO_OWNER, 0, 1'b0);
+    endfunction
+
+    function void fragment_event(logic [63:0] data);
+      push_event(data, 1'b0, 1'b1, NO_OWNER, 0, 1'b0);
     endfunction
 
     function bit take_dma(logic [127:0] data);
@@ -282,24 +362,69 @@ package tme_ref;
       return 1;
     endfunction
 
-    // The event must follow every DMA write made earlier it, on an earlier edge.
+    // Events that head every stream they belong to. After a BIND or SOURCE
+    // that leads, only the next event of the request stream may follow.
+    function void heads(output int index [$]);
+      bit request_seen  = 1'b0;
+      bit fragment_seen = 1'b0;
+      bit owner_seen [logic [31:0]];
+      index.delete();
+      foreach (expected[i]) begin
+        bit head = !(expected[i].in_requests && request_seen) && !(expected[i].in_fragments && fragment_seen) &&
+                   !(expected[i].owner != NO_OWNER && owner_seen.exists(expected[i].owner));
+        if (glued && (!expected[i].in_requests || request_seen)) head = 1'b0;
+        if (head) index.push_back(i);
+        if (expected[i].in_requests) request_seen = 1'b1;
+        if (expected[i].in_fragments) fragment_seen = 1'b1;
+        if (expected[i].owner != NO_OWNER) owner_seen[expected[i].owner] = 1'b1;
+      end
+    endfunction
+
+    function string expectation(int index [$]);
+      string text = "";
+      if (index.size() == 0) return "no event expected";
+      foreach (index[k]) begin
+        if (k == 6) return {text, "; ..."};
+        text = {text, k == 0 ? "expected " : "; or ", describe_event(expected[index[k]].data)};
+      end
+      return text;
+    endfunction
+
+    function void consume(int i);
+      glued = expected[i].leads;
+      expected.delete(i);
+    endfunction
+
+    // An event of reported partitions must follow their DMA writes, on an earlier edge.
     function bit take_event(logic [63:0] data);
-      if (event_queue.size() == 0) begin
-        note = $sformatf("unexpected %s", describe_event(data));
+      int index [$];
+      int match [$];
+      int held = -1;
+
+      heads(index);
+      foreach (index[k])
+        if (expected[index[k]].data == data) begin
+          if (expected[index[k]].dma_after > dma_taken) held = index[k];
+          else match.push_back(index[k]);
+        end
+
+      if (match.size() == 0) begin
+        if (held >= 0)
+          note = $sformatf("%s left after %0d DMA writes, before DMA write %0d of the partitions it reports (%s)",
+                           describe_event(data), dma_taken, expected[held].dma_after,
+                           dma_queue.size() > 0 ? describe_dma(dma_queue[0]) : "none queued");
+        else
+          note = $sformatf("unexpected %s, %s", describe_event(data), expectation(index));
         return 0;
       end
-      if (event_queue[0] != data) begin
-        note = $sformatf("%s, expected %s", describe_event(data), describe_event(event_queue[0]));
-        return 0;
+
+      // Equal events of two templates with one handle
+      for (int k = 1; k < match.size(); k++) begin
+        tme_model other = copy();
+        other.consume(match[k]);
+        spawned.push_back(other);
       end
-      if (event_after[0] > dma_taken) begin
-        note = $sformatf("%s left while DMA write %0d of its %0d predecessors had not left (%s)",
-                         describe_event(data), dma_taken + 1, event_after[0],
-                         dma_queue.size() > 0 ? describe_dma(dma_queue[0]) : "none queued");
-        return 0;
-      end
-      void'(event_queue.pop_front());
-      void'(event_after.pop_front());
+      consume(match[0]);
       return 1;
     endfunction
 
@@ -331,7 +456,7 @@ package tme_ref;
       case (data[127:126])
         2'b01:   store(entry);
         2'b10:   cancel(entry);
-        default: push_event(error_event(CAUSE_BAD_OPCODE, 7'd0, 8'd0, 20'd0));
+        default: request_event(error_event(CAUSE_BAD_OPCODE, 7'd0, 8'd0, 20'd0));
       endcase
     endfunction
 
@@ -351,7 +476,7 @@ package tme_ref;
       end
 
       if (to_list && list.size() >= list_depth) begin
-        push_event(rejected_event(entry.base));
+        request_event(rejected_event(entry.base));
         return;
       end
       entry.age = age;
@@ -389,7 +514,7 @@ package tme_ref;
         list.delete(found_item);
       else if (found_bin >= 0)
         way_valid[found_bin][found_way] = 1'b0;
-      push_event(cancelled_event(found_item >= 0 || found_bin >= 0, entry.base));
+      request_event(cancelled_event(found_item >= 0 || found_bin >= 0, entry.base));
     endfunction
 
     // ----------------------------------------------------------------
@@ -409,18 +534,16 @@ package tme_ref;
       logic [23:0] tag        = data[86:63];
       logic [3:0]  fragments  = data[62:59];
       logic [7:0]  partition  = data[58:51];
-      logic [16:0] offset     = data[50:34];
       logic [19:0] payload    = data[33:14];
-      logic [12:0] length     = data[13:1];
       logic [5:0]  bin        = bin_of(context_id, rank, tag, seed);
       logic [31:0] oldest     = '1;
       int          found_way  = -1;
       int          found_item = -1;
-      int          handle;
-      receive_t    entry;
+      int          lowest     = -1;
+      int          choice [$];
 
       if (fragments == 0) begin
-        push_event(error_event(CAUSE_BAD_COUNT, 7'd0, partition, payload));
+        request_event(error_event(CAUSE_BAD_COUNT, 7'd0, partition, payload));
         return;
       end
 
@@ -435,13 +558,40 @@ package tme_ref;
         foreach (list[i])
           if (found_item < 0 && could_match(list[i], context_id, rank, tag)) found_item = i;
       if (found_way < 0 && found_item < 0) begin
-        push_event(unexpected_event(payload, rank, partition, fragments));
+        request_event(unexpected_event(payload, rank, partition, fragments));
         return;
       end
 
-      handle = lowest_free();
+      // The lowest handle free for certain, or a lower one freed in the window
+      for (int h = TEMPLATES - 1; h >= 0; h--)
+        if (!slot[h].valid && !bind_open[h]) lowest = h;
+      for (int h = 0; h < (lowest < 0 ? TEMPLATES : lowest); h++)
+        if (!slot[h].valid && bind_open[h]) choice.push_back(h);
+      choice.push_back(lowest);
+      for (int k = 1; k < choice.size(); k++) begin
+        tme_model other = copy();
+        other.bind_receive(data, found_way, found_item, choice[k]);
+        spawned.push_back(other);
+      end
+      bind_receive(data, found_way, found_item, choice[0]);
+    endfunction
+
+    function void bind_receive(logic [127:0] data, int found_way, int found_item, int handle);
+      logic [15:0] context_id = data[126:111];
+      logic [23:0] rank       = data[110:87];
+      logic [23:0] tag        = data[86:63];
+      logic [3:0]  fragments  = data[62:59];
+      logic [7:0]  partition  = data[58:51];
+      logic [16:0] offset     = data[50:34];
+      logic [19:0] payload    = data[33:14];
+      logic [12:0] length     = data[13:1];
+      logic [5:0]  bin        = bin_of(context_id, rank, tag, seed);
+      bit          any_source;
+      bit          out_of_range;
+      receive_t    entry;
+
       if (handle < 0) begin
-        push_event(error_event(CAUSE_NO_TEMPLATE, 7'd0, partition, payload));
+        request_event(error_event(CAUSE_NO_TEMPLATE, 7'd0, partition, payload));
         return;
       end
 
@@ -453,6 +603,10 @@ package tme_ref;
         list.delete(found_item);
       end
 
+      binds++;
+      owner[handle]           = binds;
+      bind_open[handle]       = 1'b0;
+      fragment_open[handle]   = 1'b0;
       slot[handle].valid      = 1'b1;
       slot[handle].base       = entry.base;
       slot[handle].size       = entry.size;
@@ -463,12 +617,14 @@ package tme_ref;
       slot[handle].tag        = tag;
       slot[handle].pointer    = 9'd0;
       outstanding[handle]     = {256{fragments}};
-      push_event(bind_event(7'(handle), entry.base));
-      if (entry.any_rank || entry.any_tag)
-        push_event(source_event(7'(handle), rank, tag));
 
-      if (partition > slot[handle].count) begin
-        push_event(error_event(CAUSE_PARTITION_RANGE, 7'd0, partition, payload));
+      any_source = entry.any_rank || entry.any_tag;
+      out_of_range = partition > slot[handle].count;
+      push_event(bind_event(7'(handle), entry.base), 1'b1, 1'b0, binds, 0, any_source || out_of_range);
+      if (any_source)
+        push_event(source_event(7'(handle), rank, tag), 1'b1, 1'b0, NO_OWNER, 0, out_of_range);
+      if (out_of_range) begin
+        request_event(error_event(CAUSE_PARTITION_RANGE, 7'd0, partition, payload));
         return;
       end
       count_fragment(handle, partition, offset, payload, length, 1'b1);
@@ -483,14 +639,21 @@ package tme_ref;
       logic [15:0] context_id = data[61:46];
       logic [23:0] rank       = data[45:22];
 
-      if (!slot[handle].valid)
-        push_event(error_event(CAUSE_BAD_HANDLE, handle, partition, payload));
-      else if (partition > slot[handle].count)
-        push_event(error_event(CAUSE_PARTITION_RANGE, handle, partition, payload));
+      if (!slot[handle].valid) begin
+        // A handle freed in the window may still refuse the fragment as extra
+        if (fragment_open[handle]) begin
+          tme_model other = copy();
+          other.fragment_event(error_event(CAUSE_EXTRA_FRAGMENT, handle, partition, payload));
+          spawned.push_back(other);
+          fragment_open[handle] = 1'b0;
+        end
+        fragment_event(error_event(CAUSE_BAD_HANDLE, handle, partition, payload));
+      end else if (partition > slot[handle].count)
+        fragment_event(error_event(CAUSE_PARTITION_RANGE, handle, partition, payload));
       else if (context_id != slot[handle].context_id || rank != slot[handle].rank)
-        push_event(error_event(CAUSE_SOURCE_MISMATCH, handle, partition, payload));
+        fragment_event(error_event(CAUSE_SOURCE_MISMATCH, handle, partition, payload));
       else if (outstanding[handle][partition * 4 +: 4] == 4'd0)
-        push_event(error_event(CAUSE_EXTRA_FRAGMENT, handle, partition, payload));
+        fragment_event(error_event(CAUSE_EXTRA_FRAGMENT, handle, partition, payload));
       else
         count_fragment(handle, partition, offset, payload, length, 1'b0);
     endfunction
@@ -513,16 +676,22 @@ package tme_ref;
       if (left != 0 || 9'(partition) != slot[handle].pointer)
         return;
 
-      // Pointer advance over the run of arrived partitions
+      // Pointer advance over the run of arrived partitions. This fragment's
+      // DMA write is the last of every partition reported.
       parts = int'(slot[handle].count) + 1;
       earlier = slot[handle].pointer;
       next = int'(partition) + 1;
       while (next < parts && outstanding[handle][next * 4 +: 4] == 4'd0)
         next++;
       slot[handle].pointer = 9'(next);
-      push_event(advance_event(next == parts, 7'(handle), earlier, 9'(next)));
-      if (next == parts)
-        slot[handle].valid = 1'b0;
+      push_event(advance_event(next == parts, 7'(handle), earlier, 9'(next)), 1'b0, 1'b0, owner[handle], dma_made,
+                 1'b0);
+      if (next == parts) begin
+        slot[handle].valid    = 1'b0;
+        freed_edge[handle]    = edge_now;
+        bind_open[handle]     = 1'b1;
+        fragment_open[handle] = 1'b1;
+      end
     endfunction
 
   endclass

@@ -65,32 +65,49 @@ package tme_score;
       candidate = kept;
     endfunction
 
+    function void limit();
+      merge();
+      if (candidate.size() > MOST_ORDERINGS)
+        failure = $sformatf("bench limit: more than %0d open orderings", MOST_ORDERINGS);
+    endfunction
+
+    // A model and the models it forked while it took one request
+    function void run_descriptor(tme_model one, logic [127:0] data, ref tme_model next [$]);
+      one.spawned.delete();
+      one.descriptor(data);
+      next.push_back(one);
+      foreach (one.spawned[k]) next.push_back(one.spawned[k]);
+      one.spawned.delete();
+    endfunction
+
     // Inputs taken at one edge; a posting and a descriptor at the same edge may go in either order.
-    function bit take_inputs(bit desc_fire, logic [127:0] desc_data, bit post_fire, logic [127:0] post_data);
-      if (desc_fire && post_fire) begin
-        tme_model next [$];
-        foreach (candidate[i]) begin
-          tme_model other = candidate[i].copy();
-          other.post(post_data);
-          other.descriptor(desc_data);
-          candidate[i].descriptor(desc_data);
+    function bit take_inputs(bit desc_fire, logic [127:0] desc_data, bit post_fire, logic [127:0] post_data,
+                             int unsigned clock_edge);
+      tme_model next [$];
+      foreach (candidate[i]) begin
+        candidate[i].at_edge(clock_edge);
+        if (desc_fire && post_fire) begin
+          tme_model posted_first = candidate[i].copy();
+          tme_model taken [$];
+          posted_first.post(post_data);
+          run_descriptor(posted_first, desc_data, next);
+          run_descriptor(candidate[i], desc_data, taken);
+          foreach (taken[k]) begin
+            taken[k].post(post_data);
+            next.push_back(taken[k]);
+          end
+        end else if (desc_fire)
+          run_descriptor(candidate[i], desc_data, next);
+        else if (post_fire) begin
           candidate[i].post(post_data);
-          next.push_back(other);
           next.push_back(candidate[i]);
-        end
-        candidate = next;
-        forks++;
-        merge();
-        if (candidate.size() > MOST_ORDERINGS) begin
-          failure = $sformatf("bench limit: more than %0d open orderings", MOST_ORDERINGS);
-          return 0;
-        end
-      end else if (desc_fire) begin
-        foreach (candidate[i]) candidate[i].descriptor(desc_data);
-      end else if (post_fire) begin
-        foreach (candidate[i]) candidate[i].post(post_data);
+        end else
+          next.push_back(candidate[i]);
       end
-      return 1;
+      if (desc_fire && post_fire) forks++;
+      candidate = next;
+      limit();
+      return failure == "";
     endfunction
 
     // Outputs that left at one edge
@@ -98,20 +115,30 @@ package tme_score;
       tme_model kept [$];
       string reason = "";
       foreach (candidate[i]) begin
-        bit good = 1;
-        if (cpl_fire) good = candidate[i].take_event(cpl_data);
-        if (good && dma_fire) good = candidate[i].take_dma(dma_data);
-        if (good)
-          kept.push_back(candidate[i]);
-        else if (reason == "")
-          reason = candidate[i].note;
+        tme_model group [$];
+        if (cpl_fire) begin
+          candidate[i].spawned.delete();
+          if (candidate[i].take_event(cpl_data))
+            group.push_back(candidate[i]);
+          else if (reason == "")
+            reason = candidate[i].note;
+          foreach (candidate[i].spawned[k]) group.push_back(candidate[i].spawned[k]);
+          candidate[i].spawned.delete();
+        end else
+          group.push_back(candidate[i]);
+        foreach (group[k])
+          if (!dma_fire || group[k].take_dma(dma_data))
+            kept.push_back(group[k]);
+          else if (reason == "")
+            reason = group[k].note;
       end
       if (kept.size() == 0) begin
         failure = reason;
         return 0;
       end
       candidate = kept;
-      return 1;
+      limit();
+      return failure == "";
     endfunction
 
     function bit idle();
@@ -120,11 +147,14 @@ package tme_score;
       return 0;
     endfunction
 
-    // Orderings still waiting for outputs that never came are dropped.
+    // Orderings still waiting for outputs that never came are dropped, and
+    // every handle freed earlier is free for certain.
     function bit settle();
       tme_model kept [$];
-      foreach (candidate[i])
+      foreach (candidate[i]) begin
+        candidate[i].close_all();
         if (candidate[i].idle()) kept.push_back(candidate[i]);
+      end
       if (kept.size() == 0) begin
         failure = $sformatf("outputs never left: %s", candidate[0].pending());
         return 0;

@@ -188,6 +188,7 @@ module tme_tb;
   int           desc_rise         = 0;
   int           dma_count         = 0;
   int           cpl_count         = 0;
+  logic [3:0]   last_cause        = '0;
 
   int           probe_number      = -1;
   int           probe_accept      = -1;
@@ -257,6 +258,7 @@ module tme_tb;
         fail($sformatf("mismatch: %s", board.failure));
       if (dma_fire) dma_count++;
       if (cpl_fire) cpl_count++;
+      if (cpl_fire && cpl_data[63:60] == EVENT_ERROR) last_cause = cpl_data[59:56];
 
       // Fence of a BIST start, once the request has crossed
       if (fence_asked) begin
@@ -272,7 +274,7 @@ module tme_tb;
       end
 
       // Inputs to the model
-      if ((desc_fire || post_fire) && !board.take_inputs(desc_fire, desc_item.data, post_fire, post_item.data))
+      if ((desc_fire || post_fire) && !board.take_inputs(desc_fire, desc_item.data, post_fire, post_item.data, cycle))
         fail(board.failure);
 
       // Stalls with no cause
@@ -559,6 +561,46 @@ module tme_tb;
     @(posedge tck);
   endtask
 
+  // Scans that stop in Pause-IR or Pause-DR after the first split bits
+  task automatic tap_ir_paused(logic [3:0] code, int split, output logic [3:0] captured);
+    bit out;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == split - 1 || i == 3, code[i], out);
+      captured[i] = out;
+      if (i == split - 1) tap_pause();
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_dr_paused(int bits, int split, logic [127:0] data_in, output logic [127:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == split - 1 || i == bits - 1, data_in[i], out);
+      data_out[i] = out;
+      if (i == split - 1) tap_pause();
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  // Exit1, Pause held for two steps, Exit2, back to Shift
+  task automatic tap_pause();
+    bit out;
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
   task automatic tap_instruction(logic [3:0] code);
     logic [3:0] captured;
     tap_ir(code, captured);
@@ -592,6 +634,9 @@ module tme_tb;
   // ==================================================================
   // Memory BIST
   // ==================================================================
+
+  int fault_macro   = -1;
+  int fault_address = 0;
 
   task automatic bist_request(bit level, int least, output bit earlier);
     logic [127:0] out;
@@ -735,6 +780,18 @@ module tme_tb;
     foreach (set[i]) take_handle(set[i]);
   endtask
 
+  // Receives of one context and rank with their own tags, one line and three partitions
+  function automatic void model_receives(ref tme_message set [$], input int number);
+    tme_message key = new(3, 1);
+    for (int i = 0; i < number; i++) begin
+      tme_message m = new(3, 1);
+      m.context_id = key.context_id;
+      m.rank = key.rank;
+      m.size = 11'd1;
+      set.push_back(m);
+    end
+  endfunction
+
   // Later fragments that rotate over the templates and stripe the four banks
   function automatic void stripe(tme_message set [$]);
     int number = set.size();
@@ -745,6 +802,19 @@ module tme_tb;
           int p = 4 * group + (j + j / number) % 4;
           if (set[t].left[p] > 0) void'(give_desc(set[t].later_data(p)));
         end
+  endfunction
+
+  // Eight partitions of eight templates over rotating banks, their first
+  // round and then their completing round, so that misses come in eights
+  function automatic void rotate(tme_message set [$]);
+    int number = set.size();
+    for (int group = 0; group < set[0].partitions() / 4; group++)
+      for (int turn = 0; turn < 4; turn++)
+        for (int round = 0; round < int'(set[0].fragments); round++)
+          for (int t = 0; t < number; t++) begin
+            int p = 4 * group + (t + turn) % 4;
+            if (set[t].left[p] > 0) void'(give_desc(set[t].later_data(p)));
+          end
   endfunction
 
   // Every fragment still owed, in random order
@@ -785,6 +855,15 @@ module tme_tb;
             void'(give_desc(later_fragment(7'(h), 8'(p), 17'($urandom), 20'($urandom), 13'($urandom),
                                            lead.slot[h].context_id, lead.slot[h].rank)));
     drain();
+  endtask
+
+  // A descriptor taken a number of edges after an earlier one, or later if desc_ready is low
+  task automatic give_after(int earlier, int gap, logic [127:0] data, output int number);
+    if (gap > 1) begin
+      while (desc_edge[earlier] < 0) @(negedge clk);
+      cycles(gap - 2);
+    end
+    number = give_desc(data);
   endtask
 
   task automatic give_together(logic [127:0] desc, logic [127:0] post);
@@ -857,19 +936,23 @@ module tme_tb;
   task automatic test_workload();
     tme_message four [$];
     tme_message eight [$];
+    tme_message bursts [$];
     int first;
     int middle;
     int last;
+    int burst_first;
+    int burst_last;
     real start_ns;
     real end_ns;
 
     bind_set(four, 4, 32, 2);
     bind_set(eight, 8, 32, 2);
+    bind_set(bursts, 8, 32, 2);
     @(negedge clk);
     first = desc_count;
     stripe(four);
     middle = desc_count;
-    stripe(eight);
+    rotate(eight);
     last = desc_count - 1;
     while (desc_edge[first] < 0) @(negedge clk);
     start_ns = $realtime;
@@ -882,6 +965,14 @@ module tme_tb;
     $display("FIGURE cycles_per_fragment_eight_templates %0.3f", per_item(middle, last));
     $display("FIGURE stream_start_ns %0.1f", start_ns);
     $display("FIGURE stream_end_ns %0.1f", end_ns);
+
+    // Runs of 32 map-cache misses exceed the stated miss density, so this
+    // rate is printed but not held to the target.
+    burst_first = desc_count;
+    stripe(bursts);
+    burst_last = desc_count - 1;
+    drain();
+    $display("FIGURE cycles_per_fragment_long_bursts %0.3f", per_item(burst_first, burst_last));
   endtask
 
   // ------------------------------------------------------------------
@@ -1217,6 +1308,8 @@ module tme_tb;
     tme_message t;
     tme_message u;
     tme_message spare;
+    int order [$];
+    logic [6:0] above [4] = '{7'h01, 7'h06, 7'h2A, 7'h55};
     int number;
     int next_handle;
     int after;
@@ -1232,6 +1325,19 @@ module tme_tb;
     void'(give_desc(x.later_data(2)));
     void'(give_desc(x.later_data(2)));
     drain();
+
+    // All 256 partitions, in order with one fragment each, then shuffled with two
+    set.delete();
+    others.delete();
+    bind_set(set, 1, 256, 1);
+    bind_set(others, 1, 256, 2);
+    for (int p = 1; p < 256; p++) order.push_back(p);
+    foreach (order[i]) void'(give_desc(set[0].later_data(order[i])));
+    for (int p = 0; p < 256; p++) order.push_back(p);
+    order.shuffle();
+    foreach (order[i]) void'(give_desc(others[0].later_data(order[i])));
+    drain();
+    others.delete();
 
     // One-fragment partitions at the bind and later
     for (int i = 0; i < 3; i++) begin
@@ -1255,11 +1361,67 @@ module tme_tb;
     void'(give_desc(ones[2].first_data(0)));
     drain();
 
+    // Every partition count from 1 to 64, one fragment each
+    for (int batch = 0; batch < 4; batch++) begin
+      set.delete();
+      for (int i = 0; i < 16; i++) begin
+        tme_message m = new(16 * batch + i + 1, 1);
+        set.push_back(m);
+        void'(give_post(m.post_data()));
+      end
+      drain();
+      foreach (set[i]) void'(give_desc(set[i].first_data(0)));
+      drain();
+      foreach (set[i])
+        if (!set[i].complete()) begin
+          take_handle(set[i]);
+          for (int p = 1; p < set[i].partitions(); p++) void'(give_desc(set[i].later_data(p)));
+        end
+      drain();
+    end
+
     // Six templates interleaved through the four-entry map cache
     bind_set(six, 6, 8, 2);
     @(negedge clk);
     stripe(six);
     drain();
+
+    // Binds that evict maps holding partitions above the pointer
+    set.delete();
+    others.delete();
+    bind_set(set, 4, 8, 2);
+    foreach (set[i])
+      for (int p = 1; p < 8; p++)
+        if (above[i][p - 1])
+          repeat (2) void'(give_desc(set[i].later_data(p)));
+    drain();
+    bind_set(others, 4, 8, 2);
+    foreach (set[i]) void'(give_desc(set[i].later_data(0)));
+    finish_all();
+    others.delete();
+
+    // Random completions of sixteen templates, with binds among them
+    set.delete();
+    others.delete();
+    bind_set(set, 8, 16, 2);
+    for (int i = 0; i < 8; i++) begin
+      tme_message m = new(16, 2);
+      others.push_back(m);
+      void'(give_post(m.post_data()));
+    end
+    drain();
+    foreach (others[i]) begin
+      scatter(set, 12);
+      void'(give_desc(others[i].first_data($urandom_range(15, 0))));
+    end
+    drain();
+    foreach (others[i]) begin
+      take_handle(others[i]);
+      set.push_back(others[i]);
+    end
+    scatter(set, 1000);
+    drain();
+    others.delete();
 
     // Two completions in a row of a template that is not cached
     set.delete();
@@ -1285,6 +1447,74 @@ module tme_tb;
     take_handle(u);
     if (u.handle != next_handle)
       fail("bench: the freed handle was not predicted");
+
+    // Protocol models, section 5.1: two completions of an evicted template
+    set.delete();
+    model_receives(set, 5);
+    foreach (set[i]) void'(give_post(set[i].post_data()));
+    drain();
+    foreach (set[i]) void'(give_desc(set[i].first_data(0)));
+    drain();
+    foreach (set[i]) take_handle(set[i]);
+    void'(give_desc(set[0].later_data(2)));
+    void'(give_desc(set[0].later_data(1)));
+    drain();
+    finish_all();
+
+    // A freed handle bound again at once, and after the window. Inside the
+    // window the bind may take the lowest handle that was already free, so
+    // the new template's fragments wait for its BIND there.
+    for (int gap = 1; gap <= FREE_WINDOW + 3; gap++) begin
+      set.delete();
+      bind_set(set, 1, 2, 2);
+      t = set[0];
+      u = new(2, 2);
+      void'(give_post(u.post_data()));
+      void'(give_desc(t.later_data(1)));
+      void'(give_desc(t.later_data(1)));
+      drain();
+      number = give_desc(t.later_data(0));
+      give_after(number, gap, u.first_data(1), after);
+      if (gap > FREE_WINDOW)
+        u.handle = t.handle;
+      else begin
+        drain();
+        take_handle(u);
+      end
+      void'(give_desc(u.later_data(0)));
+      void'(give_desc(u.later_data(1)));
+      void'(give_desc(u.later_data(0)));
+      drain();
+      $display("templates: bind %0d edges after the last fragment of handle %0d took handle %0d",
+               desc_edge[after] - desc_edge[number], t.handle, u.handle);
+    end
+
+    // Protocol models, section 5.2: completion behind its bind on a reused handle
+    set.delete();
+    model_receives(set, 6);
+    void'(give_post(set[0].post_data()));
+    drain();
+    void'(give_desc(set[0].first_data(1)));
+    drain();
+    take_handle(set[0]);
+    void'(give_desc(set[0].later_data(2)));
+    drain();
+    for (int i = 1; i < 5; i++) void'(give_post(set[i].post_data()));
+    drain();
+    for (int i = 1; i < 5; i++) void'(give_desc(set[i].first_data(0)));
+    drain();
+    void'(give_desc(set[0].later_data(0)));
+    drain();
+    void'(give_post(set[5].post_data()));
+    drain();
+    set[5].handle = board.lead().lowest_free();
+    if (set[5].handle != set[0].handle)
+      fail("bench: the freed handle is not the lowest free one");
+    void'(give_desc(set[5].first_data(0)));
+    void'(give_desc(set[5].later_data(1)));
+    drain();
+    void'(give_desc(set[5].later_data(2)));
+    finish_all();
 
     // All templates bound
     number = board.lead().free_templates();
@@ -1313,25 +1543,6 @@ module tme_tb;
     if (spare.handle != many[0].handle)
       fail("bench: the freed handle was not predicted");
     finish_all();
-
-    // A freed handle bound again at once
-    set.delete();
-    bind_set(set, 1, 2, 2);
-    t = set[0];
-    void'(give_desc(t.later_data(1)));
-    void'(give_desc(t.later_data(1)));
-    u = new(2, 2);
-    void'(give_post(u.post_data()));
-    drain();
-    next_handle = board.lead().lowest_free();
-    if (t.handle < next_handle) next_handle = t.handle;
-    u.handle = next_handle;
-    void'(give_desc(t.later_data(0)));
-    void'(give_desc(u.first_data(1)));
-    void'(give_desc(u.later_data(0)));
-    void'(give_desc(u.later_data(1)));
-    void'(give_desc(u.later_data(0)));
-    drain();
   endtask
 
   // ------------------------------------------------------------------
@@ -1435,6 +1646,7 @@ module tme_tb;
     tme_message m;
     tme_message r;
     int number;
+    int after;
 
     // BAD_OPCODE
     void'(give_post({2'b00, 126'($urandom)}));
@@ -1480,6 +1692,32 @@ module tme_tb;
     void'(give_desc(r.later_data(1)));
     drain();
 
+    // A handle named again in the edges after its TEMPLATE_DONE
+    for (int gap = 1; gap <= FREE_WINDOW + 3; gap++) begin
+      set.delete();
+      bind_set(set, 1, 2, 2);
+      r = set[0];
+      void'(give_desc(r.later_data(1)));
+      void'(give_desc(r.later_data(1)));
+      number = give_desc(r.later_data(0));
+      give_after(number, gap, r.later_data(1), after);
+      drain();
+      $display("errors: handle named %0d edges after the last fragment of its template, cause %0d",
+               desc_edge[after] - desc_edge[number], last_cause);
+    end
+
+    // Protocol models, section 5.3: extra fragment of a finishing template
+    set.delete();
+    bind_set(set, 1, 1, 2);
+    r = set[0];
+    number = give_desc(r.later_data(0));
+    give_after(number, 2, r.later_data(0), after);
+    drain();
+    $display("errors: extra fragment %0d edges after the last one, cause %0d", desc_edge[after] - desc_edge[number],
+             last_cause);
+    void'(give_desc(r.later_data(0)));
+    drain();
+
     // PARTITION_RANGE on a first fragment keeps the template
     m = new(2, 2);
     void'(give_post(m.post_data()));
@@ -1509,16 +1747,6 @@ module tme_tb;
     void'(give_desc(many[number + 1].first_data(0)));
     void'(give_desc(many[number].first_data(0)));
     finish_all();
-
-    // A handle named at once after its TEMPLATE_DONE
-    set.delete();
-    bind_set(set, 1, 2, 2);
-    r = set[0];
-    void'(give_desc(r.later_data(1)));
-    void'(give_desc(r.later_data(1)));
-    void'(give_desc(r.later_data(0)));
-    void'(give_desc(r.later_data(0)));
-    drain();
   endtask
 
   // ------------------------------------------------------------------
@@ -1717,6 +1945,16 @@ module tme_tb;
     if (out[0] != 1'b0)
       fail("BIST_CTRL captured 1 before any request");
     bist_check("before any run", 1'b0, -1, 8'h00);
+    tap_ir_paused(IR_BYPASS, 2, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("the instruction register captured %b through Pause-IR, expected 0001", captured));
+    tap_dr_paused(16, 5, {112'h0, 16'hC3A5}, out);
+    if (out[15:0] != 16'h874A)
+      fail($sformatf("BYPASS through Pause-DR shifts %h for C3A5, expected 874A", out[15:0]));
+    tap_ir_paused(IR_IDCODE, 3, captured);
+    tap_dr_paused(32, 13, 128'h0, out);
+    if (out[31:0] != IDCODE)
+      fail($sformatf("IDCODE through Pause-DR reads %h, expected %h", out[31:0], IDCODE));
     tap_logic_reset();
     idcode_check("after five TMS ones");
     @(negedge clk);
@@ -1816,7 +2054,7 @@ module tme_tb;
     desc_queue.delete();
     post_queue.delete();
     wait_fence_end(6000);
-    bist_check("after the run", 1'b1, -1, 8'h00);
+    bist_check("after the run", 1'b1, fault_macro, 8'(fault_address));
     outputs(100, 100);
     gaps(0, 0);
     drain();
@@ -1852,8 +2090,9 @@ module tme_tb;
     bist_start(BIST_LEAST);
     cycles(60);
     outputs(100, 100);
+    bist_check("during a second run", 1'b0, -1, 8'h00);
     wait_fence_end(6000);
-    bist_check("after a run that discarded a waiting DMA write", 1'b1, -1, 8'h00);
+    bist_check("after a run that discarded a waiting DMA write", 1'b1, fault_macro, 8'(fault_address));
     void'(give_desc(set[0].later_data(1)));
     set.delete();
     bind_set(set, 2, 4, 2);
@@ -1879,33 +2118,30 @@ module tme_tb;
 
   task automatic test_bist_fault();
     tme_message set [$];
-    string planted;
-    int macro_index = -1;
-    int address = 0;
-    string names [12] = '{"u_bucket0", "u_bucket1", "u_template0", "u_template1", "u_arrival0", "u_arrival1",
-                          "u_arrival2", "u_arrival3", "u_counter0", "u_counter1", "u_counter2", "u_counter3"};
 
-    if (!$value$plusargs("stuck=%s", planted))
+    if (fault_macro < 0)
       fail("bench: the fault run needs +stuck=NAME:ADDR:BIT:VALUE");
-    foreach (names[i]) begin
-      string prefix = {names[i], ":"};
-      if (planted.len() > prefix.len() && planted.substr(0, prefix.len() - 1) == prefix) begin
-        string rest = planted.substr(prefix.len(), planted.len() - 1);
-        macro_index = i;
-        address = rest.atoi();
-      end
-    end
-    if (macro_index < 0)
-      fail($sformatf("bench: no macro named in +stuck=%s", planted));
 
     bind_set(set, 3, 8, 2);
     scatter(set, 20);
     drain();
     bist_start(BIST_LEAST);
     wait_fence_end(6000);
-    bist_check("with a planted fault", 1'b1, macro_index, 8'(address));
+    bist_check("with a planted fault", 1'b1, fault_macro, 8'(fault_address));
     set.delete();
     bind_set(set, 3, 8, 2);
+    stripe(set);
+    drain();
+
+    // A second run finds the fault again
+    bist_stop();
+    bist_start(BIST_LEAST);
+    cycles(200);
+    bist_check("during a second run", 1'b0, -1, 8'h00);
+    wait_fence_end(6000);
+    bist_check("after a second run", 1'b1, fault_macro, 8'(fault_address));
+    set.delete();
+    bind_set(set, 2, 4, 2);
     stripe(set);
     drain();
   endtask
@@ -1925,7 +2161,27 @@ module tme_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_ready(400);
+    find_planted_fault();
     find_list_depth();
+  endtask
+
+  // Macro and word of a fault planted in the SRAM models, if any
+  task automatic find_planted_fault();
+    string planted;
+    string names [12] = '{"u_bucket0", "u_bucket1", "u_template0", "u_template1", "u_arrival0", "u_arrival1",
+                          "u_arrival2", "u_arrival3", "u_counter0", "u_counter1", "u_counter2", "u_counter3"};
+    if (!$value$plusargs("stuck=%s", planted))
+      return;
+    foreach (names[i]) begin
+      string prefix = {names[i], ":"};
+      if (planted.len() > prefix.len() && planted.substr(0, prefix.len() - 1) == prefix) begin
+        string rest = planted.substr(prefix.len(), planted.len() - 1);
+        fault_macro = i;
+        fault_address = rest.atoi();
+      end
+    end
+    if (fault_macro < 0)
+      fail($sformatf("bench: no macro named in +stuck=%s", planted));
   endtask
 
   // Wildcard postings past the deepest list, whose REJECTED events leave one ordering
