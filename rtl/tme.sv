@@ -254,8 +254,7 @@ module tme
   logic                            update_valid;
   logic [1:0]                      update_op;
   logic [63:0]                     update_word;
-  logic [255:0]                    map_in;
-  logic [255:0]                    map_out;
+  logic [255:0]                    arrived_map;
 
   // Egress
   logic                            dma_skip;
@@ -466,6 +465,7 @@ module tme
     .fragment_entry       (later_entry),
     .queue_count          (queue_count),
     .event_count          (event_count),
+    .event_waiting        (event_enqueue),
     .bank_ce              (arrival_ce),
     .bank_we              (arrival_we),
     .bank_addr            (arrival_addr),
@@ -476,8 +476,7 @@ module tme
     .update_valid         (update_valid),
     .update_op            (update_op),
     .update_word          (update_word),
-    .map_in               (map_in),
-    .map_out              (map_out),
+    .arrived_map          (arrived_map),
     .release_valid        (release_valid)
   );
 
@@ -490,8 +489,7 @@ module tme
     .update_valid   (update_valid),
     .update_op      (update_op),
     .update_word    (update_word),
-    .map_in         (map_in),
-    .map_out        (map_out),
+    .arrived_map    (arrived_map),
     .release_valid  (release_valid),
     .release_handle (release_handle),
     .event_valid    (event_enqueue),

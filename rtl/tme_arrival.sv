@@ -17,8 +17,9 @@ module tme_arrival
   input  queue_entry_t       fragment_entry,
   output logic [3:0]         queue_count,
 
-  // Event queue occupancy
+  // Event queue occupancy and the completion unit's event register
   input  logic [3:0]         event_count,
+  input  logic               event_waiting,
 
   // Arrival banks
   output logic [3:0]         bank_ce,
@@ -33,8 +34,7 @@ module tme_arrival
   output logic               update_valid,
   output logic [1:0]         update_op,
   output logic [63:0]        update_word,
-  output logic [255:0]       map_in,
-  input  logic [255:0]       map_out,
+  output logic [255:0]       arrived_map,
   input  logic               release_valid
 );
 
@@ -138,13 +138,14 @@ module tme_arrival
 
   logic         stage_r_valid;
   logic [1:0]   stage_r_op;
-  logic [63:0]  stage_r_word;
+  map_request_t stage_r_word;
   logic [1:0]   stage_r_slot;
 
   logic         stage_b_valid;
   logic [1:0]   stage_b_op;
-  logic [63:0]  stage_b_word;
+  map_request_t stage_b_word;
   logic [1:0]   stage_b_slot;
+  logic [255:0] stage_b_map;
 
   assign head_request = map_request_t'(head_entry.word);
 
@@ -181,7 +182,7 @@ module tme_arrival
   assign allocate      = (head_entry.op == OP_INSTALL) || (head_entry.op == OP_COMPLETE && hit == 4'd0);
   assign write_back    = allocate && slot_valid[victim];
   assign banks_reading = stage_r_valid && stage_r_op == OP_MISS;
-  assign event_room    = ({1'b0, event_count} + 5'(stage_r_valid) + 5'(stage_b_valid)) < 5'd8;
+  assign event_room    = ({1'b0, event_count} + 5'(stage_r_valid) + 5'(stage_b_valid) + 5'(event_waiting)) < 5'd8;
 
   // The banks are read in stage R, so a write-back waits one cycle
   // behind a miss. That gives one miss per two cycles.
@@ -209,7 +210,7 @@ module tme_arrival
   end
 
   // ====================================================================
-  // Stage R: bank read of a miss
+  // Stage R: bank read of a miss, map of a hit
   // ====================================================================
 
   always_comb begin
@@ -242,11 +243,40 @@ module tme_arrival
     end
   end
 
+  // A hit takes its map at the edge into stage B, with its own bit
+  // already set. The map that stage B writes at the same edge is
+  // forwarded, because back-to-back completions of one template must
+  // see each other's bits.
+  logic         stage_b_writes;
+  logic [255:0] stage_r_bit;
+  logic [255:0] stage_r_map;
+
+  assign stage_b_writes = stage_b_valid && stage_b_op != OP_EVENT;
+
+  // Bit that a completion, or an install with its own partition, sets
+  always_comb begin
+    stage_r_bit = '0;
+    if (stage_r_op == OP_COMPLETE || stage_r_op == OP_MISS || (stage_r_op == OP_INSTALL && stage_r_word.own)) begin
+      stage_r_bit[stage_r_word.partition] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (stage_r_op != OP_COMPLETE) begin
+      stage_r_map = stage_r_bit;
+    end else if (stage_b_writes && stage_b_slot == stage_r_slot) begin
+      stage_r_map = arrived_map | stage_r_bit;
+    end else begin
+      stage_r_map = slot_map[stage_r_slot] | stage_r_bit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage_r_valid) begin
       stage_b_op   <= stage_r_op;
       stage_b_word <= stage_r_word;
       stage_b_slot <= stage_r_slot;
+      stage_b_map  <= stage_r_map;
     end
   end
 
@@ -254,19 +284,17 @@ module tme_arrival
   // Stage B: map to the completion unit
   // ====================================================================
 
+  // The registered map of a miss holds just its own bit, and word T of
+  // the four banks is gathered onto it
   always_comb begin
-    map_in = '0;
-    case (stage_b_op)
-      OP_COMPLETE: map_in = slot_map[stage_b_slot];
-      OP_MISS: begin
-        for (int b = 0; b < 4; b++) begin
-          for (int q = 0; q < 64; q++) begin
-            map_in[4*q + b] = bank_rdata[b][q];
-          end
+    arrived_map = stage_b_map;
+    if (stage_b_op == OP_MISS) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int q = 0; q < 64; q++) begin
+          arrived_map[4*q + b] = stage_b_map[4*q + b] || bank_rdata[b][q];
         end
       end
-      default: map_in = '0;
-    endcase
+    end
   end
 
   assign update_valid = stage_b_valid;
@@ -309,8 +337,8 @@ module tme_arrival
   end
 
   always_ff @(posedge clk) begin
-    if (stage_b_valid && stage_b_op != OP_EVENT) begin
-      slot_map[stage_b_slot] <= map_out;
+    if (stage_b_writes) begin
+      slot_map[stage_b_slot] <= arrived_map;
     end
   end
 

@@ -66,11 +66,15 @@ module tme_template
 
   logic [127:0] bound;
   logic [7:0]   first_free;
+  logic         released;
 
+  // The count feeds only the STATUS register, so it takes a release one
+  // cycle late to keep the release off its adder.
   always_ff @(posedge clk) begin
     if (core_clear) begin
       bound      <= '0;
       free_count <= 8'd128;
+      released   <= 1'b0;
     end else begin
       if (bind_write) begin
         bound[bind_handle] <= 1'b1;
@@ -78,7 +82,8 @@ module tme_template
       if (release_valid) begin
         bound[release_handle] <= 1'b0;
       end
-      free_count <= free_count - 8'(bind_write) + 8'(release_valid);
+      free_count <= free_count - 8'(bind_write) + 8'(released);
+      released   <= release_valid;
     end
   end
 
