@@ -358,11 +358,15 @@ A partition that arrives above the pointer produces no event. After
 TEMPLATE_DONE the handle is free and may be bound again. A later
 fragment that names it before that bind is refused with BAD_HANDLE.
 
-The handle is freed within five cycles of the edge that accepted the
-template's last fragment. Within that window two outcomes are free. A
-bind may take the handle or the lowest handle that was already free,
-and a later fragment that names the handle is refused with either
-EXTRA_FRAGMENT or BAD_HANDLE.
+The handle is freed when the engine produces the template's
+TEMPLATE_DONE event. With the arrival path idle and the event output
+ready, that is five cycles after the edge that accepted the template's
+last fragment. Earlier arrivals waiting in the arrival path delay it,
+and it is free at the latest when TEMPLATE_DONE is transferred. From
+the edge that accepted the last fragment until then, two outcomes are
+free. A bind may take the handle or the lowest handle that was already
+free, and a later fragment that names the handle is refused with
+either EXTRA_FRAGMENT or BAD_HANDLE.
 
 8.3 Order of the outputs
 ------------------------
