@@ -17,7 +17,11 @@ the specification or the reason for none, and the test or run that
 covers it. A serious finding gives a wrong output, a lost or early
 event, a missed target or a failed sign-off check. A minor finding
 leaves a gap in timing, test or budgeting that would show up later.
-The status of each covering run is recorded in ``runs/``.
+The last column names the bench runs, the Murphi models and the
+sign-off checks that cover each case. On 2026-12-22, at commit
+``684db17``, the twelve bench runs passed on the RTL in
+``signoff run signoff/tme.toml --only lock,design,bench``. The sign-off
+checks named here had not been run then.
 
 2. Findings
 ===========
@@ -32,7 +36,7 @@ The findings are listed below.
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by
+     - Test or run
    * - R1
      - Two fragments of one partition accepted two cycles apart. The
        counter was written back in cycle 3, where the second fragment
@@ -60,8 +64,7 @@ The findings are listed below.
      - The project models all three macro types, overwriting on a
        write, with defined read data after a write and X after a cycle
        with ``ce_in`` low.
-     - Every testbench run on RTL and netlists, ``bist`` and
-       ``bist_fault`` on the final netlist
+     - All twelve bench runs, sign-off ``gatesim``
    * - R4
      - A bind whose own partition had one fragment wrote that count as
        zero and set no bit. The pointer never passed the partition and
@@ -69,7 +72,7 @@ The findings are listed below.
      - serious
      - The bind installs the map with its own bit set and passes the
        partition to the completion unit.
-     - ``templates``, ``model/pipeline.m``
+     - ``templates``, ``latency``, ``model/pipeline.m``
    * - R5
      - The last arrival word of a finished template waited in a bank
        write buffer while its handle was bound again. The buffer then
@@ -77,10 +80,9 @@ The findings are listed below.
        their data.
      - serious
      - The bank write buffers are removed. A four-entry write-back map
-       cache holds the active maps, a bind installs a zero map marked
-       dirty, and a finished template's entry is dropped.
-     - ``model/pipeline.m`` with handle reuse, ``templates`` (a freed
-       handle bound again at once)
+       cache holds the active maps, a bind installs a zero map, and a
+       finished template's slot is dropped.
+     - ``model/pipeline.m``, ``templates``
    * - R6
      - Two templates alternating in bank order, with completions back
        to back. Every completion gathered all four banks and the
@@ -88,8 +90,7 @@ The findings are listed below.
      - serious
      - The map cache serves the completions of up to four templates
        without a bank access. More templates are covered by R21.
-     - ``workload`` (``cycles_per_fragment``, four templates
-       interleaved)
+     - ``workload`` (``cycles_per_fragment``)
    * - R7
      - One long-lived wildcard receive followed by 16 specific
        postings. All went to the list, and ``post_ready`` fell while
@@ -113,15 +114,14 @@ The findings are listed below.
      - Four-phase handshakes that reset to idle, a level BIST request,
        held data outside the ring reset, and receivers that load their
        synchronized input while in reset.
-     - ``resets`` (TAP reset after a run, ring and core reset in
-       mid-write), sign-off crossing check
+     - ``resets``, sign-off ``crossings``
    * - R10
      - The template read and the 8 by 11 bit multiply in one cycle came
        to 950 to 1,150 ps against 1,058 ps.
      - serious
      - The template fields are registered in cycle 2, multiplied in
        cycle 3 and added in cycle 4. ``dma_valid`` stays in cycle 5.
-     - Placed timing at SS, ``latency`` (``dma_latency_cycles``)
+     - ``latency`` (``dma_latency_cycles``), sign-off ``slack``
    * - R11
      - About 28 mW over 32,600 um2 with each bump as a point source
        came to about 2.7% overall and 3.2% over the bank cluster,
@@ -130,7 +130,7 @@ The findings are listed below.
      - Each bump feeds over its pad footprint, M7 is denser over the
        bank cluster, M8 and M9 are wide meshes, and the grid is
        analysed with the macro power before placement.
-     - Early IR run of the grid, sign-off ``ir`` at SS
+     - Early IR run of the grid, sign-off ``ir``
    * - R12
      - A BIST start during traffic, or an abort after the second
        element, left the macros out of step with the flops.
@@ -144,7 +144,7 @@ The findings are listed below.
        timed its paths to the collar muxes.
      - minor
      - The BIST select is left free in bist mode.
-     - Timing in bist mode at SS and FF
+     - Sign-off ``slack`` in bist mode
    * - R14
      - With ``dma_ready`` low for ten cycles and ``cpl_ready`` high, a
        PARTITIONS_READY event left while the partition's last write was
@@ -158,17 +158,18 @@ The findings are listed below.
        times that. About 7,600 hold buffers on macro inputs appear
        after the clock tree, more than the wildcard list can take back.
      - minor
-     - The bar of 144,000 synthesized cells is stated, and
-       ``WILDCARD_ENTRIES`` is set from the placed count and checked
-       again after routing.
-     - Cell counts of the synthesis, placement and routing runs
+     - The bar of 144,000 synthesized cells is stated. After the first
+       synthesis ``WILDCARD_ENTRIES`` was set to 8, its lowest value,
+       and the count stays above the plan.
+     - ``runs/r01_first_synthesis.rst``, sign-off ``size``
    * - R16
      - Two completions in succession for a template that was not
-       cached. The second gathered the stale map from the banks before
-       the first was installed, and one arrival bit was lost.
+       cached, or a completion close behind its bind on a reused handle.
+       The later one gathered a stale bank word, and an arrival bit was
+       lost.
      - serious
-     - A completion for a template with a miss in flight, or for the
-       victim being written back, waits until the map is installed.
+     - A missing template gets its slot in the look-up cycle, so the
+       later completion hits it and reads the map after the first.
      - ``model/pipeline.m``, ``templates``
    * - R17
      - Case analysis fixed the output of the BIST select flop in shift.
@@ -176,7 +177,7 @@ The findings are listed below.
        scan flop was lost.
      - serious
      - The BIST select is held by case analysis in func only.
-     - Timing in shift mode with the link timed, scan shift simulation
+     - Sign-off ``slack`` in shift mode, scan shift simulation
    * - R18
      - The asynchronous assertion of ``rst_n`` reached synchronous
        flops and the ready outputs without any timing check.
@@ -184,7 +185,7 @@ The findings are listed below.
      - Both edges of each reset are synchronized, only the registered
        reset drives flops and readies, and a minimum pulse width of four
        cycles is specified.
-     - ``resets``, sign-off crossing check
+     - ``resets``, sign-off ``crossings``
    * - R19
      - Descriptors in flight when a BIST run started read the macros
        after the collars had switched, and their DMA writes went to
@@ -193,7 +194,7 @@ The findings are listed below.
      - The core is cleared at the start, one cycle before the collars
        switch. Readies and output valids stay low until the run ends,
        and the bins are cleared before the readies rise.
-     - ``bist``, with a fragment held by ``dma_ready`` low at the start
+     - ``bist``
    * - R20
      - A cancel and a bind on one receive. The host could not tell which
        had won and whether the buffer was still in use.
@@ -201,13 +202,13 @@ The findings are listed below.
      - Every cancel is answered with CANCELLED, saying whether a receive
        was removed and naming it by its base. It leaves after the BIND
        of an earlier bind.
-     - ``matching``
+     - ``matching``, ``model/messages.m``
    * - R21
      - More than four templates interleaved. Every completion missed
        the map cache, and the stream fell below one fragment per cycle.
      - serious
-     - A completion queue of eight entries, and misses pipelined at one
-       every two cycles. The rate with one fragment per partition is
-       stated as 2.0 cycles per fragment.
-     - ``workload`` with eight templates interleaved
-       (``cycles_per_fragment_eight_templates``)
+     - A completion queue of eight entries, and misses at one every two
+       cycles. The rate of 1.0 is stated for streams within a bound of
+       misses, and longer bursts are a stated limit.
+     - ``workload`` (``cycles_per_fragment_eight_templates``,
+       ``cycles_per_fragment_long_bursts``)

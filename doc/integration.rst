@@ -88,9 +88,6 @@ The budgets that the chip must meet are listed below.
    Every port in shift          tester        4 ns         4 ns
    ===========================  ============  ===========  ============
 
-The parser may drive ``desc_*`` straight from its logic, since the
-block puts the descriptor into a capture register at its west edge.
-
 4. Resets
 =========
 
@@ -122,7 +119,25 @@ bypass the reset synchronizers. The order of the three releases is
 free. A CONTROL value other than the default must be written again
 after every core reset.
 
-5. Pins and layers
+5. Data ports
+=============
+
+The four valid/ready ports follow the Meizhou-TME interface
+specification, sections 2 to 6. The parser may drive ``desc_*`` straight
+from its logic, since the block puts the descriptor into a capture
+register at its west edge. Every ready output is a register, and
+``dma_ready`` and ``cpl_ready`` drive only the output registers' load
+selects and queue pointers inside the block.
+
+An event never leaves ahead of a DMA write produced before it. The DMA
+engine must therefore accept writes without waiting for a completion
+event, or both ports stop. With ``dma_ready`` low, events stay behind
+the waiting writes, and ``desc_ready`` falls once the block's nine DMA
+credits are used and its skid buffer is full. With ``cpl_ready`` low,
+both ``desc_ready`` and ``post_ready`` fall once the eight-entry event
+queue and the completion queue behind it are full.
+
+6. Pins and layers
 ==================
 
 The pins are placed on the sides of the data flow. They are listed
@@ -144,7 +159,7 @@ The exact pin positions and layers are those of the LEF. Signals inside
 the block use M2 to M7. M8 and M9 carry power from the bumps over the
 whole block, so no chip signal can be routed across it.
 
-6. Power
+7. Power
 ========
 
 VDD and VSS reach the block from bumps on a 48 um grid, alternating, so
@@ -162,10 +177,10 @@ in the rest of the chip's limit. The block's heavier load is expected
 to be its memory BIST run. The estimated load and current per bump are
 given in the Meizhou-TME specification, section 15.
 
-7. Test access
+8. Test access
 ==============
 
-7.1 Scan
+8.1 Scan
 --------
 
 Scan runs through the TAP. The SCAN instruction holds test mode, which
@@ -187,7 +202,7 @@ and ``ring_rst_n`` directly. A scan session follows the steps below:
 The sixteen chains have their own ``scan_in`` and ``scan_out`` ports. In
 functional operation ``scan_en`` must be low.
 
-7.2 Memory BIST
+8.2 Memory BIST
 ---------------
 
 A BIST run tests all twelve macros at the ``clk`` rate, so ``clk`` must
@@ -209,9 +224,11 @@ A run is fenced from traffic. Both readies are low from the start until
 the run has ended and the bins have been cleared again, about 2,670
 ``clk`` cycles, and traffic in flight at the start is discarded. The
 NIC must hold its traffic, or accept its loss, while a run is in
-progress.
+progress. The applied configuration is kept across a run. A core reset
+clears the results, so BIST_STATUS must be read before ``rst_n`` is
+asserted.
 
-8. Configuration
+9. Configuration
 ================
 
 The block is configured through a daisy-chained register ring on
@@ -224,8 +241,8 @@ master taking hop count 0. Both instances return the same RING_ID, so
 the chip addresses them by their positions alone. The ring ports run on
 ``ring_clk`` alone and need no relation to ``clk``.
 
-9. Two engines
-==============
+10. Two engines
+===============
 
 The NIC places the same block twice, one instance for each 400G port.
 The instances share no logic and have their own ports. The points that
@@ -245,7 +262,7 @@ concern both are listed below.
    Scan                 Sixteen chains each. The chip may route all 32 or join them, with
                         both instances clocked from one tester timing in shift.
    Power                Each instance is fed from the bumps over it and has its own share of
-                        the drop, as in section 6.
+                        the drop, as in section 7.
    Placement            Each instance must have its pads on the bump grid. The parser side
                         is west, so a mirrored instance puts it on the east.
    ===================  =====================================================================

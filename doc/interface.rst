@@ -366,7 +366,9 @@ and it is free at the latest when TEMPLATE_DONE is transferred. From
 the edge that accepted the last fragment until then, two outcomes are
 free. A bind may take the handle or the lowest handle that was already
 free, and a later fragment that names the handle is refused with
-either EXTRA_FRAGMENT or BAD_HANDLE.
+either EXTRA_FRAGMENT or BAD_HANDLE. Once a bind has taken the handle,
+a later fragment accepted after that bind is checked against the new
+template.
 
 8.3 Order of the outputs
 ------------------------

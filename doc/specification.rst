@@ -18,34 +18,40 @@ partition and becomes one DMA write. A pointer for each template runs
 over the partitions that have arrived, so the host is told of ready
 partitions strictly in order.
 
-The block is one flat ASAP7 hard macro of about 48,000 placed cells and
-twelve SRAM macros, clocked at 850 MHz. The NIC carries it twice. What
-is seen at its ports and registers is given in the Meizhou-TME interface
-specification. This document gives the design behind it, the floorplan
-and clocking, and the sizes and margins that follow from them.
+The block is one flat ASAP7 hard macro with twelve SRAM macros, clocked
+at 850 MHz, and was planned at about 48,000 placed cells (section 17
+gives the count as built). The NIC carries it twice. What is seen at its
+ports and registers is given in the Meizhou-TME interface
+specification, which is binding where the two documents differ. This
+document gives the design behind it, the floorplan and clocking, and
+the sizes and margins that follow from them.
 
-The data flow runs from west to east, as shown below.
+The data flow runs from west to east, as shown below. Every item that
+produces an event passes the completion queue, so the events leave in
+the order of that queue.
 
 .. code-block:: text
 
      north: post_*
            |
            v
-     +-----------+  write   +-----------+    +-----------+
-     | posting,  |--------->| template  |--->| address   |------------------+
-     | bind,     |          | store     |    | unit      |                  |
-     | buckets,  |          +-----------+    +-----------+                  v
-     | list      |                ^                                +-------------+
-     +-----------+                | read                           | DMA queue   |--> dma_*
-           ^                      |                                +-------------+
-           |                      |                                       | order
-     +-----------+                |                                       v
-     | ingress,  |----------------+                                +-------------+
-     | capture,  |    +---------+   +------------+   +----------+  | event queue |--> cpl_*
-     | decode    |--->| counter |-->| completion |-->| arrival, |->|             |
-     +-----------+    | banks   |   | queue      |   | pointers |  +-------------+
-           ^          +---------+   +------------+   +----------+
-     west: desc_*                                                             east
+     +-----------+  write   +----------+    +---------+             +-----------+
+     | posting,  |--------->| template |--->| address |------------>| DMA queue |--> dma_*
+     | bind,     |          | store    |    | unit    |             +-----------+
+     | buckets,  |          +----------+    +---------+                   | order
+     | list      |               ^                                        v
+     +-----------+               | read                             +-----------+
+       ^      |                  |                                  | event     |--> cpl_*
+       |      +------------------|-----------------------+          | queue     |
+       |        events, installs |                       |          +-----------+
+       |                         |                       v                ^
+     +-----------+               |   +---------+   +------------+   +-----------+
+     | ingress,  |---------------+-->| counter |-->| completion |-->| map cache,|
+     | capture,  |                   | banks   |   | queue      |   | pointers  |
+     | skid      |                   +---------+   +------------+   +-----------+
+     +-----------+
+           ^
+     west: desc_*                                                               east
 
 2. Units
 ========
@@ -58,17 +64,23 @@ module in its own file.
    ===============  ====================  ================================================
    Unit             Module                Function
    ===============  ====================  ================================================
-   Ingress          ``tme_ingress``       Capture register, two-entry skid buffer, decode,
-                                          resource scheduling
-   Posting          ``tme_post``          Posting intake, bin insert, list insert, cancel
-   Bind matcher     ``tme_bind``          Hash, four-way and list compare, oldest match,
-                                          handle allocation
-   Template store   ``tme_template``      128 templates of 128 bits, free list
-   Counter unit     ``tme_counter``       Four counter banks, read-modify-write of counts
-   Arrival unit     ``tme_arrival``       Completion queue, four arrival banks, map cache
-   Completion unit  ``tme_complete``      Pointers, mask and find-first-zero, events
-   Address unit     ``tme_address``       DMA address and write
+   Ingress          ``tme_ingress``       Capture register, two-entry skid buffer, issue
+                                          rules, credits
+   Posting          ``tme_post``          Posting intake, bin insert, list insert, cancel,
+                                          bin hash and the list and way comparators that
+                                          the bind matcher shares
+   Bind matcher     ``tme_bind``          Oldest-match choice, bin write-back, template
+                                          and install of a bind, bin clear
+   Template store   ``tme_template``      128 templates of 128 bits, bound flags, free
+                                          list, checks of a later fragment
+   Counter unit     ``tme_counter``       Four counter banks with one shared modify
+                                          datapath
+   Address unit     ``tme_address``       Partition offset and DMA write
+   Arrival unit     ``tme_arrival``       Completion queue, map cache, four arrival banks
+   Completion unit  ``tme_complete``      Pointers, find-first-zero, events, release
    Output stage     ``tme_egress``        DMA and event queues to the east ports
+   Find-first-zero  ``tme_first_zero``    Lowest zero bit, for the pointers and the free
+                                          list
    Ring node        ``tme_ring``          Ring frames, registers, crossings to the core
    TAP              ``tme_tap``           IEEE 1149.1 controller and data registers
    Memory BIST      ``tme_mbist``         March C- sequencers, compare, fence
@@ -84,7 +96,8 @@ module in its own file.
 Edge 0 is the clock edge at which a descriptor is accepted, and cycle N
 is the cycle that ends at edge N. The work of a cycle is registered at
 its closing edge. A valid output that is high in cycle N can transfer
-at edge N.
+at edge N. The cycles below hold when the descriptor issues at once,
+the completion queue is empty and the outputs are ready.
 
 3.1 Later fragment
 ------------------
@@ -98,33 +111,37 @@ section 4.2.
    =====  ====================================================================
    Cycle  Work
    =====  ====================================================================
-   1      The capture register addresses counter bank ``p[1:0]`` and word
-          ``T`` of both template macros. The valid bit of ``T`` is read from
-          flops.
-   2      The counter nibble is selected, decremented, tested for zero and
-          written back to the same word. The template fields are registered
-          and the fragment is checked. A fragment that fails a check writes
-          no counter.
-   3      The partition offset is multiplied (8 by 11 bits). A partition
-          whose count reached zero looks up the map cache, straight from the
-          counter stage when the completion queue is empty. On a hit the
-          completion unit sets the bit, masks below ``pointer[T]`` and finds
-          the first zero.
-   4      The DMA address is added (base, product, byte offset) and written
-          to the DMA queue. A hit registers its event. A miss writes back a
-          dirty victim, or gathers word ``T`` of the four arrival banks when
-          the victim is clean.
-   5      ``dma_valid`` is high. A clean miss finds the first zero straight
-          from the bank read data. A dirty miss gathers word ``T``.
-   6      ``cpl_valid`` is high after a hit or a clean miss. A dirty miss
-          finds the first zero.
-   7      ``cpl_valid`` is high after a dirty miss.
+   1      The fragment is issued from the ingress. It reads word
+          ``2T + p[7]`` of counter bank ``p[1:0]`` and word ``T`` of both
+          template macros.
+   2      The counter nibble is selected, decremented, tested and written
+          back. The template fields are registered, and the fragment is
+          checked against them and against the bound flag of ``T``. A
+          fragment that fails a check writes no counter. Its result, an
+          ERROR event or a completion when the count reaches zero, is
+          registered.
+   3      The partition offset is multiplied (8 by 11 bits). The result
+          enters the completion queue, or goes straight to stage A of the
+          arrival unit when the queue is empty. Stage A looks up the map
+          cache, gives a missing template its slot and writes back the
+          victim.
+   4      The DMA address is added (base, product, byte offset) and the
+          write enters the DMA queue. In stage R a miss reads word ``T`` of
+          the four arrival banks, and a hit takes its slot's map with the
+          bit of ``p`` set. The pointer of ``T`` is read ahead.
+   5      ``dma_valid`` is high. In stage B a miss gathers the bank words
+          onto its bit, and the completion unit finds the first zero and
+          decides the advance. The event is registered, the map is written
+          to its slot, and a finished template's handle is freed at edge 5.
+   6      The event enters the event queue and passes to the output
+          register, because the DMA write produced before it was
+          transferred at edge 5.
+   7      ``cpl_valid`` is high.
    =====  ====================================================================
 
-An event is offered only after every DMA write produced before it has
-been transferred, so that ``cpl_valid`` stays a register output. With
-the outputs ready, the DMA write of the fragment transfers at edge 5,
-which holds the event of a hit to cycle 6.
+A hit and a miss take the same cycles. A miss occupies the arrival banks
+for two cycles, the victim write-back in stage A and the read in stage
+R, which limits the rate of misses (section 5.3) but not the latency.
 
 3.2 Bind
 --------
@@ -137,43 +154,63 @@ below. ``H`` is the lowest free handle in cycle 1.
    =====  ====================================================================
    Cycle  Work
    =====  ====================================================================
-   1      The hash of ``K`` addresses the bin in both bucket macros. The
-          wildcard list is compared with ``K`` and the result registered.
-          Word ``2H`` of all four counter banks is written.
-   2      The four ways are compared and the oldest match is chosen between
-          them and the list result. The bin is written back with the bound
-          way invalid and the age masks rewritten. The template of ``H`` and
-          word ``2H + 1`` of all four counter banks are written. The map cache
-          installs a zero map for ``H``.
-   3      The fragment continues as in cycle 3 of section 3.1, with base,
-          size and count taken from the bound receive. BIND (and SOURCE for a
-          wildcard receive) enter the event path.
+   1      The bin of ``K`` is read from both bucket macros, with the hash of
+          the posting unit. The wildcard list is compared with ``K`` on the
+          posting unit's comparators. The first matching list index and
+          ``H`` are registered. Word ``2H`` of all four counter banks is
+          written.
+   2      The four ways are compared with ``K`` on the posting unit's way
+          comparators, and the oldest match is chosen between them and the
+          list result. The bin is written back with the bound way invalid
+          and the older masks updated, or the list entry is removed. The
+          template of ``H``, its bound flag and word ``2H + 1`` of all four
+          counter banks are written. Up to three queue entries are
+          registered: the event of the fragment (BIND, UNEXPECTED or
+          ERROR), SOURCE for a wildcard receive, and the install of the map
+          of ``H``.
+   3      The entries enter the completion queue in that order. The
+          fragment continues as in cycle 3 of section 3.1, with base, size
+          and count taken from the bound receive.
    =====  ====================================================================
 
 The counter words are written whole, with every nibble set to the
 fragments per partition except the nibble of ``p``, which is one less.
-A partition with one fragment is therefore complete at the bind, and
-the bind sets its bit in the new map and passes it to the completion
-unit. The counter writes are harmless when nothing matches, because
-``H`` stays free.
+A partition with one fragment is therefore complete at the bind. Its
+install carries that bit, and the completion unit advances the pointer
+over it as for any arrival. An install whose partition is beyond the
+count carries no bit and produces the PARTITION_RANGE error in place of
+the DMA write. The counter writes are harmless when nothing binds,
+because only a bind sets the bound flag of ``H``.
 
 3.3 Posting
 -----------
 
-A posting reads its bin and compares the wildcard list in cycle 1. In
-cycle 2 it is stored in a free way of the bin, with the age masks
-rewritten, or appended to the list, or answered with REJECTED. A cancel
-compares the same bin and the list in cycle 1 and removes the oldest
-receive with equal fields in cycle 2. A posting with a wildcard goes to
-the list and does not use the bin result.
+The posting unit holds one posting behind ``post_ready`` until the
+ingress grants it the bucket store. In cycle 1 the bin of its key is
+read and the key is compared with the wildcard list. In cycle 2 the way
+comparators compare the bin, and the posting is stored in the lowest
+free way, appended at the tail of the list, or answered with REJECTED. A
+new way's older mask names every other valid way. A cancel removes the
+oldest equal receive, looking in the bin of a specific key first and
+then in the list, and a removal clears the removed way's bit from the
+other masks. The list closes up behind a removed entry. A CANCELLED,
+REJECTED or ERROR event is registered in cycle 2 and enters the
+completion queue in cycle 3. A posting that is stored produces no
+entry.
+
+The posting unit and the bind matcher share the bin hash, the list
+comparators and the four way comparators. They never need them in the
+same cycle, because the ingress never grants a posting while a bind
+holds the bucket store and never issues a bind while a posting holds
+it.
 
 3.4 Scheduling
 --------------
 
-The ingress issues at most one descriptor or posting a cycle. It never
-issues an item whose resources are still held by an earlier one. The
-resources and the edges for which each item holds them are listed
-below.
+The ingress issues at most one descriptor a cycle, and beside it at
+most one posting. It never issues an item whose resources are still
+held by an earlier one. The resources and the edges for which each item
+holds them are listed below.
 
 .. table:: Resources held
 
@@ -201,9 +238,20 @@ below (``R`` read, ``W`` write).
    bank 2      .      .      R F2   W F2   .      .      .
    bank 3      .      .      .      R F3   W F3   .      .
 
-A bind holds every counter bank and the template store, so the next
-item follows it two cycles later. Postings and binds alternate on the
-bucket store when both wait.
+A bind needs every counter bank free at issue, so it is not issued in
+the cycle after a later fragment, and the next item follows a bind two
+cycles later. A posting and a later fragment may issue in the same
+cycle. First fragments and postings are taken in the order of
+acceptance, and a first fragment accepted at the same edge as a posting
+is taken first. The interface specification leaves that order free
+(section 9).
+
+One modify datapath serves the four counter banks. At most one word is
+modified in a cycle, either the word read by a later fragment in its
+cycle 2 or the word of a bind, which every bank takes with the nibble
+of ``p`` set in its own bank. The two never meet, because a bind is not
+issued in the cycle after a later fragment and a later fragment is not
+issued in the cycle after a bind.
 
 4. Memories
 ===========
@@ -292,8 +340,8 @@ holds the message. The formats are given below.
    23:0       tag          Tag of the message
    =========  ===========  =====================================================
 
-The template valid bits are held in flops, beside the free list. The
-arrival bit and the counter of partition ``p`` of template ``T`` are
+The bound flag of each template is held in flops, and the free list is
+the lowest zero among the 128 flags. The arrival bit and the counter of partition ``p`` of template ``T`` are
 placed as given below. Four consecutive partitions therefore fall in
 four different banks.
 
@@ -311,91 +359,149 @@ four different banks.
 5. Arrival maps and pointers
 ============================
 
-5.1 Map cache
+5.1 Completion queue
+--------------------
+
+A queue of eight entries stands in front of the arrival unit. It holds,
+in order, every item that produces an event: the answer to a posting,
+the event of a first fragment, the SOURCE of a wildcard bind, the
+install of a bind's map, and the completion or ERROR of a later
+fragment. A later fragment whose count stays above zero produces no
+entry. Each entry is registered at the end of its item's cycle 2 and
+enters the queue in cycle 3, up to four in one cycle, with a posting's
+entry ahead of a descriptor's. When the queue is empty the oldest new
+entry goes straight to stage A.
+
+Every entry passes the three stages of the arrival unit, an event entry
+unchanged, and leaves as at most one event from the completion unit's
+event register. Events
+are therefore produced in the order of the queue. This one order meets
+the three event streams of the Meizhou-TME interface specification,
+section 6, and puts a BIND directly before its SOURCE and its
+PARTITION_RANGE error.
+
+5.2 Map cache
 -------------
 
-The arrival unit keeps a cache of four 256-bit maps with their handles
-and dirty bits, replaced least recently used first. A completion that
-hits reads no bank. A miss takes the least recently used entry. If the
-victim is dirty, its map is written back in one cycle, each bank taking
-its 64 bits, and word ``T`` of all four banks is gathered in the next.
-The banks are interleaved by ``p[1:0]``, so the 256-bit map is formed by
-wiring alone. Misses are pipelined at one every two cycles.
+The arrival unit keeps four slots, each with a valid bit, a handle, a
+256-bit map and an age for least recently used replacement. The map is
+interleaved over the banks by ``p[1:0]``, so it is formed from the four
+bank words by wiring alone. The stages are listed below.
 
-A bind installs a zero map for its handle and marks it dirty, because
-the banks may still hold the map of the handle's previous use. A
-template that is done has its entry dropped without a write-back, and
-its handle returns to the free list.
+.. table:: Arrival stages
 
-Two hazards are closed by waiting. A completion for a template whose
-miss is in flight waits until that map is installed, so that it sets
-its bit in the map that the first completion left. A completion for
-the template whose entry is being written back as a victim waits
-likewise, and then misses on the written-back map. A bind that evicts a
-dirty entry takes one bank cycle, served in turn with the misses.
+   =====  ====================================================================
+   Stage  Work
+   =====  ====================================================================
+   A      The head of the queue is compared with the four handles. An
+          install, or a completion that misses, takes a slot at once: the
+          first empty slot, else the least recently used. The slot takes
+          the handle in this cycle, and a valid victim's map is written to
+          the four banks in this cycle, each bank taking its 64 bits. A hit
+          or an allocation makes the slot the most recently used.
+   R      A miss reads word ``T`` of the four banks. A hit takes its slot's
+          map with its own bit set, and the map that stage B writes to the
+          same slot in this cycle is forwarded. An install starts from a
+          zero map with its own bit, if any. The map is registered for
+          stage B.
+   B      A miss's bank words are ORed onto its registered bit. The map is
+          passed to the completion unit and written to its slot. A finished
+          template's slot is made invalid at the end of this cycle, without
+          a write-back.
+   =====  ====================================================================
 
-5.2 Completion queue and rates
-------------------------------
+No dirty bit is kept, and every valid victim is written back. A bind's
+map must replace whatever the handle's previous use left in the banks,
+and every completion sets a bit, so a valid slot never equals its bank
+word in a way that the design could use.
 
-A queue of eight entries stands between the counter stage and the
-arrival unit. It holds, in the order of acceptance, every item that
-will produce an event: completed partitions, binds, unmatched or refused
-descriptors, and answered postings. Each item enters at the end of its
-cycle 2, where its outcome is known. Items other than completions pass
-the arrival unit in one cycle. Events are therefore produced in the order
-of their causes even when a completion waits for its map. The ingress
-stops issuing while the queue has fewer free entries than the items in
-flight ahead of it.
+Two hazards arise when a template's map is not yet in its slot. Two
+completions of an uncached template could both gather the stale bank
+word, and a completion close behind its bind could gather the word that
+the handle's previous use left. Both are closed by the allocation in
+stage A. The missing template owns its slot from the look-up cycle, so
+the later completion hits that slot and reads its map in stage R, after
+the earlier miss or install, from the forward of stage B or from the
+slot. A completion of the template whose map is being written back as a
+victim misses, takes a new slot and reads the bank one cycle after the
+write. A slot is never a victim while it is being filled, because three
+other slots must be touched before its age reaches the oldest.
 
-The completion rate follows from the service time of the arrival unit,
-which is one cycle for a hit and two for a miss. The cases are listed
+5.3 Rates
+---------
+
+Stage A takes one entry a cycle. An entry that writes back a victim,
+a miss or an install, waits while a miss reads the banks in stage R, so
+misses run at one every two cycles once every slot is valid. Stage A
+also waits while the event queue, the event register and the items in
+stages R and B number eight or more.
+
+The completion rate follows from that service. The cases are listed
 below.
 
 .. table:: Completion service
 
    ================================================  =============================================
-   Stream                                            Rate
+   Stream                                            Service
    ================================================  =============================================
-   At most four templates completing                 Every completion hits in steady state, 1.0 cycle
-                                                     per fragment
+   At most four templates completing                 Every completion hits in steady state, one
+                                                     entry a cycle
    Two or more fragments per partition, more than    At most one completion in two fragments, which
-   four templates                                    a miss every two cycles serves, 1.0 cycle per
-                                                     fragment
+   four templates                                    one miss every two cycles serves
    One fragment per partition, more than four        Every fragment completes and misses, 2.0 cycles
    templates interleaved                             per fragment
    ================================================  =============================================
 
-With two or more fragments per partition the queue absorbs bursts. A
-run of back-to-back completions that all miss grows the backlog by half
-an entry a cycle, so a run of up to 16 is absorbed. The rate of 1.0
-therefore holds for any number of templates when no window of ``W``
-cycles holds more than ``W / 2 + 8`` completions that miss. A stream
-that sends the first fragment of every partition of many templates and
-then all their last fragments breaks this bound and slows to 2.0 cycles
-per fragment while the misses last.
+With two or more fragments per partition the queue absorbs bursts of
+misses. The stated rate of 1.0 cycle per fragment holds while no window
+of *W* fragments holds more than *W*/2 + 8 misses, as the Meizhou-TME
+interface specification states in section 15. A stream that offers one
+fragment for each of four partitions of eight templates and then the
+closing fragment of each breaks this bound and runs slower while the
+misses last. The bench measures 1.318 cycles per fragment for groups of
+32 such misses (section 18). This is a limit of the design.
 
-5.3 Pointers
-------------
+5.4 Pointers and events
+-----------------------
 
-The pointers are 128 entries of 9 bits in flops. The ninth bit is
-needed because a pointer reaches 256 when all partitions of a full
-template have arrived. Each entry is behind its own clock gate, so only
-the entry that advances is clocked and no enable mux is needed.
+The completion unit keeps 128 pointers of 9 bits in flops. The ninth
+bit is needed because a pointer reaches 256 when every partition of a
+full template has arrived. Each entry is behind its own clock gate, so
+only the entry that is written is clocked and no enable mux is needed.
+A pointer is written one cycle after its update, from one 9-bit store
+register, so that the new pointer drives nine flops rather than every
+entry. The pointer of ``T`` is read one cycle ahead, in stage R, and the
+pending store and the update of the same cycle are forwarded to that
+read.
 
-When a partition arrives, the completion unit sets its bit, masks every
-bit below ``pointer[T]`` as set, and finds the first zero. A result at
-or beyond the partition count gives the count. The pointer advances,
-and an event is produced, only when the arrived partition equals the
-pointer. The advance stays in one cycle, because back-to-back
-completions of one template depend on it.
+In stage B the first zero of the arrived map is found by a two-level
+search in groups of 16 bits. No mask below the pointer is applied. A
+map starts from zero at its bind and only gains bits, and each pointer
+is the first zero of its map, so every bit below the pointer is already
+set. An install starts from pointer 0, whatever a freed handle left in
+its entry. The advance and the done flag are decided beside the search,
+not behind it. The pointer advances exactly when the arrived partition
+equals the old pointer. The template is done when every partition below
+the count has arrived, because no bit at or above the count is ever set.
+
+The completion unit registers at most one event a cycle: the event word
+of an event entry, the PARTITION_RANGE error of an install, or
+PARTITIONS_READY or TEMPLATE_DONE with the old and new pointers after an
+advance. A partition that arrives above the pointer produces no event.
+At TEMPLATE_DONE the bound flag of the handle is cleared and its slot
+made invalid at the edge that ends stage B, five edges after the last
+fragment was accepted when the queue is empty. This is the release time
+that the Meizhou-TME interface specification gives in section 8.2. The
+free-template count of STATUS takes the release one cycle later.
 
 6. Matching order
 =================
 
-The wildcard list holds ``WILDCARD_ENTRIES`` receives (16 planned, 8 to
-24 accepted) in flops, in order of posting, and every entry is compared
-with a key in one cycle. An entry holds valid, both wildcard flags,
-context, rank, tag, base, size and count, which is 126 flops. The
+The wildcard list holds ``WILDCARD_ENTRIES`` receives in flops, in order
+of posting. The design is built with 8 entries, the lowest accepted
+depth, for the reason given in section 17. An entry holds both wildcard
+flags, context, rank, tag, base, size and count, which is 125 flops. The
+entries in use are given by a count, so an entry has no valid bit. The
 placement rule is given in the Meizhou-TME interface specification,
 section 7.1.
 
@@ -405,8 +511,10 @@ that it matches, so any bin entry that shares a message with a list
 entry was posted before that entry. The oldest match is therefore a
 matching bin way when there is one, and otherwise the first matching
 list entry. Within a bin, the oldest matching way is the one whose
-``older`` mask names no other matching way. The masks are rewritten
-whenever the bin is written.
+``older`` mask names no other matching way. The list changes only in
+cycle 2 of a posting or a bind, and neither shares a cycle with cycle 1
+of a bind, so the list entry found in cycle 1 is still at its index in
+cycle 2.
 
 A long-lived wildcard receive does not divert later specific postings
 to the list unless they share its context and could match its
@@ -416,34 +524,66 @@ with REJECTED, so ``post_ready`` never waits for list space.
 7. Ordering and back-pressure
 =============================
 
-DMA writes leave in the order of their descriptors, and events in the
-order of their causes. The east output stage keeps a DMA queue and an
-event queue. Each event records how many DMA writes were queued ahead
-of it and is offered once they have all been transferred. DMA writes
-may pass events produced before them.
+DMA writes leave in the order of their descriptors. The east output
+stage keeps a DMA queue and an event queue of eight entries each, each
+in front of its output register. A word that finds its queue empty and
+its output register free, or being transferred, passes straight to the
+output register.
 
-Back-pressure runs from ``dma_ready`` and ``cpl_ready`` through the east
-queues to the ingress. When it issues an item, the ingress reserves
-space for every output that the item can produce: one DMA write for a
-fragment, three events for a first fragment (BIND, SOURCE and a pointer
-event), and one event for a later fragment or a posting. An item that
-finds too little space is not issued. Both ready outputs are
-registers, so the intake behind each holds the transfer accepted in the
-cycle in which its ready falls.
+Each event waits for the DMA writes produced before it. An event reaches
+the event queue one cycle after the completion unit made it, and it
+takes as its count the DMA writes that entered the DMA queue before the
+cycle in which it was made and are not yet transferred. A fragment's DMA
+write enters the DMA queue in its cycle 4 and its event is made in
+cycle 5 at the earliest, so the count always covers it. The count falls
+with every DMA transfer, and the head of the queue is offered when its
+count is zero. An event that finds the event queue empty and a count of
+zero passes straight to the output register when that is free. DMA
+writes may pass events produced before them.
+
+``dma_ready`` and ``cpl_ready`` arrive late in the cycle, so each
+drives only the load select of its output register and the pointers of
+its queue. A new word is written at the tail of its queue even when it
+passes straight to the output.
+
+Back-pressure runs from the east ports to the ingress through credits.
+The ingress holds nine DMA credits, for the eight queue entries and the
+output register. Every descriptor takes one at issue and returns it
+when its DMA write is transferred, or in its cycle 3 when it produces
+no write. Completion queue entries are reserved from issue until the
+push, three for a first fragment and one for a later fragment or a
+posting. A later fragment issues only while at least two entries are
+free, and a first fragment or a posting only while at least four are
+free. ``dma_ready`` low uses up the DMA credits and holds the events
+behind the waiting writes. ``cpl_ready`` low fills the event queue,
+which stops stage A and then the ingress. Both ready outputs are registers. The capture register
+and the two-entry skid buffer hold the descriptors accepted while
+``desc_ready`` falls, and the posting holding register holds one
+posting, with ``post_ready`` low while it waits.
 
 8. Errors and limits
 ====================
 
 The checks of a later fragment are made in cycle 2 from the template
-read and the descriptor. A fragment that fails one writes no counter
-and produces its ERROR event in place of the DMA write. A first
-fragment with zero fragments per partition is refused in cycle 1 and
-takes no handle. A first fragment that matches nothing produces
-UNEXPECTED and no DMA write. A first fragment that matches when no
-handle is free produces ERROR NO_TEMPLATE, leaves the receive posted,
-and never stalls the descriptor stream, because only later descriptors
-could free a handle. The outcomes are given in the Meizhou-TME
-interface specification, sections 6 to 9.
+read, the bound flags and the counter word, in the order of the
+Meizhou-TME interface specification, section 6. A fragment that fails
+one writes no counter and produces its ERROR event in place of the DMA
+write. A first fragment with zero fragments per partition is refused in
+cycle 2 and takes no handle. A first fragment that matches nothing
+produces UNEXPECTED and no DMA write. A first fragment that matches
+when no handle is free produces ERROR NO_TEMPLATE, leaves the receive
+posted, and never stalls the descriptor stream, because only later
+descriptors could free a handle.
+
+A later fragment that names a template after its last fragment gets
+EXTRA_FRAGMENT when its cycle 2 comes before the release, because its
+count is zero. After the release it gets BAD_HANDLE until a new bind of
+the handle sets the bound flag in its own cycle 2. A later fragment
+whose cycle 2 follows that is counted against the new template, even
+when it was accepted before the old template's TEMPLATE_DONE was
+transferred. The Meizhou-TME interface specification, section 8.2,
+refuses such a fragment, so the design and that section differ in this
+case.
 
 9. Clocks
 =========
@@ -485,12 +625,19 @@ which is 4.7 ns for ``rst_n`` and 20 ns for ``ring_rst_n``. Two cycles
 carry the level through the synchronizer, one loads the registered
 reset, and one is margin for a first stage that resolves late.
 
-After ``rst_n`` rises, the synchronizer releases the core in two
-cycles, the 64 bins are cleared in 64 cycles, and the ready registers
-rise in the next, so both readies rise about 67 cycles after the first
-edge that samples ``rst_n`` high. Counter and arrival words need no
-clear, because a bind writes the counters of its handle and installs a
-zero map marked dirty.
+Inside the core the registered reset and the BIST fence form one
+clear, which empties every queue and stage, clears the bound flags,
+pointers, map cache and wildcard list, and drops both readies. A core
+reset also returns the applied configuration to its default and clears
+the BIST results. The fence keeps the configuration.
+
+After ``rst_n`` rises, the
+synchronizer releases the core in two cycles, the 64 bins are cleared
+in 64 cycles, and the ready registers rise in the next, so both readies
+rise about 67 cycles after the first edge that samples ``rst_n`` high.
+Counter and arrival words need no clear, because a bind writes the
+counters of its handle, and its install replaces the map in the banks
+when its slot is written back.
 
 In test mode the reset synchronizers are bypassed, so that the reset
 ports can be driven from the tester. The TAP uses ``trst_n``
@@ -557,9 +704,13 @@ the request reaches the receiver two core cycles later.
 
 One four-phase exchange takes at most two passes through each side's
 synchronizer, about 2 x (3 x 1.176 + 3 x 5) = 37 ns or 7.4 ring cycles.
-This is within the 20 ring cycles in which STATUS must refresh, and a
-configuration write reaches the core within one ring cycle and three
-core cycles.
+This is within the 20 ring cycles in which STATUS must refresh. A
+configuration write that finds the handshake idle reaches the core
+within one ring cycle and three core cycles. A write made while an
+exchange is in flight waits for it, and only the latest value is then
+sent, so a write applies within about 7 ring cycles and 9 core cycles.
+This meets the bound of the Meizhou-TME interface specification,
+section 11.2.
 
 13. Test
 ========
@@ -740,8 +891,9 @@ before placement.
 
 Every internal path is planned at or below 90% of the period, 1,058 ps,
 at placement. The planned longest paths at the slow corner are listed
-below, each with the 35 ps uncertainty and about 5% OCV. They are
-estimates, and those through a macro rest on its typical-only Liberty.
+below, each with the 35 ps uncertainty and about 5% OCV. They are the
+plan's estimates, and those through a macro rest on its typical-only
+Liberty.
 
 .. table:: Longest internal paths (estimates)
 
@@ -750,11 +902,22 @@ estimates, and those through a macro rest on its typical-only Liberty.
    ============================================================  ========  ========
    Bucket read, four-way compare, oldest choice, bin write-back  750 ps    308 ps
    and template write (bind cycle 2)
-   Pointer advance after a miss, from the four arrival banks     710 ps    348 ps
+   First zero after a miss, from the four arrival bank outputs   710 ps    348 ps
+   (stage B)
    Counter read, nibble select, decrement and write-back         680 ps    378 ps
-   Pointer advance after a hit, from the map cache               550 ps    508 ps
+   First zero after a hit (stage B)                              550 ps    508 ps
    Offset multiply, 8 by 11 bits, from registered fields         450 ps    608 ps
    ============================================================  ========  ========
+
+The design departs from the plan on three of these paths. The hit's
+map is taken from its slot in stage R and registered, so the search
+after a hit starts at a register and the 550 ps, which included the
+slot select, is an upper bound. No mask below the pointer is applied
+before either search. The advance, done and release are decided beside
+the search, and the event is registered at the completion unit, so the
+event queue write starts at a register. The counter path gains the
+select of the read word among the four banks, because one modify
+datapath serves them all.
 
 The port budgets are the specification's limits, given as external
 delays counted from the mean clock arrival at the port registers. The
@@ -777,7 +940,9 @@ the setup uncertainty, as below.
 The parser drives ``desc_*`` straight from its logic, so the 376 ps must
 cover the wire from the west pins and the scan mux and setup of the
 first flop. The descriptor therefore goes into a capture register at the
-west edge with no logic in front of it.
+west edge with no logic in front of it. ``dma_ready`` and ``cpl_ready``
+have 551 ps inside the block, and each drives only its output
+register's load select and its queue pointers (section 7).
 
 The macro inputs need about 50 ps of hold plus the 8 ps uncertainty at
 every corner. The 1,518 macro inputs (2 x 264 + 6 x 73 + 4 x 138) get
@@ -786,9 +951,25 @@ hold buffers after the clock tree, about 7,600 of them (an estimate).
 17. Cell budget
 ===============
 
-The figures that bound the cell count are listed below.
+``WILDCARD_ENTRIES`` is 8, the lowest depth accepted, and the cell
+count stays above the planned 48,000. The plan took each list entry at
+about 450 cells and expected the parameter to bring the placed count
+nearest 48,000. The first synthesis (runs/r01_first_synthesis.rst) gave
+65,462 cells at the planned 16 entries and 56,842 at 8, so each entry
+costs about 1,080 mapped cells. Every entry holds 125 bits and takes
+part in the posting, cancel and bind compares and in the compaction of
+the list. At 8 entries the synthesized netlist alone is above the plan,
+before the hold buffers, the clock tree and timing repair are added.
 
-.. table:: Cell budget
+Two later changes moved the count. The first removed area that the
+function does not need: one counter modify datapath now serves the four
+banks, the posting unit and the bind matcher share their comparators,
+and the mask below the pointer is gone. The second shortened the
+completion path for timing (section 16). The counts are listed below.
+The count after routing is not yet known and is to be recorded in
+``runs/``.
+
+.. table:: Cell counts
 
    ===================================================  ===============
    Figure                                               Cells
@@ -796,17 +977,19 @@ The figures that bound the cell count are listed below.
    Planned size, placed                                 about 48,000
    Locked cell figure                                   96,000
    Sign-off bar on the synthesized netlist, 1.5 times   144,000
+   First synthesis, 16 entries                          65,462
+   First synthesis, 8 entries                           56,842
+   Synthesis after the area changes, 8 entries          52,169
+   Synthesis after the timing changes, 8 entries        54,723
+   Instances after placement, same netlist              58,935
+   Cost of one wildcard entry                           about 1,080
    Hold buffers on macro inputs (estimate)              about 7,600
-   ``WILDCARD_ENTRIES`` step (estimate)                 about 450
-   Lever range, 8 to 24 entries around 16               about 3,600
-                                                        either way
    ===================================================  ===============
 
-The first synthesis gives the first count. Hold buffers and timing
-repair add thousands of cells after it, more than the lever can take
-back, so ``WILDCARD_ENTRIES`` is set from the placed count, nearest to
-48,000, and checked again after routing. SLVT cells are at most 28% of
-the cells, and LVT is free.
+The synthesized figures are from Yosys in the flow, and the placed
+figure is from its placement step. The placed figure comes before the
+clock tree, hold repair and routing, which are expected to add cells.
+SLVT cells are at most 28% of the cells, and LVT is free.
 
 18. Throughput and latency
 ==========================
@@ -816,21 +999,37 @@ section 15, follow from the pipeline. A later fragment holds its counter
 bank for two edges, which gives 1.0 cycle per fragment across banks and
 2.0 within one bank. A bind holds the bucket store, the template store
 and every counter bank for two edges, which gives 2.0 cycles per bind.
-Completions keep the fragment rate as derived in section 5.2.
+Completions keep the fragment rate within the bound derived in section
+5.3.
 
-The latencies without contention are listed below, as the first cycle
-in which the valid is high.
+The testbench measures these figures in RTL simulation. They are listed
+below with the bench run that prints each. The figures are those of the
+sign-off bench run of section 19.1.
 
-.. table:: Latency
+.. table:: Measured rates and latencies (RTL simulation)
 
-   =====================================  =====  ======
-   Output                                 Cycle  Target
-   =====================================  =====  ======
-   DMA write                              5      5
-   Event after a hit                      6      7
-   Event after a clean miss               6      7
-   Event after a miss with dirty victim   7      7
-   =====================================  =====  ======
+   =======================================  ============  ========  ========
+   Figure                                   Run           Measured  Target
+   =======================================  ============  ========  ========
+   ``cycles_per_fragment``                  workload      1.000     1.0
+   ``cycles_per_fragment_eight_templates``  workload      1.000     1.0
+   ``cycles_per_fragment_long_bursts``      workload      1.318     none
+   ``cycles_per_fragment_one_bank``         one_bank      1.992     2.0
+   ``cycles_per_bind``                      binds         1.968     2.0
+   ``dma_latency_cycles``                   latency       5         5
+   ``completion_latency_cycles``            latency       7         7
+   =======================================  ============  ========  ========
+
+The long-burst figure is a limit of the design and has no target. Its
+stream offers one fragment for each of four partitions of eight
+templates and then the closing fragment of each, so 32 misses of the map
+cache come together, well beyond the bound of section 5.3.
+
+The latency run takes the largest of several cases: a bind, a fragment
+that completes nothing, a completion that hits, one whose map was
+evicted, one above the pointer and a bind of a one-fragment partition.
+Every case gives ``dma_valid`` by edge 5 and every event gives
+``cpl_valid`` by edge 7, as the cycles of sections 3.1 and 3.2 show.
 
 19. Verification
 ================
@@ -838,56 +1037,104 @@ in which the valid is high.
 19.1 Reference model and testbench
 ----------------------------------
 
-A SystemVerilog reference model is written from this specification and
-the interface specification before the RTL. The self-checking top-level
-testbench is written from them by an author other than the RTL's and
-compares every output with the model. It is planned as the twelve
-runs below, under 40 seconds together. The runs that measure a target print a
-FIGURE line.
+The self-checking top-level testbench (``tb/tme_tb.sv``) and its
+SystemVerilog reference model (``tb/tme_ref.sv``) are written from this
+specification and the interface specification. The bench compares every output with the model and accepts
+either outcome wherever the interface specification leaves one free. It
+has the twelve runs below, which ``design.json`` lists. The runs that
+measure a target print a FIGURE line.
 
 .. table:: Testbench runs
 
-   ==============  =============================================================  =======================================  ======
-   Run             Content                                                        FIGURE                                   Target
-   ==============  =============================================================  =======================================  ======
-   workload        Bank-striped, two or more fragments per partition, outputs     ``cycles_per_fragment``                  1.0
-                   ready, four templates, then eight interleaved. Gives the       ``cycles_per_fragment_eight_templates``  1.0
-                   activity for power
-   one_bank        Repeated fragments of one partition                            ``cycles_per_fragment_one_bank``         2.0
-   binds           Back-to-back binds, two postings of one key                    ``cycles_per_bind``                      2.0
-   latency         Single fragments without contention                            ``dma_latency_cycles``                   5
-                                                                                  ``completion_latency_cycles``            7
+   ==============  ==============================================================
+   Run             Content
+   ==============  ==============================================================
+   workload        Bank-striped, two fragments per partition, outputs ready,
+                   four templates, then eight interleaved, then long bursts of
+                   misses. Gives the activity for power
+   one_bank        Repeated fragments of one partition in one bank
+   binds           Back-to-back binds, with two first fragments of one key
+   latency         Single items without contention
    matching        Wildcard order with long-lived wildcards, full bins, a full
                    list, cancels, cancel against bind
    templates       Out-of-order partitions, one-fragment partitions, more
-                   templates than cache entries, successive completions of an
-                   uncached template, re-bind of a freed handle
-   backpressure    ``dma_ready`` held low with ``cpl_ready`` high, events
-                   behind DMA writes
-   errors          Every error cause
+                   templates than slots, the two model cases of the map cache,
+                   re-bind of a freed handle, handle exhaustion
+   backpressure    ``dma_ready`` held low with ``cpl_ready`` high, random ready
+                   patterns, events behind DMA writes
+   errors          Every error cause, and an extra fragment of a finishing
+                   template
    resets          Each reset alone in mid-traffic and mid-handshake, an
                    access in the first cycle after it ends
    ring_tap        Ring frames and registers, IDCODE and BYPASS
-   bist            All twelve macros, traffic fenced, a fragment held by
-                   ``dma_ready`` low at the start
-   bist_fault      A planted stuck bit, per-macro fail and first failing
-                   address
-   ==============  =============================================================  =======================================  ======
+   bist            All twelve macros with traffic fenced, a fragment held by
+                   ``dma_ready`` low at the start, an abort, a planted fault
+                   (``u_arrival2``)
+   bist_fault      A planted stuck bit (``u_counter2``), per-macro fail and
+                   first failing address, found again by a second run
+   ==============  ==============================================================
+
+On 2026-12-22, at commit ``684db17``, ``signoff run signoff/tme.toml
+--only lock,design,bench`` passed the lock, design and bench checks,
+with all twelve runs passing on the RTL. The figures of section 18 come
+from that run. No other sign-off check was run then.
 
 19.2 Models
 -----------
 
-Two small Murphi models are checked before the RTL of their units is
-written. ``model/messages.m`` checks the posting, cancel, wildcard and
-bind ordering rules, with a message that a state does not expect
-treated as an error. ``model/pipeline.m`` checks the fragment pipeline
-cycle by cycle, with the counter banks, template store, bucket bin, map
-cache, completion queue and pointers, and only the stalls and bypasses
-stated in this document. Both check ownership, data, order and
+Two small Murphi models check the matching and completion rules.
+``model/messages.m`` checks the posting, cancel, wildcard and bind
+ordering rules, with a message that a state does not expect treated as
+an error. ``model/pipeline.m`` checks the fragment pipeline cycle by
+cycle, with the counter banks, template store, bucket bin, map cache,
+completion queue and pointers. Both check ownership, data, order and
 deadlock at the smallest size at which requests collide. ``make model``
-runs them outside CI. Their sizes and what each leaves out are given in
-the notes beside them, and each counterexample becomes a testbench
-case.
+runs them outside CI. Their sizes, what each leaves out, their results
+and their counterexamples are given in the Meizhou-TME protocol models,
+sections 1 to 4. The message model found no fault in the matching
+rules.
+
+The pipeline model found two hazards of the map cache, two completions
+of an evicted template and a completion close behind its bind on a
+reused handle (section 5.2). Both are testbench cases of the templates
+run. The model closes them by holding the head of the completion queue
+while its template's map is being filled or written back. The design
+closes them instead by giving the slot to the missing template in the
+look-up cycle and forwarding from stage B, which serves the later
+completion after the earlier map in the same order. The model does not
+describe that forward. A third case, an extra fragment of a finishing
+template, is a case of the errors run.
+
+The rules fixed while the models were written are stated in this
+document where they belong. They are listed below.
+
+.. table:: Rules fixed with the models
+
+   ==================================================================  ==============
+   Rule                                                                Section
+   ==================================================================  ==============
+   A bind's map is installed through the arrival stages, because it    3.2, 5.2
+   may need a victim written back
+   A missing template takes a free slot before the least recently      5.2
+   used one, a slot being filled is never a victim, and a hit or an
+   allocation makes the slot the most recently used
+   Every valid victim is written back, and no dirty bit is kept        5.2
+   Completion queue entries are reserved from issue until the push     7
+   The handle is the lowest free one at issue, the bound flags are     3.2, 5.4, 8
+   flops set in cycle 2 of the bind and cleared at TEMPLATE_DONE, and
+   a later fragment tests them in its cycle 2
+   A later fragment after the last one of its template gets            8
+   EXTRA_FRAGMENT or BAD_HANDLE, depending on timing, until a new
+   bind takes the handle
+   A bind is not issued in the cycle after a later fragment, and a     3.4
+   posting and a later fragment may issue in the same cycle
+   A posting takes the lowest free way, and its older mask names       3.3
+   every other valid way. The list is appended at the tail and closes
+   up on a removal
+   A cancel looks in the bin of a specific key and then in the list,   3.3
+   oldest first
+   SOURCE follows BIND only when the bound receive has a wildcard      3.2
+   ==================================================================  ==============
 
 19.3 Sign-off
 -------------
