@@ -1,0 +1,54 @@
+# ======================================================================
+# Makefile    Build, test and sign-off targets of tme
+# ======================================================================
+
+SHELL        := /bin/bash
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+CONFIG        = signoff/tme.toml
+
+.PHONY: all ci bench mutants early model infra-test picture clean
+
+all: bench place
+
+include flow/flow.mk
+-include model/model.mk
+include tests/cases/infra.mk
+
+# ----------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
+		--out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+		--out build/signoff/mutants
+
+# ----------------------------------------------------------------------
+# Constraints and taps on the placed database
+# ----------------------------------------------------------------------
+
+early: $(FLOW_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_place.odb \
+		--out build/signoff/early
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+ci: infra-test mutants place early check-floorplan
+
+clean:
+	rm -rf build/*
+
+# ----------------------------------------------------------------------
+# Layout picture for the README, from the placed database
+# ----------------------------------------------------------------------
+
+picture: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p build/picture
+	TME_DB=$< TME_DEF=build/picture/placed.def openroad -exit -no_splash flow/write_def.tcl
+	$(PYTHON_EXE) flow/picture.py build/picture/placed.def doc/images/tme_placed.png 800

@@ -1,0 +1,86 @@
+# ======================================================================
+# config.mk    ORFS settings for the flat tme block
+# ======================================================================
+
+export TME_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = tme
+export DESIGN_NICKNAME = tme
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------
+# Sources and libraries
+# ----------------------------------------------------------------------
+export VERILOG_FILES      ?= $(sort $(wildcard $(TME_ROOT)/rtl/*.sv))
+export SDC_FILE            = $(TME_ROOT)/constraints/tme_flow.sdc
+export SYNTH_HDL_FRONTEND  = slang
+
+# LVT gives the flops and the clock buffers; SLVT is kept under 28% of cells
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+TME_MACROS                 = fakeram7_64x256 fakeram7_128x64 fakeram_256x128
+export ADDITIONAL_LEFS     = $(foreach m,$(TME_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS     = $(foreach m,$(TME_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Synthesis maps at the slow corner; repair sees both
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The pointers, wildcard list and map cache are flop arrays by design
+export SYNTH_MEMORY_MAX_BITS  = 16384
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# floorplan.tcl sizes the core for TME_UTILIZATION from the synthesized area
+# and the scan swap. TME_PLACED_GROWTH allows for the clock tree and the hold
+# buffers on the macro inputs, so the placed block sits about 2 points lower.
+export TME_UTILIZATION     = 54
+export TME_ASPECT          = 1.5
+export TME_PLACED_GROWTH   = 1.12
+export CORE_MARGIN         = 2.16
+
+export PRE_FLOORPLAN_TCL   = $(TME_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL       = $(TME_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TME_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TME_ROOT)/flow/macros.tcl
+export PDN_TCL             = $(TME_ROOT)/flow/pdn.tcl
+
+export MACRO_PLACE_HALO    = 4 4
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export LAYER_PARASITICS_FILE = $(TME_ROOT)/flow/parasitics.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TME_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TME_ROOT)/flow/place_repair.tcl
+export TME_SCAN_CHAINS       = 16
+export TME_CHAIN_FILE        = $(RESULTS_DIR)/scan_chains.txt
+
+# ----------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 20
+export TNS_END_PERCENT     = 100
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7

@@ -1,0 +1,73 @@
+# ======================================================================
+# flow.mk    ORFS stages of tme: synth, floorplan, place
+# ======================================================================
+
+TME_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_CORES   ?= 4
+FLOW_WORK     = $(TME_ROOT)/build/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/tme/$(FLOW_VARIANT)
+FLOW_RTL     ?= $(sort $(wildcard $(TME_ROOT)/rtl/*.sv))
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(TME_ROOT) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TME_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_CORES) \
+	VERILOG_FILES='$(FLOW_RTL)' \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+# Each stage writes its database and reruns when its inputs or hooks change.
+
+.PHONY: synth floorplan place check-floorplan
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(TME_ROOT)/flow/config.mk
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Synthesis takes only the clock period from the SDC, so a new SDC
+# restarts at the floorplan, which reads the copy beside the netlist.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb \
+		$(wildcard $(TME_ROOT)/constraints/*) \
+		$(addprefix $(TME_ROOT)/flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_clock.tcl)
+	cp $(TME_ROOT)/constraints/tme_flow.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb \
+		$(addprefix $(TME_ROOT)/flow/,scan_stitch.tcl scan_clock.tcl parasitics.tcl place_repair.tcl)
+	$(ORFS) do-place
+
+# ----------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------
+# Both run in the flow's own environment, so they see its settings.
+
+.PHONY: place-report bumps
+
+place-report: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report \
+		REPORT_DB=$(FLOW_RESULTS)/3_place.odb REPORT_ROUTE=1
+
+# Feed points for the [power] table of signoff/implementation.toml
+bumps: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps \
+		BUMP_DB=$(FLOW_RESULTS)/2_floorplan.odb
+
+# The second run moves a pin in memory and must fail.
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/tests/cases/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_DB=$(FLOW_RESULTS)/3_place.odb
+	! $(ORFS) run RUN_SCRIPT=$(TME_ROOT)/tests/cases/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
+		CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_FAULT=pin

@@ -1,0 +1,60 @@
+# ======================================================================
+# pdn.tcl    Power grid from M1 rails to the M9 bump mesh
+# ======================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+# M5 and M6 straps run over the logic and the macros, whose M4 supply
+# pins they meet. M8 and M9 take the bumps, on a 48 um grid, and carry
+# each rail four times a bump pitch.
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 12.00 -offset 3.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.000 -pitch 12.00 -offset 3.000
+
+# pdngen's default via arrays on V6 and V8 break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------
+# The bank cluster draws the most current, so its macros get M7 straps at
+# twice the core's density.
+
+set bank_macros  {}
+set other_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[regexp {u_(counter|arrival)[0-3]} [$inst getName]]} {
+        lappend bank_macros [$inst getName]
+    } else {
+        lappend other_macros [$inst getName]
+    }
+}
+
+define_pdn_grid -name bank -voltage_domains CORE -macro -instances $bank_macros -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.480 -pitch 5.40 -offset 1.000
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid bank -layers {M7 M8}
+
+define_pdn_grid -name store -voltage_domains CORE -macro -instances $other_macros -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid store -layers {M4 M5}
