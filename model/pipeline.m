@@ -1,24 +1,31 @@
 -- ======================================================================
--- pipeline.m    Fragment pipeline of tme, cycle by cycle
+-- pipeline.m    Fragment pipeline and map cache of tme, cycle by cycle
 -- ======================================================================
 
 const
-  MISS_STALL     : true;
-  INSTALL_STALL  : true;
+  MISS_ALLOCATE    : true;
+  INSTALL_ALLOCATE : true;
+  STAGE_B_FORWARD  : true;
+  WRITEBACK_WAIT   : true;
 
-  TEMPLATES      : 3;
-  ENTRIES        : 2;
+  TEMPLATES      : 4;
+  ENTRIES        : 3;
   BANKS          : 2;
   PARTS          : 3;
   COUNT          : 2;
   FRAGS          : 1;
   WAYS           : 2;
-  QUEUE          : 2;
-  WAIT_MOST      : 3;
+  DEPTH          : 8;
+  LATER_ROOM     : 2;
+  FIRST_ROOM     : 4;
+  POSTINGS       : false;
+  EXTRAS         : false;
+  RECEIVES       : 4;
+  HOLDS          : false;
   PROGRESS_CHECK : false;
 
 type
-  template_t : scalarset(TEMPLATES);
+  handle_t   : scalarset(TEMPLATES);
   slot_t     : 0..ENTRIES-1;
   part_t     : 0..PARTS-1;
   count_t    : 1..PARTS;
@@ -26,7 +33,8 @@ type
   frags_t    : 0..FRAGS;
   way_t      : 0..WAYS-1;
   position_t : 0..WAYS;
-  queue_t    : 0..QUEUE;
+  depth_t    : 0..DEPTH;
+  reserve_t  : 0..3;
   map_t      : array[part_t] of boolean;
   word_t     : array[part_t] of frags_t;
 
@@ -38,31 +46,42 @@ type
   end;
   bin_t : array[way_t] of way_r;
 
-  item_kind_t : enum { COMPLETE, INSTALL };
+  op_t : enum { EVENT, COMPLETE, INSTALL, MISS };
 
   item_r : record
-    kind  : item_kind_t;
-    tag   : template_t;
+    op    : op_t;
+    tag   : handle_t;
     part  : part_t;
     count : count_t;
-    bit   : boolean;
+    own   : boolean;
   end;
 
-  miss_r : record
-    valid  : boolean;
-    item   : item_r;
-    slot   : slot_t;
-    victim : template_t;
-    map    : map_t;
-  end;
-
-  entry_state_t : enum { FREE, FILLING, READY };
-
-  entry_r : record
-    state : entry_state_t;
-    tag   : template_t;
+  slot_r : record
+    valid : boolean;
+    tag   : handle_t;
     map   : map_t;
     age   : slot_t;
+  end;
+
+  stage_r_r : record
+    valid : boolean;
+    item  : item_r;
+    slot  : slot_t;
+  end;
+
+  stage_b_r : record
+    valid   : boolean;
+    item    : item_r;
+    slot    : slot_t;
+    map     : map_t;
+    pointer : pointer_t;
+  end;
+
+  store_r : record
+    valid   : boolean;
+    tag     : handle_t;
+    pointer : pointer_t;
+    release : boolean;
   end;
 
   outcome_t : enum { COUNTED, BAD_HANDLE, PARTITION_RANGE, EXTRA_FRAGMENT,
@@ -72,18 +91,26 @@ type
   desc_kind_t : enum { LATER, FIRST };
 
   desc_r : record
-    valid   : boolean;
-    kind    : desc_kind_t;
-    tag     : template_t;
-    handle  : boolean;
+    valid  : boolean;
+    kind   : desc_kind_t;
+    tag    : handle_t;
+    handle : boolean;
+    part   : part_t;
+    frags  : frags_t;
+    expect : outcome_t;
+    either : boolean;
+    before : frags_t;
+    word   : word_t;
+    count  : count_t;
+    bin    : bin_t;
+  end;
+
+  entries_r : record
+    reserve : reserve_t;
+    tag     : handle_t;
     part    : part_t;
-    frags   : frags_t;
-    expect  : outcome_t;
-    either  : boolean;
-    before  : frags_t;
-    word    : word_t;
-    count   : count_t;
-    bin     : bin_t;
+    items   : 0..2;
+    item    : array[0..1] of item_r;
   end;
 
   post_r : record
@@ -106,32 +133,30 @@ type
 
 var
   -- memories
-  counter   : array[template_t] of word_t;
-  templates : array[template_t] of count_t;
-  arrival   : array[template_t] of map_t;
+  counter   : array[handle_t] of word_t;
+  templates : array[handle_t] of count_t;
+  arrival   : array[handle_t] of map_t;
   bin       : bin_t;
 
   -- flops
-  valid     : array[template_t] of boolean;
-  taken     : array[template_t] of boolean;
-  pointer   : array[template_t] of pointer_t;
-  cache     : array[slot_t] of entry_r;
-  queue     : array[0..QUEUE-1] of item_r;
-  queued    : queue_t;
-  writeback : miss_r;
-  gather    : miss_r;
-  install   : miss_r;
-  recent    : boolean;
-  waited    : 0..WAIT_MOST;
+  bound     : array[handle_t] of boolean;
+  pointer   : array[handle_t] of pointer_t;
+  store     : store_r;
+  cache     : array[slot_t] of slot_r;
+  queue     : array[0..DEPTH-1] of item_r;
+  queued    : depth_t;
+  stage_r   : stage_r_r;
+  stage_b   : stage_b_r;
   stage1    : desc_r;
-  stage2    : desc_r;
+  stage2    : entries_r;
   post1     : post_r;
   post2     : post_r;
 
   -- reference
   waiting   : array[way_t] of count_t;
   posted    : position_t;
-  ghost     : array[template_t] of ghost_r;
+  receives  : 0..RECEIVES;
+  ghost     : array[handle_t] of ghost_r;
 
 -- ----------------------------------------------------------------------
 -- Common
@@ -142,14 +167,26 @@ begin
   return part % BANKS;
 end;
 
-function FirstZero(map : map_t; start : pointer_t; count : count_t) : pointer_t;
+-- The search spans the whole map, as in the RTL, because no bit at or
+-- above the count is ever set.
+function FirstZero(map : map_t) : pointer_t;
 var next : pointer_t;
 begin
-  next := start;
-  while next < count & map[next] do
+  next := 0;
+  while next < PARTS & map[next] do
     next := next + 1;
   end;
   return next;
+end;
+
+function Defined(map : map_t) : boolean;
+begin
+  return forall q : part_t do !isundefined(map[q]) end;
+end;
+
+function Cached(t : handle_t) : boolean;
+begin
+  return exists s : slot_t do cache[s].valid & cache[s].tag = t end;
 end;
 
 procedure ClearDesc(var stage : desc_r);
@@ -159,12 +196,6 @@ begin
 end;
 
 procedure ClearPost(var stage : post_r);
-begin
-  undefine stage;
-  stage.valid := false;
-end;
-
-procedure ClearMiss(var stage : miss_r);
 begin
   undefine stage;
   stage.valid := false;
@@ -202,340 +233,133 @@ begin
   ways[slot].valid := false;
 end;
 
--- ----------------------------------------------------------------------
--- Map cache
--- ----------------------------------------------------------------------
-
-procedure Touch(slot : slot_t; fresh : boolean);
+-- Words that a freed handle leaves in the macros are marked undefined,
+-- so a read of them before the next bind writes them stops the run.
+procedure FreeTemplate(t : handle_t);
 begin
-  for s : slot_t do
-    if s != slot & cache[s].state != FREE then
-      if fresh then
-        cache[s].age := cache[s].age + 1;
-      elsif cache[s].age < cache[slot].age then
-        cache[s].age := cache[s].age + 1;
-      end;
-    end;
-  end;
-  cache[slot].age := 0;
-end;
-
-procedure Release(slot : slot_t);
-begin
-  for s : slot_t do
-    if s != slot & cache[s].state != FREE then
-      if cache[s].age > cache[slot].age then
-        cache[s].age := cache[s].age - 1;
-      end;
-    end;
-  end;
-  undefine cache[slot];
-  cache[slot].state := FREE;
-end;
-
-procedure FreeTemplate(t : template_t);
-begin
-  valid[t] := false;
-  taken[t] := false;
-  undefine pointer[t];
-
-  -- stale words stay in the macros
+  bound[t] := false;
   undefine counter[t];
   undefine templates[t];
   undefine arrival[t];
-
   undefine ghost[t];
   ghost[t].state := UNUSED;
 end;
 
--- Set the partition's bit, move the pointer over the run of arrived
--- partitions and report it.
-procedure Arrive(item : item_r; before : map_t; var after : map_t; var done : boolean);
-var t : template_t;
-    p : part_t;
-    next : pointer_t;
-begin
-  t := item.tag;
-  p := item.part;
-  done := false;
-
-  assert ghost[t].state != UNUSED "arrival for a free template";
-  assert item.count = ghost[t].count "arrival carries a wrong count";
-  for q : part_t do
-    assert !isundefined(before[q]) "map gathered from a stale bank word";
-    assert before[q] = ghost[t].applied[q] "map lost an arrival or holds a stale bit";
-  end;
-  after := before;
-
-  if item.kind = COMPLETE | item.bit then
-    assert ghost[t].counted[p] = ghost[t].frags "arrival before its fragments were counted";
-    assert !ghost[t].applied[p] "partition arrived twice";
-    after[p] := true;
-    ghost[t].applied[p] := true;
-
-    if p = pointer[t] then
-      next := FirstZero(after, pointer[t], item.count);
-      assert pointer[t] = ghost[t].reported "partitions reported out of order";
-      ghost[t].reported := next;
-      if next = item.count then
-        done := true;
-      else
-        pointer[t] := next;
-      end;
-    end;
-
-    if !done then
-      assert pointer[t] = FirstZero(ghost[t].applied, 0, item.count)
-        "pointer stops below an arrived partition";
-    end;
-  end;
-
-  if done then
-    FreeTemplate(t);
-  end;
-end;
-
 -- ----------------------------------------------------------------------
--- Arrival unit
+-- Counter stage and bucket store, cycle 2
 -- ----------------------------------------------------------------------
 
-function Filling(stage : miss_r; kind : item_kind_t; t : template_t) : boolean;
+procedure Entry(var entries : entries_r; op : op_t);
 begin
-  return stage.valid & stage.item.kind = kind & stage.item.tag = t;
+  undefine entries.item[entries.items];
+  entries.item[entries.items].op := op;
+  entries.items := entries.items + 1;
 end;
 
--- A completion waits while its template's map is on its way into the
--- cache or out of it, because the banks do not hold that map yet.
-function MustWait(t : template_t) : boolean;
-begin
-  if MISS_STALL then
-    if Filling(writeback, COMPLETE, t) | Filling(gather, COMPLETE, t) | Filling(install, COMPLETE, t) then
-      cover "completion waits for a miss of its template" true;
-      return true;
-    end;
-    if writeback.valid & writeback.victim = t then
-      cover "completion waits for the write-back of its map" true;
-      return true;
-    end;
-  end;
-  if INSTALL_STALL then
-    if Filling(writeback, INSTALL, t) | Filling(gather, INSTALL, t) | Filling(install, INSTALL, t) then
-      cover "completion waits for the install of its bind" true;
-      return true;
-    end;
-  end;
-  return false;
-end;
-
-function Hit(t : template_t; var slot : slot_t) : boolean;
-begin
-  for s : slot_t do
-    if cache[s].state = READY then
-      if cache[s].tag = t then
-        slot := s;
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
-function Victim(var slot : slot_t) : boolean;
-var found : boolean;
-begin
-  found := false;
-  for s : slot_t do
-    if !found & cache[s].state = FREE then
-      slot := s;
-      found := true;
-    end;
-  end;
-  if found then
-    return true;
-  end;
-  for s : slot_t do
-    if cache[s].state = READY then
-      if !found then
-        slot := s;
-        found := true;
-      elsif cache[s].age > cache[slot].age then
-        slot := s;
-      end;
-    end;
-  end;
-  return found;
-end;
-
-procedure Pop();
-begin
-  for i : 0..QUEUE-2 do
-    queue[i] := queue[i + 1];
-  end;
-  undefine queue[QUEUE - 1];
-  queued := queued - 1;
-end;
-
-procedure Push(item : item_r);
-begin
-  assert queued < QUEUE "completion queue overflow";
-  queue[queued] := item;
-  queued := queued + 1;
-end;
-
--- Last miss stage: the gathered or zero map is installed.
-procedure InstallStage();
-var after : map_t;
-    done : boolean;
-begin
-  if !install.valid then
-    return;
-  end;
-  Arrive(install.item, install.map, after, done);
-  if done then
-    Release(install.slot);
-  else
-    cache[install.slot].state := READY;
-    cache[install.slot].map := after;
-  end;
-  ClearMiss(install);
-end;
-
-procedure GatherStage();
-begin
-  if !gather.valid then
-    return;
-  end;
-  install := gather;
-  if gather.item.kind = COMPLETE then
-    install.map := arrival[gather.item.tag];
-    undefine arrival[gather.item.tag];
-  else
-    for q : part_t do
-      install.map[q] := false;
-    end;
-  end;
-  ClearMiss(gather);
-end;
-
-procedure WritebackStage();
-begin
-  if !writeback.valid then
-    return;
-  end;
-  arrival[writeback.victim] := writeback.map;
-  gather := writeback;
-  undefine gather.victim;
-  undefine gather.map;
-  ClearMiss(writeback);
-end;
-
--- ----------------------------------------------------------------------
--- Counter stage and bucket store
--- ----------------------------------------------------------------------
-
-procedure LaterStage();
+procedure LaterStage(var entries : entries_r);
 var outcome : outcome_t;
-    t : template_t;
+    t : handle_t;
     p : part_t;
-    item : item_r;
 begin
-  t := stage2.tag;
-  p := stage2.part;
-  if !valid[t] then
+  t := stage1.tag;
+  p := stage1.part;
+  entries.reserve := 1;
+  entries.tag := t;
+  entries.part := p;
+  if !bound[t] then
     outcome := BAD_HANDLE;
-  elsif p >= stage2.count then
+  elsif p >= stage1.count then
     outcome := PARTITION_RANGE;
-  elsif stage2.word[p] = 0 then
+  elsif stage1.word[p] = 0 then
     outcome := EXTRA_FRAGMENT;
   else
     outcome := COUNTED;
   end;
-  assert outcome = stage2.expect | (stage2.either & outcome = BAD_HANDLE)
+  assert outcome = stage1.expect | (stage1.either & outcome = BAD_HANDLE)
     "fragment outcome differs from the order of acceptance";
-  cover "finishing template answers EXTRA_FRAGMENT" stage2.either & outcome = EXTRA_FRAGMENT;
-  cover "finished template answers BAD_HANDLE" stage2.either & outcome = BAD_HANDLE;
+  cover "finishing template answers EXTRA_FRAGMENT" !EXTRAS | (stage1.either & outcome = EXTRA_FRAGMENT);
+  cover "finished template answers BAD_HANDLE" !EXTRAS | (stage1.either & outcome = BAD_HANDLE);
 
-  if outcome = COUNTED then
-    assert stage2.word[p] = stage2.before "counter lost a decrement";
-    for q : part_t do
-      if Bank(q) = Bank(p) then
-        counter[t][q] := stage2.word[q];
-      end;
+  if outcome != COUNTED then
+    Entry(entries, EVENT);
+    return;
+  end;
+
+  assert stage1.word[p] = stage1.before "counter lost a decrement";
+  for q : part_t do
+    if Bank(q) = Bank(p) then
+      counter[t][q] := stage1.word[q];
     end;
-    counter[t][p] := stage2.word[p] - 1;
-    if counter[t][p] = 0 then
-      undefine item;
-      item.kind := COMPLETE;
-      item.tag := t;
-      item.part := p;
-      item.count := stage2.count;
-      Push(item);
-    end;
+  end;
+  counter[t][p] := stage1.word[p] - 1;
+  if stage1.word[p] = 1 then
+    Entry(entries, COMPLETE);
+    entries.item[0].tag := t;
+    entries.item[0].part := p;
+    entries.item[0].count := stage1.count;
+    entries.item[0].own := true;
   end;
 end;
 
-procedure FirstStage();
+procedure FirstStage(var entries : entries_r);
 var found : boolean;
     w : way_t;
-    t : template_t;
+    t : handle_t;
     count : count_t;
-    item : item_r;
     ways : bin_t;
     outcome : outcome_t;
 begin
-  ways := stage2.bin;
-  w := OldestWay(ways, found);
+  entries.reserve := 3;
+  ways := stage1.bin;
+  if POSTINGS then
+    w := OldestWay(ways, found);
+  else
+    found := true;
+  end;
   if !found then
     outcome := UNEXPECTED;
-  elsif !stage2.handle then
+  elsif !stage1.handle then
     outcome := NO_TEMPLATE;
   else
     outcome := BOUND;
   end;
-  assert outcome = stage2.expect "bind outcome differs from the order of acceptance";
-  cover "bind finds no receive" outcome = UNEXPECTED;
-  cover "bind finds no free handle" outcome = NO_TEMPLATE;
+  assert outcome = stage1.expect "bind outcome differs from the order of acceptance";
+  cover "bind finds no receive" !POSTINGS | outcome = UNEXPECTED;
+  cover "bind finds no free handle" RECEIVES <= TEMPLATES | outcome = NO_TEMPLATE;
 
+  -- BIND, UNEXPECTED or NO_TEMPLATE
+  Entry(entries, EVENT);
   if outcome != BOUND then
-    if stage2.handle then
-      taken[stage2.tag] := false;
-    end;
     return;
   end;
 
-  t := stage2.tag;
-  assert ways[w].position = 0 "bind took a receive that is not the oldest";
-  count := ways[w].count;
-  RemoveWay(ways, w);
-  bin := ways;
-
+  t := stage1.tag;
+  if POSTINGS then
+    assert ways[w].position = 0 "bind took a receive that is not the oldest";
+    count := ways[w].count;
+    RemoveWay(ways, w);
+    bin := ways;
+  else
+    count := COUNT;
+  end;
   templates[t] := count;
-  for q : part_t do
-    counter[t][q] := stage2.frags;
-  end;
-  if stage2.part < count then
-    counter[t][stage2.part] := stage2.frags - 1;
-  end;
-  valid[t] := true;
-  pointer[t] := 0;
+  bound[t] := true;
 
-  undefine item;
-  item.kind := INSTALL;
-  item.tag := t;
-  item.part := stage2.part;
-  item.count := count;
-  item.bit := stage2.part < count & stage2.frags = 1;
-  Push(item);
+  Entry(entries, INSTALL);
+  entries.item[1].tag := t;
+  entries.item[1].part := stage1.part;
+  entries.item[1].count := count;
+  entries.item[1].own := stage1.part < count & stage1.frags = 1;
 end;
 
-procedure PostStage();
+procedure PostStage(var next : post_r);
 var ways : bin_t;
     found : boolean;
     slot : way_t;
     used : position_t;
     outcome : outcome_t;
 begin
-  ways := post2.bin;
+  ways := post1.bin;
   found := false;
   used := 0;
   for w : way_t do
@@ -551,98 +375,120 @@ begin
       ways[slot].older[w] := w != slot & ways[w].valid;
     end;
     ways[slot].valid := true;
-    ways[slot].count := post2.count;
+    ways[slot].count := post1.count;
     ways[slot].position := used;
     outcome := STORED;
   else
     outcome := REJECTED;
   end;
-  assert outcome = post2.expect "posting outcome differs from the order of acceptance";
+  assert outcome = post1.expect "posting outcome differs from the order of acceptance";
   bin := ways;
+
+  -- REJECTED enters the queue, a stored posting only holds its credit
+  undefine next;
+  next.valid := true;
+  next.expect := outcome;
 end;
 
 -- ----------------------------------------------------------------------
--- Reference at acceptance
+-- Issue, cycle 1, with the reference at acceptance
 -- ----------------------------------------------------------------------
 
-procedure AcceptLater(t : template_t; p : part_t);
+procedure IssueLater(t : handle_t; p : part_t; var next : desc_r);
 begin
   -- reached only with two fragments a partition
-  cover "counter word written and read at successive edges"
-    FRAGS = 1 | (stage2.valid & stage2.kind = LATER & stage2.tag = t & stage2.part = p
-                 & stage2.expect = COUNTED & ghost[t].counted[p] < ghost[t].frags);
+  cover "counter word read in the cycle after its write"
+    FRAGS = 1 | (stage2.reserve = 1 & stage2.tag = t & Bank(stage2.part) = Bank(p)
+                 & (stage2.items = 0 | stage2.item[0].op = COMPLETE)
+                 & ghost[t].state != UNUSED & ghost[t].counted[p] < ghost[t].frags);
 
-  undefine stage1;
-  stage1.valid := true;
-  stage1.kind := LATER;
-  stage1.tag := t;
-  stage1.part := p;
-  stage1.either := false;
+  undefine next;
+  next.valid := true;
+  next.kind := LATER;
+  next.tag := t;
+  next.part := p;
+  next.either := false;
+
+  -- counter bank of p and template store
+  next.word := counter[t];
+  for q : part_t do
+    if Bank(q) != Bank(p) then
+      undefine next.word[q];
+    end;
+  end;
+  if !isundefined(templates[t]) then
+    next.count := templates[t];
+  end;
 
   alias g : ghost[t] do
     if g.state = UNUSED then
-      stage1.expect := BAD_HANDLE;
+      next.expect := BAD_HANDLE;
     elsif p >= g.count then
-      stage1.expect := PARTITION_RANGE;
+      next.expect := PARTITION_RANGE;
     elsif g.counted[p] = g.frags then
-      stage1.expect := EXTRA_FRAGMENT;
+      next.expect := EXTRA_FRAGMENT;
     else
-      stage1.expect := COUNTED;
-      stage1.before := g.frags - g.counted[p];
+      next.expect := COUNTED;
+      next.before := g.frags - g.counted[p];
       g.counted[p] := g.counted[p] + 1;
       if forall q : part_t do q >= g.count | g.counted[q] = g.frags end then
         g.state := FINISHING;
       end;
     end;
 
-    -- The last fragment has been taken but TEMPLATE_DONE may not have
-    -- freed the handle yet, so both answers are correct.
-    if g.state = FINISHING & stage1.expect != COUNTED then
-      stage1.either := true;
+    -- The last fragment has been counted but the release may not have
+    -- cleared the bound flag yet, so both answers are correct.
+    if g.state = FINISHING & next.expect != COUNTED then
+      next.either := true;
     end;
   end;
 end;
 
-procedure AcceptFirst(p : part_t; frags : frags_t; choice : template_t);
-var t : template_t;
+procedure IssueFirst(p : part_t; frags : frags_t; choice : handle_t; var next : desc_r);
+var t : handle_t;
 begin
-  undefine stage1;
-  stage1.valid := true;
-  stage1.kind := FIRST;
-  stage1.part := p;
-  stage1.frags := frags;
+  undefine next;
+  next.valid := true;
+  next.kind := FIRST;
+  next.part := p;
+  next.frags := frags;
+  next.bin := bin;
 
-  cover "handle bound again with a fragment of its last owner in flight"
-    !taken[choice] & stage2.valid & stage2.kind = LATER & stage2.tag = choice;
+  cover "handle bound again with a fragment of its last owner in cycle 3"
+    RECEIVES <= TEMPLATES | (!bound[choice] & stage2.reserve = 1 & stage2.tag = choice);
 
-  -- free handle, taken at acceptance
-  stage1.handle := !taken[choice];
-  if stage1.handle then
-    stage1.tag := choice;
+  -- Word 2H of every counter bank is written whether or not a receive
+  -- matches, which is harmless because only a bind sets the bound flag.
+  next.handle := !bound[choice];
+  if next.handle then
+    next.tag := choice;
+    for q : part_t do
+      counter[choice][q] := frags;
+    end;
+    counter[choice][p] := frags - 1;
   end;
 
-  if posted = 0 then
-    stage1.expect := UNEXPECTED;
-  elsif forall o : template_t do ghost[o].state != UNUSED end then
-    stage1.expect := NO_TEMPLATE;
+  if POSTINGS & posted = 0 then
+    next.expect := UNEXPECTED;
+  elsif forall o : handle_t do ghost[o].state != UNUSED end then
+    next.expect := NO_TEMPLATE;
   else
-    stage1.expect := BOUND;
+    next.expect := BOUND;
   end;
-
-  if stage1.handle then
-    taken[stage1.tag] := true;
-  end;
-  if stage1.expect != BOUND then
+  if next.expect != BOUND then
     return;
   end;
 
-  assert stage1.handle "bind refused while a handle is free";
-  t := stage1.tag;
+  assert next.handle "bind refused while a handle is free";
+  if !POSTINGS then
+    receives := receives - 1;
+  end;
+  t := next.tag;
   assert ghost[t].state = UNUSED "handle given to two receives";
   alias g : ghost[t] do
     g.state := ACTIVE;
     g.frags := frags;
-    g.count := waiting[0];
+    g.count := POSTINGS ? waiting[0] : COUNT;
     g.reported := 0;
     for q : part_t do
       g.counted[q] := 0;
@@ -656,31 +502,35 @@ begin
     end;
   end;
 
-  for w : way_t do
-    if w + 1 < posted then
-      waiting[w] := waiting[w + 1];
+  if POSTINGS then
+    for w : way_t do
+      if w + 1 < posted then
+        waiting[w] := waiting[w + 1];
+      end;
     end;
+    posted := posted - 1;
+    undefine waiting[posted];
   end;
-  posted := posted - 1;
-  undefine waiting[posted];
 end;
 
-procedure AcceptPost(count : count_t);
+procedure IssuePost(count : count_t; var next : post_r);
 begin
-  undefine post1;
-  post1.valid := true;
-  post1.count := count;
+  undefine next;
+  next.valid := true;
+  next.count := count;
+  next.bin := bin;
+  receives := receives - 1;
   if posted = WAYS then
-    post1.expect := REJECTED;
+    next.expect := REJECTED;
   else
-    post1.expect := STORED;
+    next.expect := STORED;
     waiting[posted] := count;
     posted := posted + 1;
   end;
 end;
 
 -- ----------------------------------------------------------------------
--- Clock edge
+-- Clock cycle
 -- ----------------------------------------------------------------------
 
 type
@@ -688,77 +538,79 @@ type
 
   offer_r : record
     kind  : offer_kind_t;
-    tag   : template_t;
+    tag   : handle_t;
     part  : part_t;
     frags : frags_t;
   end;
 
-  post_offer_t : boolean;
+-- Every value of the cycle is formed from the registers first, and the
+-- registers and memories are written after, as at the clock edge.
+procedure Cycle(offer : offer_r; posting : boolean; prefer_post : boolean; hold : boolean);
+var
+  reserved    : 0..DEPTH+8;
+  take_desc   : boolean;
+  take_post   : boolean;
+  next1       : desc_r;
+  nextp1      : post_r;
+  next2       : entries_r;
+  nextp2      : post_r;
 
-procedure Edge(offer : offer_r; h : post_offer_t; prefer_post : boolean);
-var next2 : desc_r;
-    nextp2 : post_r;
-    head : item_r;
-    hit : boolean;
-    miss : boolean;
-    slot : slot_t;
-    take_desc : boolean;
-    take_post : boolean;
-    after : map_t;
-    done : boolean;
+  b_writes    : boolean;
+  arrived     : map_t;
+  sets_bit    : boolean;
+  old         : pointer_t;
+  new         : pointer_t;
+  advance     : boolean;
+  done        : boolean;
+  release     : boolean;
+
+  banks_reading : boolean;
+  r_map       : map_t;
+  r_pointer   : pointer_t;
+  next_b      : stage_b_r;
+
+  new_items   : 0..3;
+  new_item    : array[0..2] of item_r;
+  head_valid  : boolean;
+  head_queued : boolean;
+  head        : item_r;
+  hit         : boolean;
+  hit_slot    : slot_t;
+  again       : boolean;
+  filled_by_miss    : boolean;
+  filled_by_install : boolean;
+  allocate    : boolean;
+  victim      : slot_t;
+  write_back  : boolean;
+  victim_tag  : handle_t;
+  victim_map  : map_t;
+  take        : boolean;
+  touched     : slot_t;
+  next_r      : stage_r_r;
+  first_new   : 0..3;
+  touched_age : slot_t;
 begin
-  -- reads of cycle 1
-  next2 := stage1;
+  -- ====================================================================
+  -- Ingress
+  -- ====================================================================
+
+  reserved := queued + stage2.reserve + (post1.valid ? 1 : 0) + (post2.valid ? 1 : 0);
   if stage1.valid then
-    if stage1.kind = LATER then
-      next2.word := counter[stage1.tag];
-      for q : part_t do
-        if Bank(q) != Bank(stage1.part) then
-          undefine next2.word[q];
-        end;
-      end;
-      if isundefined(templates[stage1.tag]) then
-        undefine next2.count;
-      else
-        next2.count := templates[stage1.tag];
-      end;
-    else
-      next2.bin := bin;
-    end;
-  end;
-  nextp2 := post1;
-  if post1.valid then
-    nextp2.bin := bin;
+    reserved := reserved + (stage1.kind = FIRST ? 3 : 1);
   end;
 
-  -- map cache lookup
-  hit := false;
-  miss := false;
-  if queued > 0 then
-    head := queue[0];
-    if MustWait(head.tag) then
-      -- wait for the install
-    elsif Hit(head.tag, slot) then
-      assert head.kind = COMPLETE "bind finds its template cached";
-      hit := true;
-    elsif !recent then
-      miss := Victim(slot);
-    end;
-  end;
-
-  -- ingress
   take_desc := false;
-  if offer.kind != NOTHING & queued + (stage1.valid ? 1 : 0) + (stage2.valid ? 1 : 0) < QUEUE then
-    if offer.kind = FIRST_OFFER then
-      take_desc := !stage1.valid & !post1.valid;
-    else
-      take_desc := !(stage1.valid
-                     & (stage1.kind = FIRST | Bank(stage1.part) = Bank(offer.part)));
-    end;
+  if offer.kind = FIRST_OFFER then
+    take_desc := !stage1.valid & !post1.valid & reserved + FIRST_ROOM <= DEPTH;
+  elsif offer.kind = LATER_OFFER then
+    take_desc := !(stage1.valid & (stage1.kind = FIRST | Bank(stage1.part) = Bank(offer.part)))
+                 & reserved + LATER_ROOM <= DEPTH;
   end;
-  take_post := h & !post1.valid & !(stage1.valid & stage1.kind = FIRST);
+  take_post := posting & receives > 0 & !post1.valid & !(stage1.valid & stage1.kind = FIRST)
+               & reserved + FIRST_ROOM <= DEPTH;
+  cover "bind and posting meet on the bucket store"
+    !POSTINGS | (take_desc & take_post & offer.kind = FIRST_OFFER);
   if take_desc & take_post & offer.kind = FIRST_OFFER then
-    cover "bind and posting meet on the bucket store" true;
     if prefer_post then
       take_desc := false;
     else
@@ -766,84 +618,328 @@ begin
     end;
   end;
 
+  -- ====================================================================
+  -- Stage B: arrived map, first zero, advance and release
+  -- ====================================================================
+
+  b_writes := stage_b.valid & stage_b.item.op != EVENT;
+  release := false;
+  if b_writes then
+    arrived := stage_b.map;
+    assert Defined(arrived) "map gathered from a stale bank word";
+    sets_bit := stage_b.item.op != INSTALL | stage_b.item.own;
+    if stage_b.item.op = INSTALL then
+      old := 0;
+    else
+      old := stage_b.pointer;
+    end;
+    new := FirstZero(arrived);
+    advance := sets_bit & stage_b.item.part = old;
+    done := forall q : part_t do q >= stage_b.item.count | arrived[q] end;
+    release := advance & done;
+  end;
+
+  -- ====================================================================
+  -- Stage R: bank read of a miss, map of a hit, pointer read
+  -- ====================================================================
+
+  banks_reading := stage_r.valid & stage_r.item.op = MISS;
+  if stage_r.valid then
+    undefine next_b;
+    next_b.valid := true;
+    next_b.item := stage_r.item;
+    if stage_r.item.op != EVENT then
+      next_b.slot := stage_r.slot;
+      alias item : stage_r.item do
+        for q : part_t do
+          r_map[q] := false;
+        end;
+        if item.op = COMPLETE then
+          if STAGE_B_FORWARD & b_writes & stage_b.slot = stage_r.slot then
+            cover "stage B forwards its map to stage R" true;
+            r_map := arrived;
+          else
+            assert Defined(cache[stage_r.slot].map) "hit reads a map not yet written";
+            r_map := cache[stage_r.slot].map;
+          end;
+        elsif item.op = MISS then
+          assert Defined(arrival[item.tag]) "map gathered from a stale bank word";
+          r_map := arrival[item.tag];
+        end;
+        if item.op != INSTALL | item.own then
+          r_map[item.part] := true;
+        end;
+        next_b.map := r_map;
+
+        -- pointer read one cycle ahead, with the update and the store forwarded
+        if item.op = INSTALL then
+          undefine next_b.pointer;
+        elsif b_writes & stage_b.item.tag = item.tag then
+          cover "pointer read takes the update of the same cycle" true;
+          next_b.pointer := new;
+        elsif store.valid & store.tag = item.tag then
+          cover "pointer read takes the pending store" true;
+          assert !store.release "pointer read of a released handle";
+          next_b.pointer := store.pointer;
+        else
+          assert !isundefined(pointer[item.tag]) "pointer read of a released handle";
+          next_b.pointer := pointer[item.tag];
+        end;
+      end;
+    end;
+  else
+    undefine next_b;
+    next_b.valid := false;
+  end;
+
+  -- ====================================================================
+  -- Stage A: look-up, allocation and write-back
+  -- ====================================================================
+
+  -- entries entering the queue, a posting's first
+  new_items := 0;
+  if post2.valid & post2.expect = REJECTED then
+    undefine new_item[0];
+    new_item[0].op := EVENT;
+    new_items := 1;
+  end;
+  for i : 0..1 do
+    if i < stage2.items then
+      new_item[new_items] := stage2.item[i];
+      new_items := new_items + 1;
+    end;
+  end;
+
+  head_queued := queued > 0;
+  head_valid := head_queued | new_items > 0;
+  if head_queued then
+    head := queue[0];
+  elsif new_items > 0 then
+    head := new_item[0];
+  end;
+
+  hit := false;
+  filled_by_miss := false;
+  filled_by_install := false;
+  again := false;
+  allocate := false;
+  write_back := false;
+  if head_valid & head.op != EVENT then
+    for s : slot_t do
+      if cache[s].valid & cache[s].tag = head.tag then
+        hit := true;
+        hit_slot := s;
+      end;
+    end;
+    assert !(hit & head.op = INSTALL) "install finds its handle cached";
+
+    -- Without the allocation at look-up, a completion that finds its
+    -- slot still being filled misses again and reads the banks.
+    if hit & head.op = COMPLETE then
+      if (stage_r.valid & stage_r.item.op = MISS & stage_r.slot = hit_slot)
+         | (stage_b.valid & stage_b.item.op = MISS & stage_b.slot = hit_slot) then
+        filled_by_miss := true;
+        again := !MISS_ALLOCATE;
+      end;
+      if (stage_r.valid & stage_r.item.op = INSTALL & stage_r.slot = hit_slot)
+         | (stage_b.valid & stage_b.item.op = INSTALL & stage_b.slot = hit_slot) then
+        filled_by_install := true;
+        again := !INSTALL_ALLOCATE;
+      end;
+    end;
+
+    allocate := head.op = INSTALL | (head.op = COMPLETE & !hit) | again;
+    if again then
+      victim := hit_slot;
+    else
+      -- least recently used, else the first empty slot
+      for s : slot_t do
+        if cache[s].age = ENTRIES - 1 then
+          victim := s;
+        end;
+      end;
+      for s := ENTRIES - 1 to 0 by -1 do
+        if !cache[s].valid then
+          victim := s;
+        end;
+      end;
+      write_back := allocate & cache[victim].valid;
+    end;
+  end;
+
+  take := head_valid & !hold & !(WRITEBACK_WAIT & write_back & banks_reading);
+  cover "completion hits the slot that its miss is filling" TEMPLATES <= ENTRIES | filled_by_miss;
+  cover "completion hits the slot that its install is filling" filled_by_install;
+  cover "write-back waits for a miss reading the banks"
+    TEMPLATES <= ENTRIES | (head_valid & !hold & write_back & banks_reading);
+  cover "event room holds the head" !HOLDS | (head_valid & hold);
+
+  if take & write_back then
+    assert !banks_reading "arrival banks read and written in one cycle";
+    assert !(stage_r.valid & stage_r.item.op != EVENT & stage_r.slot = victim)
+           & !(b_writes & stage_b.slot = victim)
+      "victim slot has an update in stage R or B";
+    assert Defined(cache[victim].map) "write-back of a map not yet written";
+    victim_tag := cache[victim].tag;
+    victim_map := cache[victim].map;
+  end;
+
+  cover "install writes back a map" TEMPLATES <= ENTRIES | (take & write_back & head.op = INSTALL);
+  cover "miss writes back a map" TEMPLATES <= ENTRIES | (take & write_back & head.op = COMPLETE);
+
+  if take then
+    undefine next_r;
+    next_r.valid := true;
+    next_r.item := head;
+    if head.op != EVENT then
+      touched := allocate ? victim : hit_slot;
+      next_r.slot := touched;
+      if head.op = COMPLETE & (!hit | again) then
+        next_r.item.op := MISS;
+      end;
+    end;
+  else
+    undefine next_r;
+    next_r.valid := false;
+  end;
+
+  -- ====================================================================
+  -- Clock edge
+  -- ====================================================================
+
+  -- issue and cycle 2 of the bucket store and counters
+  undefine next1;
+  next1.valid := false;
   if take_desc then
     if offer.kind = FIRST_OFFER then
-      AcceptFirst(offer.part, offer.frags, offer.tag);
+      IssueFirst(offer.part, offer.frags, offer.tag, next1);
     else
-      AcceptLater(offer.tag, offer.part);
+      IssueLater(offer.tag, offer.part, next1);
     end;
-  else
-    ClearDesc(stage1);
   end;
-
+  undefine nextp1;
+  nextp1.valid := false;
   if take_post then
-    AcceptPost(COUNT);
-  else
-    ClearPost(post1);
+    IssuePost(COUNT, nextp1);
   end;
 
-  -- arrival unit
-  assert !(writeback.valid & gather.valid) "arrival banks read and written at one edge";
-  InstallStage();
-  GatherStage();
-  WritebackStage();
-
-  if hit then
-    Arrive(head, cache[slot].map, after, done);
-    if done then
-      Release(slot);
+  undefine next2;
+  next2.reserve := 0;
+  next2.items := 0;
+  if stage1.valid then
+    if stage1.kind = LATER then
+      LaterStage(next2);
     else
-      cache[slot].map := after;
-      Touch(slot, false);
-    end;
-    Pop();
-  end;
-
-  if queued > 0 & !hit & !miss then
-    assert waited < WAIT_MOST "completion waits too long at the queue head";
-    waited := waited + 1;
-  else
-    waited := 0;
-  end;
-  cover "completion waits the longest" waited = WAIT_MOST;
-
-  recent := miss;
-  if miss then
-    cover "bind evicts a map" head.kind = INSTALL & cache[slot].state = READY;
-    cover "miss writes back a map" head.kind = COMPLETE & cache[slot].state = READY;
-    assert !gather.valid | cache[slot].state = READY "two misses gather at one edge";
-    if cache[slot].state = READY then
-      writeback.valid := true;
-      writeback.item := head;
-      writeback.slot := slot;
-      writeback.victim := cache[slot].tag;
-      writeback.map := cache[slot].map;
-      Touch(slot, false);
-    else
-      gather.valid := true;
-      gather.item := head;
-      gather.slot := slot;
-      Touch(slot, true);
-    end;
-    cache[slot].state := FILLING;
-    cache[slot].tag := head.tag;
-    undefine cache[slot].map;
-    Pop();
-  end;
-
-  -- writes of cycle 2
-  assert !(stage2.valid & stage2.kind = FIRST & post2.valid) "bind and posting write the bin at one edge";
-  if stage2.valid then
-    if stage2.kind = LATER then
-      LaterStage();
-    else
-      FirstStage();
+      FirstStage(next2);
     end;
   end;
-  if post2.valid then
-    PostStage();
+  undefine nextp2;
+  nextp2.valid := false;
+  if post1.valid then
+    assert !(stage1.valid & stage1.kind = FIRST) "bind and posting write the bin in one cycle";
+    PostStage(nextp2);
   end;
+
+  -- pointer store, one cycle behind the update
+  if store.valid then
+    if store.release then
+      undefine pointer[store.tag];
+    else
+      pointer[store.tag] := store.pointer;
+    end;
+  end;
+  undefine store;
+  store.valid := false;
+
+  -- stage B writes its slot, the pointer store and the reference
+  if b_writes then
+    alias item : stage_b.item do
+    alias g : ghost[item.tag] do
+      assert g.state != UNUSED "update for a free handle";
+      assert item.count = g.count "update carries a wrong count";
+      for q : part_t do
+        assert arrived[q] = (g.applied[q] | (sets_bit & q = item.part))
+          "map lost an arrival or holds a stale bit";
+      end;
+      if sets_bit then
+        assert g.counted[item.part] = g.frags "arrival before its fragments were counted";
+        g.applied[item.part] := true;
+      end;
+      assert old = g.reported "pointer read differs from the reported partitions";
+      if advance then
+        g.reported := new;
+      else
+        assert new = old "pointer moves without an event";
+      end;
+      assert !done | advance "template done without an advance";
+      assert new <= item.count "bit set at or above the count";
+    end;
+    end;
+
+    cache[stage_b.slot].map := arrived;
+    store.valid := true;
+    store.tag := stage_b.item.tag;
+    store.pointer := new;
+    store.release := release;
+
+    -- slot dropped without a write-back
+    if release then
+      assert !(take & allocate & victim = stage_b.slot) "released slot allocated in the same cycle";
+      undefine cache[stage_b.slot].tag;
+      undefine cache[stage_b.slot].map;
+      cache[stage_b.slot].valid := false;
+      FreeTemplate(stage_b.item.tag);
+    end;
+  end;
+
+  -- stage A allocates, writes back and ages
+  if take then
+    if write_back then
+      arrival[victim_tag] := victim_map;
+    end;
+    if head.op != EVENT then
+      touched_age := cache[touched].age;
+      for s : slot_t do
+        if s = touched then
+          cache[s].age := 0;
+        elsif cache[s].age < touched_age then
+          cache[s].age := cache[s].age + 1;
+        end;
+      end;
+      if allocate then
+        cache[victim].valid := true;
+        cache[victim].tag := head.tag;
+        undefine cache[victim].map;
+      end;
+    end;
+  end;
+
+  -- completion queue
+  first_new := 0;
+  if take then
+    if head_queued then
+      for i : 0..DEPTH-2 do
+        queue[i] := queue[i + 1];
+      end;
+      undefine queue[DEPTH - 1];
+      queued := queued - 1;
+    else
+      first_new := 1;
+    end;
+  end;
+  for i : 0..2 do
+    if first_new <= i & i < new_items then
+      assert queued < DEPTH "completion queue overflow";
+      queue[queued] := new_item[i];
+      queued := queued + 1;
+    end;
+  end;
+
+  stage_b := next_b;
+  stage_r := next_r;
+  stage1 := next1;
   stage2 := next2;
+  post1 := nextp1;
   post2 := nextp2;
 end;
 
@@ -861,31 +957,35 @@ begin
     bin[w].valid := false;
   end;
 
-  for t : template_t do
-    valid[t] := false;
-    taken[t] := false;
+  for t : handle_t do
+    bound[t] := false;
   end;
   undefine pointer;
+  undefine store;
+  store.valid := false;
   undefine cache;
   for s : slot_t do
-    cache[s].state := FREE;
+    cache[s].valid := false;
+    cache[s].age := s;
   end;
   undefine queue;
   queued := 0;
-  ClearMiss(writeback);
-  ClearMiss(gather);
-  ClearMiss(install);
-  recent := false;
-  waited := 0;
+  undefine stage_r;
+  stage_r.valid := false;
+  undefine stage_b;
+  stage_b.valid := false;
   ClearDesc(stage1);
-  ClearDesc(stage2);
+  undefine stage2;
+  stage2.reserve := 0;
+  stage2.items := 0;
   ClearPost(post1);
   ClearPost(post2);
 
   undefine waiting;
   posted := 0;
+  receives := RECEIVES;
   undefine ghost;
-  for t : template_t do
+  for t : handle_t do
     ghost[t].state := UNUSED;
   end;
 end;
@@ -894,21 +994,22 @@ end;
 -- Inputs
 -- ----------------------------------------------------------------------
 
-ruleset h : post_offer_t do
-  rule "edge, no descriptor"
-    true
+ruleset posting : boolean; hold : boolean do
+  rule "cycle, no descriptor"
+    (POSTINGS | !posting) & (HOLDS | !hold)
   ==>
   var offer : offer_r;
   begin
     undefine offer;
     offer.kind := NOTHING;
-    Edge(offer, h, false);
+    Cycle(offer, posting, false, hold);
   end;
 end;
 
-ruleset t : template_t; p : part_t; h : post_offer_t do
-  rule "edge, later fragment"
-    ghost[t].state != UNUSED
+ruleset t : handle_t; p : part_t; posting : boolean; hold : boolean do
+  rule "cycle, later fragment"
+    ghost[t].state != UNUSED & (POSTINGS | !posting) & (HOLDS | !hold)
+    & (EXTRAS | (p < ghost[t].count & ghost[t].counted[p] < ghost[t].frags))
   ==>
   var offer : offer_r;
   begin
@@ -916,15 +1017,16 @@ ruleset t : template_t; p : part_t; h : post_offer_t do
     offer.kind := LATER_OFFER;
     offer.tag := t;
     offer.part := p;
-    Edge(offer, h, false);
+    Cycle(offer, posting, false, hold);
   end;
 end;
 
 -- Any free handle may be taken, which covers the lowest one.
-ruleset t : template_t; p : part_t; frags : 1..FRAGS; h : post_offer_t; prefer_post : boolean do
-  rule "edge, first fragment"
-    (!taken[t] | forall o : template_t do taken[o] end)
-    & (!prefer_post | h)
+ruleset t : handle_t; p : part_t; frags : 1..FRAGS; posting : boolean;
+        prefer_post : boolean; hold : boolean do
+  rule "cycle, first fragment"
+    (!bound[t] | forall o : handle_t do bound[o] end)
+    & (POSTINGS | (!posting & receives > 0)) & (!prefer_post | posting) & (HOLDS | !hold)
   ==>
   var offer : offer_r;
   begin
@@ -933,7 +1035,7 @@ ruleset t : template_t; p : part_t; frags : 1..FRAGS; h : post_offer_t; prefer_p
     offer.tag := t;
     offer.part := p;
     offer.frags := frags;
-    Edge(offer, h, prefer_post);
+    Cycle(offer, posting, prefer_post, hold);
   end;
 end;
 
@@ -941,57 +1043,63 @@ end;
 -- Ownership
 -- ----------------------------------------------------------------------
 
-invariant "one cached map per template"
+invariant "one slot per handle"
   forall s : slot_t do forall o : slot_t do
-    s = o | cache[s].state != READY | cache[o].state != READY | cache[s].tag != cache[o].tag
+    s = o | !cache[s].valid | !cache[o].valid | cache[s].tag != cache[o].tag
   end end;
 
+invariant "ages are distinct"
+  forall s : slot_t do forall o : slot_t do
+    s = o | cache[s].age != cache[o].age
+  end end;
+
+invariant "slot held by a bound handle"
+  forall s : slot_t do
+    !cache[s].valid | bound[cache[s].tag]
+  end;
+
 invariant "handle held by one receive"
-  forall t : template_t do
-    (ghost[t].state != UNUSED -> taken[t])
-    & (valid[t] -> ghost[t].state != UNUSED)
-    & ((taken[t] & ghost[t].state = UNUSED)
-       -> ((stage1.valid & stage1.kind = FIRST & stage1.handle & stage1.tag = t)
-           | (stage2.valid & stage2.kind = FIRST & stage2.handle & stage2.tag = t)))
+  forall t : handle_t do
+    (bound[t] -> ghost[t].state != UNUSED)
+    & ((ghost[t].state != UNUSED & !bound[t])
+       -> (stage1.valid & stage1.kind = FIRST & stage1.handle & stage1.tag = t))
   end;
 
 -- ----------------------------------------------------------------------
 -- Data
 -- ----------------------------------------------------------------------
 
-invariant "cached map equals the applied arrivals"
+invariant "slot map equals the applied arrivals"
   forall s : slot_t do
-    cache[s].state != READY
-    | (ghost[cache[s].tag].state != UNUSED
-       & forall q : part_t do cache[s].map[q] = ghost[cache[s].tag].applied[q] end)
+    !cache[s].valid | !Defined(cache[s].map)
+    | forall q : part_t do cache[s].map[q] = ghost[cache[s].tag].applied[q] end
   end;
 
-invariant "pointer agrees with the reported partitions"
-  forall t : template_t do
-    !valid[t] | pointer[t] = ghost[t].reported
+invariant "evicted map is held by its bank word"
+  forall t : handle_t do
+    ghost[t].state = UNUSED | Cached(t)
+    | (forall q : part_t do !ghost[t].applied[q] end)
+    | (Defined(arrival[t])
+       & forall q : part_t do arrival[t][q] = ghost[t].applied[q] end)
   end;
 
 invariant "drained pipeline holds every arrival"
-  (stage1.valid | stage2.valid | queued > 0
-   | writeback.valid | gather.valid | install.valid)
+  (stage1.valid | stage2.items > 0 | post1.valid | post2.valid | queued > 0
+   | stage_r.valid | stage_b.valid)
   |
-  forall t : template_t do
+  forall t : handle_t do
     ghost[t].state = UNUSED
     | (ghost[t].state = ACTIVE
        & forall q : part_t do
            q >= ghost[t].count
            | (counter[t][q] = ghost[t].frags - ghost[t].counted[q]
               & ghost[t].applied[q] = (ghost[t].counted[q] = ghost[t].frags))
-         end
-       & ((exists s : slot_t do cache[s].state = READY & cache[s].tag = t end)
-          | forall q : part_t do arrival[t][q] = ghost[t].applied[q] end))
+         end)
   end;
 
 -- ----------------------------------------------------------------------
 -- Progress
 -- ----------------------------------------------------------------------
 
--- The proof pass costs about four times the search, so it is run at the
--- bank size only.
 liveness "every template can finish"
-  !PROGRESS_CHECK | forall t : template_t do !taken[t] end;
+  !PROGRESS_CHECK | forall t : handle_t do !bound[t] end;
