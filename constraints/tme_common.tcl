@@ -188,11 +188,12 @@ set_output_delay {*}$tck_edge -min 0    [get_ports tdo]
 # ----------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------
-# Each reset is asserted asynchronously and released through a two-flop
-# synchronizer, or in test mode straight from the tester.
+# rst_n and ring_rst_n are sampled by two-flop synchronizers, so both
+# edges act on a clock edge, or in test mode come straight from the
+# tester. trst_n clears the TAP flops asynchronously.
 
 set reset_ports [get_ports {rst_n ring_rst_n trst_n}]
-# Reset release reaches its synchronizer within one core period
+# Each reset reaches its synchronizer or the TAP within one core period
 set_max_delay 1176 -ignore_clock_latency -from $reset_ports
 # Asynchronous reset inputs: no hold relation to any clock
 set_false_path -hold -from $reset_ports

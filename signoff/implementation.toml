@@ -59,7 +59,7 @@ reason = "test mode bypasses the reset synchronizers, so the tester drives each 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in its own domain"
+reason = "sampled by a two-flop synchronizer in its own domain, so both assertion and release act on a clock edge"
 
 [[crossing]]
 scheme = "other"
@@ -130,51 +130,51 @@ reason = "reserved bit of the descriptor and of the posting, ignored on input (i
 
 [power]
 sources.VDD = [
-    ["M9", 20.760, 24.705],
-    ["M9", 20.760, 30.705],
-    ["M9", 20.760, 36.705],
-    ["M9", 116.760, 24.705],
-    ["M9", 116.760, 30.705],
-    ["M9", 116.760, 36.705],
-    ["M9", 212.760, 24.705],
-    ["M9", 212.760, 30.705],
-    ["M9", 212.760, 36.705],
-    ["M9", 68.760, 72.705],
-    ["M9", 68.760, 78.705],
-    ["M9", 68.760, 84.705],
-    ["M9", 164.760, 72.705],
-    ["M9", 164.760, 78.705],
-    ["M9", 164.760, 84.705],
-    ["M9", 20.760, 120.705],
-    ["M9", 20.760, 126.705],
-    ["M9", 20.760, 132.705],
-    ["M9", 116.760, 120.705],
-    ["M9", 116.760, 126.705],
-    ["M9", 116.760, 132.705],
-    ["M9", 212.760, 120.705],
-    ["M9", 212.760, 126.705],
-    ["M9", 212.760, 132.705],
+    ["M9", 20.760, 24.570],
+    ["M9", 20.760, 30.570],
+    ["M9", 20.760, 36.570],
+    ["M9", 116.760, 24.570],
+    ["M9", 116.760, 30.570],
+    ["M9", 116.760, 36.570],
+    ["M9", 212.760, 24.570],
+    ["M9", 212.760, 30.570],
+    ["M9", 212.760, 36.570],
+    ["M9", 68.760, 72.570],
+    ["M9", 68.760, 78.570],
+    ["M9", 68.760, 84.570],
+    ["M9", 164.760, 72.570],
+    ["M9", 164.760, 78.570],
+    ["M9", 164.760, 84.570],
+    ["M9", 20.760, 120.570],
+    ["M9", 20.760, 126.570],
+    ["M9", 20.760, 132.570],
+    ["M9", 116.760, 120.570],
+    ["M9", 116.760, 126.570],
+    ["M9", 116.760, 132.570],
+    ["M9", 212.760, 120.570],
+    ["M9", 212.760, 126.570],
+    ["M9", 212.760, 132.570],
 ]
 sources.VSS = [
-    ["M9", 65.160, 24.705],
-    ["M9", 65.160, 30.705],
-    ["M9", 65.160, 36.705],
-    ["M9", 161.160, 24.705],
-    ["M9", 161.160, 30.705],
-    ["M9", 161.160, 36.705],
-    ["M9", 17.160, 72.705],
-    ["M9", 17.160, 78.705],
-    ["M9", 17.160, 84.705],
-    ["M9", 113.160, 72.705],
-    ["M9", 113.160, 78.705],
-    ["M9", 113.160, 84.705],
-    ["M9", 209.160, 72.705],
-    ["M9", 209.160, 78.705],
-    ["M9", 209.160, 84.705],
-    ["M9", 65.160, 120.705],
-    ["M9", 65.160, 126.705],
-    ["M9", 65.160, 132.705],
-    ["M9", 161.160, 120.705],
-    ["M9", 161.160, 126.705],
-    ["M9", 161.160, 132.705],
+    ["M9", 65.160, 24.570],
+    ["M9", 65.160, 30.570],
+    ["M9", 65.160, 36.570],
+    ["M9", 161.160, 24.570],
+    ["M9", 161.160, 30.570],
+    ["M9", 161.160, 36.570],
+    ["M9", 17.160, 72.570],
+    ["M9", 17.160, 78.570],
+    ["M9", 17.160, 84.570],
+    ["M9", 113.160, 72.570],
+    ["M9", 113.160, 78.570],
+    ["M9", 113.160, 84.570],
+    ["M9", 209.160, 72.570],
+    ["M9", 209.160, 78.570],
+    ["M9", 209.160, 84.570],
+    ["M9", 65.160, 120.570],
+    ["M9", 65.160, 126.570],
+    ["M9", 65.160, 132.570],
+    ["M9", 161.160, 120.570],
+    ["M9", 161.160, 126.570],
+    ["M9", 161.160, 132.570],
 ]

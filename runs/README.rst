@@ -1,0 +1,38 @@
+.. ======================================================================
+.. README.rst    Run table of tme
+.. ======================================================================
+
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+below gives the stage each run reached and its figures at the slow
+corner in func mode. Placement figures are with ideal clocks, before
+the clock tree, and rest on the typical-only SRAM views with a 10%
+derate. A dash means the stage did not produce the figure.
+
+.. table:: Runs
+
+   ===  =======  ==========  ========  ==========  =========  ========  ===  ==========  ======
+   Run  Commit   Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Area (um2)  Cells
+   ===  =======  ==========  ========  ==========  =========  ========  ===  ==========  ======
+   r01  f7d4ece  synthesis   --        --          --         --        --   18,614      65,462
+   r01  f7d4ece  synthesis   --        --          --         --        --   17,517      56,842
+   r02  3ba0415  synthesis   --        --          --         --        --   --          52,169
+   r03  3ba0415  placement   -242.3    -130,737    -0.2       --        --   --          58,421
+   r04  c2c68e2  placement   +18.4     0           -0.3       0         --   18,241      53,204
+   ===  =======  ==========  ========  ==========  =========  ========  ===  ==========  ======
+
+Area is the design area of the flow's report, macros included. Cells
+are synthesized cells at synthesis and placed instances without taps
+at placement, except r03, whose count includes taps. Hold is the worst
+hold slack at the fast corner. Overflow is the global router's total
+overflow. The second r01 row is the same commit with
+``WILDCARD_ENTRIES`` at 8.
+
+Records:
+
+* r01_first_synthesis.rst: the first count and the wildcard depth
+* r02_area.rst: shared datapaths
+* r03_first_placement.rst: the first placement and the completion path
+* r04_placed_timing.rst: placement with the completion path shortened

@@ -9,9 +9,9 @@ strictly in order. The block is flat, in ASAP7 at 850 MHz, with twelve
 SRAM macros, sixteen scan chains, March C- memory BIST and an IEEE
 1149.1 TAP. The NIC instantiates it twice.
 
-![Placed tme, run p02](doc/images/tme_placed.png)
+![Placed tme, run r04](doc/images/tme_placed.png)
 
-*Placed design of run p02 (commit `c2c68e2`), made by `make picture`
+*Placed design of run r04 (commit `c2c68e2`), made by `make picture`
 (flow/picture.py): macros in cyan, standard cells in green, M4 and M7.*
 
 **The design is not signed off.** It has been taken through placement;
@@ -25,14 +25,14 @@ clocks, and rest on the typical-only SRAM views with a 10% derate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (func, placed) | 1.176 ns, WNS >= -60 ps at placement | WNS +18.4 ps, TNS 0 | p02 (`c2c68e2`) |
-| Hold at FF (placed, ideal clocks) | >= 0 | -0.3 ps | p02 |
-| Placed cells | about 48,000 | 53,204 (+5,719 taps) | p02 |
-| Synthesized cells | at most 144,000 (1.5 x 96,000) | 54,109 | p02 |
-| Utilization | 54% | 51.9% at placement | p02 |
-| Outline | 3:2 | see runs/p02 | p02 |
-| SLVT share | at most 28% | 10.7% | p02 |
-| Global-route overflow (estimate) | 0 | 0 | p02 |
+| Core clock, setup at SS (func, placed) | 1.176 ns, WNS >= -60 ps at placement | WNS +18.4 ps, TNS 0 | r04 (`c2c68e2`) |
+| Hold at FF (placed, ideal clocks) | >= 0 | -0.3 ps | r04 |
+| Placed cells | about 48,000 | 53,204 (+5,719 taps) | r04 |
+| Synthesized cells | at most 144,000 (1.5 x 96,000) | 54,109 | r04 |
+| Utilization | 54% | 51.9% at placement | r04 |
+| Outline | 3:2 | 229.39 x 152.82 um core (1.501) | r04 |
+| SLVT share | at most 28% | 10.7% | r04 |
+| Global-route overflow (estimate) | 0 | 0 | r04 |
 | cycles_per_fragment | <= 1.0 | 1.000 | bench `workload`, `684db17` |
 | cycles_per_fragment_one_bank | <= 2.0 | 1.992 | bench `one_bank`, `684db17` |
 | cycles_per_bind | <= 2.0 | 1.968 | bench `binds`, `684db17` |
@@ -40,10 +40,17 @@ clocks, and rest on the typical-only SRAM views with a 10% derate.
 | completion_latency_cycles | <= 7 | 7 | bench `latency`, `684db17` |
 | Fragments with bursts of 32 misses | (1.0 for any stream) | 1.318, a stated limit | bench `workload`, `684db17` |
 | Mutants caught | 26/30 and 14/20 | 28/30 and 19/20 | `make mutants`, `02a560a` |
-| Constraints and taps (`signoff run --early`) | no failure | PARTIAL, no failure | p02 |
-| Scan chains | 16, within 8 flops | 16, within 1 flop | p02, tests/cases/check_floorplan.tcl |
+| Constraints and taps (`signoff run --early`) | no failure | PARTIAL, no failure | r04 |
+| Scan chains | 16, within 8 flops | 16, within 1 flop | r04, tests/cases/check_floorplan.tcl |
 | Static IR drop | <= 2.4% at the heavier load | not run yet | |
 | DRC, LVS, antenna, routed timing | clean | not run yet | |
+
+The worst placed paths of r04 at SS are all positive. Seven run from
+`u_post.posting_valid` into the wildcard-list entries (slack 17 to
+23 ps, 22 cells), two from the map-cache stage register into the event
+and pointer registers (19 and 23 ps), and the next is the counter
+read-modify-write through `u_counter3` (32 ps). runs/r04_placed_timing.rst
+gives the report lines.
 
 ## What is closed and what is open
 
@@ -52,6 +59,9 @@ two Murphi models (`make model`), the full RTL, the bench with its
 reference model (twelve runs passing), constraints for the four modes,
 the flow through global placement and placement repair with the
 project's floorplan, pins, power grid and scan hooks, and CI.
+
+CI (`.ci/run`) was run on a clean clone of commit `2515ae3` with an
+empty home and passed in about 31 minutes.
 
 Open, each listed in `signoff/pending` with its figure where one
 exists: clock trees, routing, GDS, DRC, LVS, antennas, IR drop, power,
