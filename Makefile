@@ -7,7 +7,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CONFIG        = signoff/tme.toml
 
-.PHONY: all ci bench mutants early model infra-test picture clean
+.PHONY: all ci bench mutants early placed-checks model infra-test picture clean
 
 all: bench place
 
@@ -35,11 +35,17 @@ early: $(FLOW_RESULTS)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_place.odb \
 		--out build/signoff/early
 
+# Legal placement, macros, supply connections, netlist structure and
+# crossings, read from the placed database
+placed-checks: $(FLOW_RESULTS)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,structure,crossings \
+		-D stage=3_place --out build/signoff/placed
+
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: infra-test mutants place early check-floorplan
+ci: infra-test mutants place early placed-checks check-floorplan
 
 clean:
 	rm -rf build/*

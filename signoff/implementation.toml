@@ -6,7 +6,7 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/tme/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/tme/base/6_final.odb"
+odb   = "build/flow/results/asap7/tme/base/$stage.odb"
 gds   = "build/flow/results/asap7/tme/base/6_final.gds"
 
 # ------------------------------------------------------------------

@@ -20,3 +20,11 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# ------------------------------------------------------------------
+# Stage of the database that layout checks read
+# ------------------------------------------------------------------
+# CI reads the placed database with -D stage=3_place.
+
+[vars]
+stage = "6_final"

@@ -41,6 +41,7 @@ clocks, and rest on the typical-only SRAM views with a 10% derate.
 | Fragments with bursts of 32 misses | (1.0 for any stream) | 1.318, a stated limit | bench `workload`, `684db17` |
 | Mutants caught | 26/30 and 14/20 | 28/30 and 19/20 | `make mutants`, `02a560a` |
 | Constraints and taps (`signoff run --early`) | no failure | PARTIAL, no failure | r04 |
+| Placement, macros, grid, structure, crossings on the placed database | pass | pass | `make placed-checks`, `c2c68e2` design |
 | Scan chains | 16, within 8 flops | 16, within 1 flop | r04, tests/cases/check_floorplan.tcl |
 | Static IR drop | <= 2.4% at the heavier load | not run yet | |
 | DRC, LVS, antenna, routed timing | clean | not run yet | |
@@ -85,10 +86,10 @@ Verilator 5, Icarus Verilog and, for `make model`, rumur (Debian package
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: unit tests, bench and mutants, flow through placement, `signoff run --early`, floorplan and scan check. CI runs it through `.ci/run`. |
+| `make ci` | The test command: unit tests, bench and mutants, flow through placement, `signoff run --early`, the placed-database checks, floorplan and scan check. CI runs it through `.ci/run`. |
 | `make bench` | `signoff run signoff/tme.toml --only lock,design,bench` |
 | `make synth floorplan place` | Flow stages; each saves its database under build/flow |
-| `make early`, `make check-floorplan` | Constraints and taps on the placed database; floorplan and scan targets |
+| `make early`, `make placed-checks`, `make check-floorplan` | Constraints and taps, then placement, macros, supplies, structure and crossings on the placed database; floorplan and scan targets |
 | `make model`, `make model-counterexample` | Murphi models (outside CI) |
 | `make picture` | The layout picture above |
 
