@@ -61,8 +61,8 @@ reference model (twelve runs passing), constraints for the four modes,
 the flow through global placement and placement repair with the
 project's floorplan, pins, power grid and scan hooks, and CI.
 
-CI (`.ci/run`) was run on a clean clone of commit `2515ae3` with an
-empty home and passed in about 31 minutes.
+CI (`.ci/run`) was run on a clean clone of commit `29edc8d` with an
+empty home and passed in about 20 minutes.
 
 Open, each listed in `signoff/pending` with its figure where one
 exists: clock trees, routing, GDS, DRC, LVS, antennas, IR drop, power,
