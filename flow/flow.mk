@@ -1,5 +1,5 @@
 # ======================================================================
-# flow.mk    ORFS stages of tme: synth, floorplan, place
+# flow.mk    ORFS stages of tme: synth to global route
 # ======================================================================
 
 TME_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -28,11 +28,13 @@ ORFS = $(MAKE) --no-print-directory -C $(TME_ROOT) -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------
 # Each stage writes its database and reruns when its inputs or hooks change.
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place cts grt check-floorplan
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(TME_ROOT)/flow/config.mk
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -49,16 +51,31 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb \
 		$(addprefix $(TME_ROOT)/flow/,scan_stitch.tcl scan_clock.tcl parasitics.tcl place_repair.tcl)
 	$(ORFS) do-place
 
+# The tree and the routing take their settings from cts.mk, which adds
+# to config.mk, so editing them leaves the placed database standing.
+ORFS_CTS = $(ORFS) DESIGN_CONFIG=$(TME_ROOT)/flow/cts.mk
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb \
+		$(addprefix $(TME_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl)
+	$(ORFS_CTS) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS_CTS) do-grt
+
 # ----------------------------------------------------------------------
 # Reports and checks
 # ----------------------------------------------------------------------
-# Both run in the flow's own environment, so they see its settings.
+# These run in the flow's own environment, so they see its settings.
 
-.PHONY: place-report bumps
+.PHONY: place-report cts-report bumps
 
 place-report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report \
 		REPORT_DB=$(FLOW_RESULTS)/3_place.odb REPORT_ROUTE=1
+
+cts-report: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_cts.tcl RUN_LOG_NAME_STEM=cts_report \
+		REPORT_DB=$(FLOW_RESULTS)/4_cts.odb
 
 # Feed points for the [power] table of signoff/implementation.toml
 bumps: $(FLOW_RESULTS)/2_floorplan.odb

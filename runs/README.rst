@@ -21,6 +21,7 @@ derate. A dash means the stage did not produce the figure.
    r02  3ba0415  synthesis   --        --          --         --        --   --          52,169
    r03  3ba0415  placement   -242.3    -130,737    -0.2       --        --   --          58,421
    r04  c2c68e2  placement   +18.4     0           -0.3       0         --   18,241      53,204
+   r05  c2c68e2  global rte  -6.1      -6.5        +20.0      0         --   --          61,591
    ===  =======  ==========  ========  ==========  =========  ========  ===  ==========  ======
 
 Area is the design area of the flow's report, macros included. Cells
@@ -36,3 +37,6 @@ Records:
 * r02_area.rst: shared datapaths
 * r03_first_placement.rst: the first placement and the completion path
 * r04_placed_timing.rst: placement with the completion path shortened
+* r05_clock_tree.rst: the first clock tree and global route
+
+r05's cell count is after the tree, without taps.

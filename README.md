@@ -14,8 +14,10 @@ SRAM macros, sixteen scan chains, March C- memory BIST and an IEEE
 *Placed design of run r04 (commit `c2c68e2`), made by `make picture`
 (flow/picture.py): macros in cyan, standard cells in green, M4 and M7.*
 
-**The design is not signed off.** It has been taken through placement;
-clock trees, routing, GDS and the full sign-off run are the next work.
+**The design is not signed off.** It has been taken through placement in
+CI, and one run has built the clock trees and routed globally (r05,
+setup -6.1 ps at SS, hold +20.0 ps at FF, no overflow). Detailed
+routing, GDS and the full sign-off run are the next work.
 
 ## Targets and results
 
@@ -88,7 +90,7 @@ Verilator 5, Icarus Verilog and, for `make model`, rumur (Debian package
 |---|---|
 | `make ci` | The test command: unit tests, bench and mutants, flow through placement, `signoff run --early`, the placed-database checks, floorplan and scan check. CI runs it through `.ci/run`. |
 | `make bench` | `signoff run signoff/tme.toml --only lock,design,bench` |
-| `make synth floorplan place` | Flow stages; each saves its database under build/flow |
+| `make synth floorplan place cts grt` | Flow stages; each saves its database under build/flow |
 | `make early`, `make placed-checks`, `make check-floorplan` | Constraints and taps, then placement, macros, supplies, structure and crossings on the placed database; floorplan and scan targets |
 | `make model`, `make model-counterexample` | Murphi models (outside CI) |
 | `make picture` | The layout picture above |
