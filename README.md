@@ -63,7 +63,7 @@ reference model (twelve runs passing), constraints for the four modes,
 the flow through global placement and placement repair with the
 project's floorplan, pins, power grid and scan hooks, and CI.
 
-CI (`.ci/run`) was run on a clean clone of commit `29edc8d` with an
+CI (`.ci/run`) was run on a clean clone of commit `35664f5` with an
 empty home and passed in about 20 minutes.
 
 Open, each listed in `signoff/pending` with its figure where one
