@@ -7,7 +7,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CONFIG        = signoff/tme.toml
 
-.PHONY: all ci bench mutants early placed-checks model infra-test picture clean
+.PHONY: all ci bench mutants early placed-checks model infra-test picture clean signoff own-checks
 
 all: bench place
 
@@ -40,6 +40,23 @@ early: $(FLOW_RESULTS)/3_place.odb
 placed-checks: $(FLOW_RESULTS)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,structure,crossings \
 		-D stage=3_place --out build/signoff/placed
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# The level is rebuilt to GDS, then every check of the command runs, then
+# the project's own checks. A failure of either part fails the target,
+# but both parts always run.
+
+OWN_CHECKS =
+
+signoff: $(FLOW_RESULTS)/6_final.gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tme || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -140,6 +140,14 @@ set east_inputs  [get_ports {dma_ready cpl_ready}]
 set east_outputs [get_ports {dma_valid dma_data[*] cpl_valid cpl_data[*]}]
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 
+# scan_en switches only between shift and capture, under tester timing at
+# the shift period, and every sign-off mode holds it by case analysis. The
+# flow leaves it without a budget, so that repair does not size its tree
+# for the core period.
+if {$sdc_mode eq "flow"} {
+    set scan_inputs [get_ports {scan_in[*]}]
+}
+
 set_input_delay  {*}$clk_edge -max $desc_budget $desc_inputs
 set_input_delay  {*}$clk_edge -min 0            $desc_inputs
 set_output_delay {*}$clk_edge -max $desc_budget [get_ports desc_ready]

@@ -19,3 +19,17 @@ export POST_CTS_TCL            = $(TME_ROOT)/flow/cts_post.tcl
 # SDC again before it repairs. The flow unsets SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING  = 1
 export TME_FLOW_SDC            = $(TME_ROOT)/constraints/tme_flow.sdc
+
+# ----------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------
+# The platform bars every xp cell to ease congestion. The HB delay cells
+# are freed from the tree on, so that hold repair on the scan paths uses
+# one delay cell where it would string several buffers.
+
+TME_HOLD_CELLS_FREE = *x1p*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+	A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
+	NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* \
+	XNOR2xp*_ASAP7* XOR2xp*_ASAP7*
+override DONT_USE_CELLS := $(TME_HOLD_CELLS_FREE)
+export DONT_USE_CELLS

@@ -6,7 +6,7 @@ TME_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
-FLOW_CORES   ?= 4
+FLOW_CORES    = 8
 FLOW_WORK     = $(TME_ROOT)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/tme/$(FLOW_VARIANT)
 FLOW_RTL     ?= $(sort $(wildcard $(TME_ROOT)/rtl/*.sv))
@@ -28,13 +28,16 @@ ORFS = $(MAKE) --no-print-directory -C $(TME_ROOT) -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------
 # Each stage writes its database and reruns when its inputs or hooks change.
 
-.PHONY: synth floorplan place cts grt check-floorplan
+.PHONY: synth floorplan place cts grt route final gds check-floorplan
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(TME_ROOT)/flow/config.mk
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -54,6 +57,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb \
 # The tree and the routing take their settings from cts.mk, which adds
 # to config.mk, so editing them leaves the placed database standing.
 ORFS_CTS = $(ORFS) DESIGN_CONFIG=$(TME_ROOT)/flow/cts.mk
+ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(TME_ROOT)/flow/route.mk
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb \
 		$(addprefix $(TME_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl)
@@ -61,6 +65,17 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb \
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS_CTS) do-grt
+
+# Detailed routing, antenna repair and filler cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(TME_ROOT)/flow/route.mk
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final database, netlist, DEF and extraction, then the stream
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_ROUTE) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS_ROUTE) do-gds
 
 # ----------------------------------------------------------------------
 # Reports and checks

@@ -172,6 +172,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ----------------------------------------------------------------------
 
 set report [open $::env(TME_CHAIN_FILE) w]
+puts $report "# Scan chains of tme, written by flow/scan_stitch.tcl after global placement"
+puts $report "# Each chain runs from scan_in to scan_out through its flops in the order listed."
+puts $report "# SDFHx1 has only QN, so a chain inverts when its flop count is odd."
 puts $report "# chain  scan_in  scan_out  flops  lockups  inverting"
 set lockups 0
 
