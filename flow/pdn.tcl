@@ -38,6 +38,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------
 # The bank cluster draws the most current, so its macros get M7 straps at
 # twice the core's density.
+#
+# Each macro grid has its own M5 straps, which cuts the core's M5 straps
+# at the halo. Core straps that fell within a few tenths of a micron of a
+# macro's M4 signal pins left some of them with no access (DRT-0255 in
+# the first detailed route), so the macro straps start 2.7 um inside.
 
 set bank_macros  {}
 set other_macros {}
@@ -51,10 +56,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 define_pdn_grid -name bank -voltage_domains CORE -macro -instances $bank_macros -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid bank -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 2.700
 add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.480 -pitch 5.40 -offset 1.000
 add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid bank -layers {M7 M8}
 
 define_pdn_grid -name store -voltage_domains CORE -macro -instances $other_macros -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid store -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 2.700
 add_pdn_connect -grid store -layers {M4 M5}
+add_pdn_connect -grid store -layers {M5 M6}

@@ -28,3 +28,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [vars]
 stage = "6_final"
+
+# ------------------------------------------------------------------
+# Floorplan target
+# ------------------------------------------------------------------
+# The specification's 54% utilization, read to the whole percent
+
+[[goal]]
+figure = "utilisation_pct"
+min    = 53.5
+max    = 54.5
