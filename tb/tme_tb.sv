@@ -480,6 +480,19 @@ module tme_tb;
     repeat (20) @(negedge clk);
   endtask
 
+  // Each frame of a burst ends four ring_clk cycles after the one before, while that handshake is still
+  // busy, so the wait allows the apply time once per frame.
+  task automatic control_burst(logic [15:0] values [$]);
+    int frames = ring_frames;
+    foreach (values[i]) ring_send({1'b0, 3'd0, REG_CONTROL}, values[i], 0);
+    repeat (2) @(negedge ring_clk);
+    if (ring_frames != frames + values.size())
+      fail($sformatf("%0d of %0d CONTROL frames sent back to back were forwarded", ring_frames - frames,
+                     values.size()));
+    repeat (10 * values.size()) @(negedge ring_clk);
+    repeat (20 * values.size()) @(negedge clk);
+  endtask
+
   task automatic ring_reset();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
@@ -561,13 +574,14 @@ module tme_tb;
     @(posedge tck);
   endtask
 
-  // Scans that stop in Pause-IR or Pause-DR after the first split bits
+  // Scans that stop in Pause-IR or Pause-DR after the first split bits, or right after capture for 0
   task automatic tap_ir_paused(logic [3:0] code, int split, output logic [3:0] captured);
     bit out;
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_step(split == 0, 1'b0, out);
+    if (split == 0) tap_pause();
     for (int i = 0; i < 4; i++) begin
       tap_step(i == split - 1 || i == 3, code[i], out);
       captured[i] = out;
@@ -582,12 +596,24 @@ module tme_tb;
     data_out = '0;
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
-    tap_step(1'b0, 1'b0, out);
+    tap_step(split == 0, 1'b0, out);
+    if (split == 0) tap_pause();
     for (int i = 0; i < bits; i++) begin
       tap_step(i == split - 1 || i == bits - 1, data_in[i], out);
       data_out[i] = out;
       if (i == split - 1) tap_pause();
     end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+  endtask
+
+  // Capture, Exit1 and Update with no shift, so Update-IR loads the captured 0001
+  task automatic tap_unshifted(bit instruction);
+    bit out;
+    tap_step(1'b1, 1'b0, out);
+    if (instruction) tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
   endtask
@@ -1955,6 +1981,23 @@ module tme_tb;
     tap_dr_paused(32, 13, 128'h0, out);
     if (out[31:0] != IDCODE)
       fail($sformatf("IDCODE through Pause-DR reads %h, expected %h", out[31:0], IDCODE));
+
+    // Pause straight after capture
+    tap_ir_paused(IR_BYPASS, 0, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("the instruction register captured %b after a pause before Shift-IR, expected 0001",
+                     captured));
+    tap_dr_paused(16, 0, {112'h0, 16'h5A0F}, out);
+    if (out[15:0] != 16'hB41E)
+      fail($sformatf("BYPASS after a pause before Shift-DR shifts %h for 5A0F, expected B41E", out[15:0]));
+    tap_unshifted(1'b1);
+    tap_dr_paused(32, 0, 128'h0, out);
+    if (out[31:0] != IDCODE)
+      fail($sformatf("an Update-IR with no shift left a register that reads %h, expected IDCODE %h", out[31:0],
+                     IDCODE));
+    tap_unshifted(1'b0);
+    tap_instruction(IR_IDCODE);
+    idcode_check("after an Update-DR with no shift");
     tap_logic_reset();
     idcode_check("after five TMS ones");
     @(negedge clk);
@@ -2000,6 +2043,30 @@ module tme_tb;
     cycles(200);
     if (!desc_busy || !post_busy)
       fail("a transfer was taken while ENABLE was 0");
+    enable_off = 1'b0;
+    control_write(16'h0001);
+    drain();
+
+    // CONTROL writes queued behind a handshake
+    // The seed changes here while a receive is posted, as in seed_probe. The receive must still
+    // match after the burst, which holds only if the last value reached the core.
+    m = new(1, 1);
+    void'(give_post(m.post_data()));
+    drain();
+    control_burst('{16'h2B01, 16'h0000, 16'h0001});
+    ring_expect_read(REG_CONTROL, 16'h0001);
+    @(negedge clk);
+    void'(give_desc(m.first_data(0)));
+    drain();
+    control_burst('{16'h0001, 16'h0000});
+    ring_expect_read(REG_CONTROL, 16'h0000);
+    enable_off = 1'b1;
+    m = new(2, 2);
+    void'(give_post(m.post_data()));
+    void'(give_desc(m.first_data(0)));
+    cycles(200);
+    if (!desc_busy || !post_busy)
+      fail("a transfer was taken after a queued CONTROL write set ENABLE to 0");
     enable_off = 1'b0;
     control_write(16'h0001);
     drain();
