@@ -7,13 +7,14 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CONFIG        = signoff/tme.toml
 
-.PHONY: all ci bench mutants early placed-checks model infra-test picture clean signoff own-checks
+.PHONY: all ci bench mutants early placed-checks model infra-test picture picture-routed clean signoff own-checks
 
 all: bench place
 
 include flow/flow.mk
 -include model/model.mk
 include tests/cases/infra.mk
+include tests/cases/scan_shift.mk
 
 # ----------------------------------------------------------------------
 # Function
@@ -23,8 +24,9 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
 		--out build/signoff/bench
 
+# Coverage is judged from RTL freeze on
 mutants:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out build/signoff/mutants
 
 # ----------------------------------------------------------------------
@@ -48,11 +50,14 @@ placed-checks: $(FLOW_RESULTS)/3_place.odb
 # the project's own checks. A failure of either part fails the target,
 # but both parts always run.
 
-OWN_CHECKS =
+OWN_CHECKS = scan-shift scan-shift-fault
+
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
+SIGNOFF_RECORD ?=
 
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/tme || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tme || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -68,10 +73,15 @@ clean:
 	rm -rf build/*
 
 # ----------------------------------------------------------------------
-# Layout picture for the README, from the placed database
+# Layout pictures for the README
 # ----------------------------------------------------------------------
 
 picture: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p build/picture
 	TME_DB=$< TME_DEF=build/picture/placed.def openroad -exit -no_splash flow/write_def.tcl
 	$(PYTHON_EXE) flow/picture.py build/picture/placed.def doc/images/tme_placed.png 800
+
+picture-routed: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p build/picture
+	TME_DB=$< TME_DEF=build/picture/routed.def openroad -exit -no_splash flow/write_def.tcl
+	$(PYTHON_EXE) flow/picture.py build/picture/routed.def doc/images/tme_routed.png 1000
