@@ -97,9 +97,12 @@ bumps: $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps \
 		BUMP_DB=$(FLOW_RESULTS)/2_floorplan.odb
 
-# The second run moves a pin in memory and must fail.
+# The second run moves a pin in memory, the third an SRAM off the M4
+# tracks, and both must fail.
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/tests/cases/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_DB=$(FLOW_RESULTS)/3_place.odb
 	! $(ORFS) run RUN_SCRIPT=$(TME_ROOT)/tests/cases/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
 		CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_FAULT=pin
+	! $(ORFS) run RUN_SCRIPT=$(TME_ROOT)/tests/cases/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_track \
+		CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_FAULT=track

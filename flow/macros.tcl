@@ -30,11 +30,28 @@ proc macro_size {wrapper} {
     list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-# Places the macro's lower-left corner on the site and row grid
+# Every signal pin of the three SRAM views lies 0.012 um plus a whole
+# number of M4 pitches (0.048 um) above the macro's origin, and the M4
+# tracks lie 0.012 um plus whole pitches above the die's origin. A macro
+# whose origin is off that grid has every pin between two tracks, and the
+# detailed router found no way into some of them (r06, r07). The core's
+# origin lies on both grids, so the lower edge goes on a step of 2.16 um
+# from it: eight rows of 0.270 um and 45 M4 pitches.
+
+set ::macro_y_step 2.160
+
+proc snap_y {y mode} {
+    upvar core_y0 core_y0
+    set steps [::tcl::mathfunc::$mode [expr {($y - $core_y0) / $::macro_y_step + ($mode eq "ceil" ? -1e-6 : 1e-6)}]]
+    format %.3f [expr {$core_y0 + $steps * $::macro_y_step}]
+}
+
+# Places the macro's lower-left corner on the site grid and the row and
+# M4 track grid, at or below the given height
 proc put_macro {wrapper x y orientation} {
     upvar core_x0 core_x0 core_y0 core_y0
     set x [expr {$core_x0 + round(($x - $core_x0) / 0.054) * 0.054}]
-    set y [expr {$core_y0 + floor(($y - $core_y0) / 0.270 + 1e-6) * 0.270}]
+    set y [snap_y $y floor]
     place_macro -macro_name [[find_macro $wrapper] getName] -location [list $x $y] \
         -orientation $orientation -exact
 }
@@ -72,7 +89,7 @@ lassign [macro_size u_bucket0]   bucket_width bucket_height
 
 set cluster_width [expr {4 * $bank_width + 2 * $bank_channel + $tight}]
 set cluster_x0    [expr {$core_x1 - $east_strip - $cluster_width}]
-set arrival_y     [expr {$core_y0 + $counter_height + $tight}]
+set arrival_y     [snap_y [expr {$core_y0 + $counter_height + $tight}] ceil]
 set pair_width    [expr {2 * $bank_width + $bank_channel}]
 
 foreach bank {0 1 2 3} {

@@ -22,6 +22,8 @@ derate. A dash means the stage did not produce the figure.
    r03  3ba0415  placement   -242.3    -130,737    -0.2       --        --   --          58,421
    r04  c2c68e2  placement   +18.4     0           -0.3       0         --   18,241      53,204
    r05  c2c68e2  global rte  -6.1      -6.5        +20.0      0         --   --          61,591
+   r06  c2c68e2  det. route  --        --          --         0         --   --          --
+   r07  bae5bb5  det. route  +0.5      0           --         0         --   --          --
    ===  =======  ==========  ========  ==========  =========  ========  ===  ==========  ======
 
 Area is the design area of the flow's report, macros included. Cells
@@ -38,5 +40,8 @@ Records:
 * r03_first_placement.rst: the first placement and the completion path
 * r04_placed_timing.rst: placement with the completion path shortened
 * r05_clock_tree.rst: the first clock tree and global route
+* r06_first_route.rst: the first detailed route, stopped at SRAM pins
+* r07_route_off_track.rst: the second, stopped at the same pins, and
+  their offset from the M4 tracks
 
 r05's cell count is after the tree, without taps.

@@ -2,7 +2,9 @@
 # check_floorplan.tcl    Placed tme against its floorplan and scan targets
 # ======================================================================
 # Run in the flow's environment (make check-floorplan). CHECK_FAULT=pin
-# first moves desc_valid to the north edge, and the check must then fail.
+# first moves desc_valid to the north edge, CHECK_FAULT=track moves
+# u_template0 up by one row, off the M4 tracks, and the check must then
+# fail.
 
 read_db $::env(CHECK_DB)
 
@@ -32,6 +34,14 @@ if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "pin"} {
     place_pin -pin_name desc_valid -layer M5 -location [list $x [expr {[$die yMax] / double($dbu)}]] \
         -pin_size {0.024 0.240} -force_to_die_boundary
     puts "fault: desc_valid moved to the north edge"
+}
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "track"} {
+    set inst [$block findInst u_template0.u_macro]
+    if {$inst eq "NULL"} { set inst [$block findInst u_template0/u_macro] }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + 270 * $dbu / 1000}]
+    puts "fault: u_template0 moved up by one row"
 }
 
 # ----------------------------------------------------------------------
@@ -109,6 +119,37 @@ foreach {left right} {u_bucket0 u_bucket1 u_template0 u_template1 u_arrival0 u_a
                       && [[$a getBBox] yMin] == [[$b getBBox] yMin]}]
     verdict $facing "$left ([$a getOrient]) faces $right ([$b getOrient])"
 }
+
+# Every SRAM signal pin on an M4 track (r06 and r07 failed on pins
+# between two tracks)
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_tracks {}
+foreach y [[$block findTrackGrid $m4] getGridY] { dict set m4_tracks $y 1 }
+set off_track {}
+set macro_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m4} continue
+                incr macro_pins
+                set box_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                switch [$inst getOrient] {
+                    R0 - MY  { set yc [expr {[[$inst getBBox] yMin] + $box_y}] }
+                    MX - R180 { set yc [expr {[[$inst getBBox] yMax] - $box_y}] }
+                    default  { set yc none }
+                }
+                if {![dict exists $m4_tracks $yc]} {
+                    lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+}
+verdict [expr {$macro_pins > 0 && ![llength $off_track]}] \
+    "[expr {$macro_pins - [llength $off_track]}] of $macro_pins SRAM M4 pins on an M4 track [lrange $off_track 0 2]"
 
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
