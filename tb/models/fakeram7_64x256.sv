@@ -40,10 +40,15 @@ module fakeram7_64x256 (
         end
       end
       if (colons == 3) begin
+        // A flattened netlist names the macro u_arrival2.u_macro as one
+        // escaped identifier, which the gate-level bench may prefix with
+        // u_, so the name may follow a dot or an underscore.
         stuck_path   = $sformatf("%m");
-        stuck_suffix = {".", stuck_arg.substr(0, colon[0] - 1), ".u_macro"};
-        if (stuck_path.len() >= stuck_suffix.len()) begin
-          if (stuck_path.substr(stuck_path.len() - stuck_suffix.len(), stuck_path.len() - 1) == stuck_suffix) begin
+        stuck_suffix = {stuck_arg.substr(0, colon[0] - 1), ".u_macro"};
+        if (stuck_path.len() > stuck_suffix.len()) begin
+          if (stuck_path.substr(stuck_path.len() - stuck_suffix.len(), stuck_path.len() - 1) == stuck_suffix
+              && (stuck_path[stuck_path.len() - stuck_suffix.len() - 1] == "."
+                  || stuck_path[stuck_path.len() - stuck_suffix.len() - 1] == "_")) begin
             stuck_field = stuck_arg.substr(colon[0] + 1, colon[1] - 1);
             stuck_addr  = stuck_field.atoi();
             stuck_field = stuck_arg.substr(colon[1] + 1, colon[2] - 1);
