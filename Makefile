@@ -15,6 +15,7 @@ include flow/flow.mk
 -include model/model.mk
 include tests/cases/infra.mk
 include tests/cases/scan_shift.mk
+include tests/cases/own_checks.mk
 
 # ----------------------------------------------------------------------
 # Function
@@ -50,7 +51,8 @@ placed-checks: $(FLOW_RESULTS)/3_place.odb
 # the project's own checks. A failure of either part fails the target,
 # but both parts always run.
 
-OWN_CHECKS = scan-shift scan-shift-fault
+OWN_CHECKS = scan-shift scan-shift-fault four-state four-state-fault slvt-share slvt-share-fault \
+             power-pair power-pair-fault
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
 SIGNOFF_RECORD ?=

@@ -27,7 +27,17 @@ model = ["tb/models/fakeram_256x128.sv"]
 # CI reads the placed database with -D stage=3_place.
 
 [vars]
-stage = "6_final"
+stage     = "6_final"
+power_run = "test=workload"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# IR drop is judged at this run's power; make power-pair shows that the
+# BIST run (-D power_run=+test=bist) draws less.
+
+[power]
+workload = "$power_run"
 
 # ------------------------------------------------------------------
 # Floorplan target
