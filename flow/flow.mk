@@ -1,5 +1,5 @@
 # ======================================================================
-# flow.mk    ORFS stages of tme: synth to global route
+# flow.mk    ORFS stages of tme: synthesis to GDS
 # ======================================================================
 
 TME_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -67,8 +67,15 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS_CTS) do-grt
 
 # Detailed routing, antenna repair and filler cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(TME_ROOT)/flow/route.mk
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(TME_ROOT)/flow/route.mk
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
+
+# Setup and slew repair on the routed database. The flow's run target
+# returns the status of its log pipe, so the database is the verdict.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(TME_ROOT)/flow/eco.tcl
+	rm -f $@ $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@ && test -s $(FLOW_RESULTS)/5_route.sdc
 
 # The final database, netlist, DEF and extraction, then the stream
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
