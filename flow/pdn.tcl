@@ -12,9 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------
 # M5 and M6 straps run over the logic and the macros, whose M4 supply
-# pins they meet. M8 and M9 take the bumps, on a 48 um grid, and carry
-# each rail four times a bump pitch.
-
+# pins they meet. M8 and M9 take the bumps, on a 48 um grid. They carry
+# no signals, so each rail has a strap every 6 um at 2 um, the widest
+# that the deck allows. At 1.6 um every 12 um the static drop was 3.3%
+# (r08), most of it across the M8 and M9 mesh.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,8 +23,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.000 -pitch 12.00 -offset 3.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.000 -pitch 12.00 -offset 3.000
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 2.800
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 2.800
 
 # pdngen's default via arrays on V6 and V8 break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M1 M2}

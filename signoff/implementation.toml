@@ -130,51 +130,120 @@ reason = "reserved bit of the descriptor and of the posting, ignored on input (i
 
 [power]
 sources.VDD = [
-    ["M9", 20.760, 24.570],
-    ["M9", 20.760, 30.570],
-    ["M9", 20.760, 36.570],
-    ["M9", 116.760, 24.570],
-    ["M9", 116.760, 30.570],
-    ["M9", 116.760, 36.570],
-    ["M9", 212.760, 24.570],
-    ["M9", 212.760, 30.570],
-    ["M9", 212.760, 36.570],
-    ["M9", 68.760, 72.570],
-    ["M9", 68.760, 78.570],
-    ["M9", 68.760, 84.570],
-    ["M9", 164.760, 72.570],
-    ["M9", 164.760, 78.570],
-    ["M9", 164.760, 84.570],
-    ["M9", 20.760, 120.570],
-    ["M9", 20.760, 126.570],
-    ["M9", 20.760, 132.570],
-    ["M9", 116.760, 120.570],
-    ["M9", 116.760, 126.570],
-    ["M9", 116.760, 132.570],
-    ["M9", 212.760, 120.570],
-    ["M9", 212.760, 126.570],
-    ["M9", 212.760, 132.570],
+    ["M9", 13.960, 24.570],
+    ["M9", 13.960, 30.570],
+    ["M9", 13.960, 36.570],
+    ["M9", 19.960, 24.570],
+    ["M9", 19.960, 30.570],
+    ["M9", 19.960, 36.570],
+    ["M9", 25.960, 24.570],
+    ["M9", 25.960, 30.570],
+    ["M9", 25.960, 36.570],
+    ["M9", 109.960, 24.570],
+    ["M9", 109.960, 30.570],
+    ["M9", 109.960, 36.570],
+    ["M9", 115.960, 24.570],
+    ["M9", 115.960, 30.570],
+    ["M9", 115.960, 36.570],
+    ["M9", 121.960, 24.570],
+    ["M9", 121.960, 30.570],
+    ["M9", 121.960, 36.570],
+    ["M9", 205.960, 24.570],
+    ["M9", 205.960, 30.570],
+    ["M9", 205.960, 36.570],
+    ["M9", 211.960, 24.570],
+    ["M9", 211.960, 30.570],
+    ["M9", 211.960, 36.570],
+    ["M9", 217.960, 24.570],
+    ["M9", 217.960, 30.570],
+    ["M9", 217.960, 36.570],
+    ["M9", 61.960, 72.570],
+    ["M9", 61.960, 78.570],
+    ["M9", 61.960, 84.570],
+    ["M9", 67.960, 72.570],
+    ["M9", 67.960, 78.570],
+    ["M9", 67.960, 84.570],
+    ["M9", 73.960, 72.570],
+    ["M9", 73.960, 78.570],
+    ["M9", 73.960, 84.570],
+    ["M9", 157.960, 72.570],
+    ["M9", 157.960, 78.570],
+    ["M9", 157.960, 84.570],
+    ["M9", 163.960, 72.570],
+    ["M9", 163.960, 78.570],
+    ["M9", 163.960, 84.570],
+    ["M9", 169.960, 72.570],
+    ["M9", 169.960, 78.570],
+    ["M9", 169.960, 84.570],
+    ["M9", 13.960, 120.570],
+    ["M9", 13.960, 126.570],
+    ["M9", 13.960, 132.570],
+    ["M9", 19.960, 120.570],
+    ["M9", 19.960, 126.570],
+    ["M9", 19.960, 132.570],
+    ["M9", 25.960, 120.570],
+    ["M9", 25.960, 126.570],
+    ["M9", 25.960, 132.570],
+    ["M9", 109.960, 120.570],
+    ["M9", 109.960, 126.570],
+    ["M9", 109.960, 132.570],
+    ["M9", 115.960, 120.570],
+    ["M9", 115.960, 126.570],
+    ["M9", 115.960, 132.570],
+    ["M9", 121.960, 120.570],
+    ["M9", 121.960, 126.570],
+    ["M9", 121.960, 132.570],
+    ["M9", 205.960, 120.570],
+    ["M9", 205.960, 126.570],
+    ["M9", 205.960, 132.570],
+    ["M9", 211.960, 120.570],
+    ["M9", 211.960, 126.570],
+    ["M9", 211.960, 132.570],
+    ["M9", 217.960, 120.570],
+    ["M9", 217.960, 126.570],
+    ["M9", 217.960, 132.570],
 ]
 sources.VSS = [
-    ["M9", 65.160, 24.570],
-    ["M9", 65.160, 30.570],
-    ["M9", 65.160, 36.570],
-    ["M9", 161.160, 24.570],
-    ["M9", 161.160, 30.570],
-    ["M9", 161.160, 36.570],
-    ["M9", 17.160, 72.570],
-    ["M9", 17.160, 78.570],
-    ["M9", 17.160, 84.570],
-    ["M9", 113.160, 72.570],
-    ["M9", 113.160, 78.570],
-    ["M9", 113.160, 84.570],
-    ["M9", 209.160, 72.570],
-    ["M9", 209.160, 78.570],
-    ["M9", 209.160, 84.570],
-    ["M9", 65.160, 120.570],
-    ["M9", 65.160, 126.570],
-    ["M9", 65.160, 132.570],
-    ["M9", 161.160, 120.570],
-    ["M9", 161.160, 126.570],
-    ["M9", 161.160, 132.570],
+    ["M9", 64.960, 24.570],
+    ["M9", 64.960, 30.570],
+    ["M9", 64.960, 36.570],
+    ["M9", 70.960, 24.570],
+    ["M9", 70.960, 30.570],
+    ["M9", 70.960, 36.570],
+    ["M9", 160.960, 24.570],
+    ["M9", 160.960, 30.570],
+    ["M9", 160.960, 36.570],
+    ["M9", 166.960, 24.570],
+    ["M9", 166.960, 30.570],
+    ["M9", 166.960, 36.570],
+    ["M9", 16.960, 72.570],
+    ["M9", 16.960, 78.570],
+    ["M9", 16.960, 84.570],
+    ["M9", 22.960, 72.570],
+    ["M9", 22.960, 78.570],
+    ["M9", 22.960, 84.570],
+    ["M9", 112.960, 72.570],
+    ["M9", 112.960, 78.570],
+    ["M9", 112.960, 84.570],
+    ["M9", 118.960, 72.570],
+    ["M9", 118.960, 78.570],
+    ["M9", 118.960, 84.570],
+    ["M9", 208.960, 72.570],
+    ["M9", 208.960, 78.570],
+    ["M9", 208.960, 84.570],
+    ["M9", 214.960, 72.570],
+    ["M9", 214.960, 78.570],
+    ["M9", 214.960, 84.570],
+    ["M9", 64.960, 120.570],
+    ["M9", 64.960, 126.570],
+    ["M9", 64.960, 132.570],
+    ["M9", 70.960, 120.570],
+    ["M9", 70.960, 126.570],
+    ["M9", 70.960, 132.570],
+    ["M9", 160.960, 120.570],
+    ["M9", 160.960, 126.570],
+    ["M9", 160.960, 132.570],
+    ["M9", 166.960, 120.570],
+    ["M9", 166.960, 126.570],
+    ["M9", 166.960, 132.570],
 ]
