@@ -436,6 +436,12 @@ asynchronously. The effect of each reset alone is given below.
                     does the same.
    ===============  ==========================================================================
 
+At power-up both resets must be asserted together, and ``rst_n`` must
+not be released before ``ring_rst_n`` has been low for four cycles of
+``ring_clk``. Until the ring reset has acted, the ring side of the
+configuration handshake is unknown, and a core released earlier can
+take that unknown state for a configuration write.
+
 A configuration write in flight when either side is reset may be lost,
 but is never applied in part. After a core reset the CONTROL register
 must be written again if a value other than the default is wanted.
