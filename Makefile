@@ -16,6 +16,7 @@ include flow/flow.mk
 include tests/cases/infra.mk
 include tests/cases/scan_shift.mk
 include tests/cases/own_checks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------
 # Function

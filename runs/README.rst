@@ -24,6 +24,7 @@ derate. A dash means the stage did not produce the figure.
    r05  c2c68e2  global rte  -6.1      -6.5        +20.0      0         --   --          61,591
    r06  c2c68e2  det. route  --        --          --         0         --   --          --
    r07  bae5bb5  det. route  +0.5      0           --         0         --   --          --
+   r08  f2ab59b  GDS         -38.8     -597        +8.8       0         0    18,936      60,340
    ===  =======  ==========  ========  ==========  =========  ========  ===  ==========  ======
 
 Area is the design area of the flow's report, macros included. Cells
@@ -43,5 +44,6 @@ Records:
 * r06_first_route.rst: the first detailed route, stopped at SRAM pins
 * r07_route_off_track.rst: the second, stopped at the same pins, and
   their offset from the M4 tracks
+* r08_first_signoff.rst: the first routed design, GDS and full sign-off
 
 r05's cell count is after the tree, without taps.

@@ -1,0 +1,265 @@
+# ======================================================================
+# handoff.mk    Hand-off views of the routed block
+# ======================================================================
+
+# HANDOFF_PARASITICS = placement takes placement estimates in place of
+# the extraction, to try the views on a database without routing.
+HANDOFF_DIR        ?= build/handoff
+HANDOFF_WORK       ?= build/handoff_work
+HANDOFF_SOURCE     ?= $(FLOW_RESULTS)
+HANDOFF_CHAINS     ?= handoff/tme_scan_chains.txt
+HANDOFF_PARASITICS ?= extract
+HANDOFF_MODES       = func shift capture bist
+HANDOFF_CORNERS     = ss ff
+HANDOFF_CORES       = 4
+
+HANDOFF_COPIES = tme.gds tme.odb tme.v tme.def tme_scan_chains.txt tme_tap.txt
+HANDOFF_BUILT  = tme.lef $(HANDOFF_CORNERS:%=tme_%.spef) $(HANDOFF_CORNERS:%=tme_%.lib) \
+                 $(HANDOFF_MODES:%=tme_%.sdc)
+HANDOFF_FILES  = $(HANDOFF_COPIES) $(HANDOFF_BUILT)
+HANDOFF_VIEWS  = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+
+# Every script runs in the flow's environment, with its log in the work
+# folder, and reads the views from HANDOFF_DIR
+HANDOFF_RUN = $(ORFS_ROUTE) run NUM_CORES=$(HANDOFF_CORES) \
+	LOG_DIR=$(abspath $(HANDOFF_WORK)) \
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+	HANDOFF_DB=$(abspath $(HANDOFF_DIR))/tme.odb \
+	HANDOFF_PARASITICS=$(HANDOFF_PARASITICS)
+
+.PHONY: handoff handoff-check handoff-fault handoff-chains handoff-chains-check
+
+# Each session takes four threads, so one runs at a time even under -j
+.NOTPARALLEL: $(HANDOFF_DIR)/MANIFEST handoff-check handoff-fault
+
+handoff: $(HANDOFF_DIR)/MANIFEST
+	$(handoff_manifest_check)
+
+# The manifest is written only once every view has passed its check
+HANDOFF_CHECKS = $(addprefix $(TME_ROOT)/flow/,handoff_check_gds.py handoff_check_abstract.tcl \
+                   handoff_check_views.tcl handoff_check_sdc.tcl handoff_manifest.tcl)
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	$(handoff_checks)
+	tclsh $(TME_ROOT)/flow/handoff_manifest.tcl $(HANDOFF_DIR) \
+		$(patsubst $(TME_ROOT)/%,%,$(abspath $(HANDOFF_SOURCE))) \
+		"$$(git -C $(TME_ROOT) describe --always --dirty)" $(HANDOFF_FILES)
+
+# ----------------------------------------------------------------------
+# Copies of the flow's results
+# ----------------------------------------------------------------------
+# The final stage writes the netlist and the DEF beside its database.
+
+$(HANDOFF_DIR)/tme.odb: $(HANDOFF_SOURCE)/6_final.odb
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	cp $< $@
+
+$(HANDOFF_DIR)/tme.gds: $(HANDOFF_SOURCE)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tme.v: $(HANDOFF_SOURCE)/6_final.odb
+	mkdir -p $(@D)
+	cp $(HANDOFF_SOURCE)/6_final.v $@
+
+$(HANDOFF_DIR)/tme.def: $(HANDOFF_SOURCE)/6_final.odb
+	mkdir -p $(@D)
+	cp $(HANDOFF_SOURCE)/6_final.def $@
+
+# The TAP section of the interface specification, up to the next heading
+$(HANDOFF_DIR)/tme_tap.txt: $(TME_ROOT)/doc/interface.rst
+	mkdir -p $(@D)
+	awk '/^=+$$/ { if (prev ~ /^[0-9]+\. Test access port$$/) on = 1; else if (on) exit } \
+		on { print prev } { prev = $$0 }' $< > $@.part
+	grep -q BIST_STATUS $@.part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------
+# Scan chain description
+# ----------------------------------------------------------------------
+# The committed description is traced from the final database and held
+# to the chain file of the stitch. The hand-off takes the committed file
+# only when a fresh trace gives the same text.
+
+HANDOFF_TRACE = $(HANDOFF_WORK)/tme_scan_chains.txt
+
+$(HANDOFF_TRACE): $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/scan_chains.txt \
+		$(TME_ROOT)/flow/handoff_chains.tcl
+	mkdir -p $(@D)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_chains.tcl RUN_LOG_NAME_STEM=chains \
+		HANDOFF_CHAIN_DB=$(abspath $<) HANDOFF_CHAIN_FILE=$(abspath $(HANDOFF_SOURCE))/scan_chains.txt \
+		HANDOFF_CHAIN_OUT=$(abspath $@)
+
+handoff-chains: $(HANDOFF_TRACE)
+	mkdir -p $(dir $(HANDOFF_CHAINS))
+	cp $< $(HANDOFF_CHAINS)
+
+# $(1) is the committed description
+handoff_chain_check = \
+	if ! test -s $(1); then echo "FAIL  $(1) is missing or empty"; exit 1; \
+	elif ! diff -q $(1) $(HANDOFF_TRACE) > /dev/null; then \
+		echo "FAIL  $(1) differs from the trace of the final database"; \
+		diff $(1) $(HANDOFF_TRACE) | head -8; exit 1; \
+	else echo "pass  $(1) equals the trace of the final database"; fi
+
+handoff-chains-check: $(HANDOFF_TRACE)
+	@$(call handoff_chain_check,$(HANDOFF_CHAINS))
+
+$(HANDOFF_DIR)/tme_scan_chains.txt: $(HANDOFF_TRACE) $(HANDOFF_CHAINS)
+	@$(call handoff_chain_check,$(HANDOFF_CHAINS))
+	mkdir -p $(@D)
+	cp $(HANDOFF_CHAINS) $@
+
+# ----------------------------------------------------------------------
+# Abstract and parasitics
+# ----------------------------------------------------------------------
+
+$(HANDOFF_DIR)/tme.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tme_%.spef) &: $(HANDOFF_DIR)/tme.odb \
+		$(TME_ROOT)/flow/handoff_views.tcl
+	$(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=views
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+# Each mode also records its worst slacks, which the check repeats with
+# the written file on the netlist.
+
+$(HANDOFF_DIR)/tme_%.sdc: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tme_%.spef) \
+		$(TME_ROOT)/constraints/tme_%.sdc $(TME_ROOT)/constraints/tme_common.tcl \
+		$(TME_ROOT)/flow/handoff_sdc.tcl
+	$(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$* HANDOFF_MODE=$*
+
+# ----------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------
+# The models take the func constraints without driving cells, because
+# write_timing_model adds the delay of the cell that drives clk to every
+# arc, and without derates, which the chip applies to the block's arcs
+# in its own timing. Each corner has a session of its own, because with
+# both loaded the fast model takes the slow clock-to-output delays.
+
+HANDOFF_MODEL_DROP = set_driving_cell set_timing_derate
+HANDOFF_MODEL_SDC  = $(HANDOFF_WORK)/tme_func_model.sdc
+handoff_empty     :=
+handoff_space     := $(handoff_empty) $(handoff_empty)
+handoff_dropped    = ^($(subst $(handoff_space),|,$(HANDOFF_MODEL_DROP)))
+
+$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/tme_func.sdc
+	mkdir -p $(@D)
+	awk -v drop='$(handoff_dropped)( |$$)' \
+		'{ command = command $$0 } /\\$$/ { sub(/\\$$/, "", command); next } \
+		command !~ drop { print command } { command = "" }' $< > $@.part
+	grep -q '^create_clock' $@.part
+	! grep -E '$(handoff_dropped)' $@.part
+	mv $@.part $@
+
+$(HANDOFF_DIR)/tme_%.lib: $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/tme_%.spef $(TME_ROOT)/flow/handoff_model.tcl
+	$(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=model_$* \
+		HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$(abspath $<)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+# Every view must exist and not be empty, and each is read back into a
+# fresh session. The chain check runs where its file is copied.
+
+define handoff_checks
+	for view in $(HANDOFF_FILES); do \
+		test -s $(HANDOFF_DIR)/$$view || { echo "FAIL  $(HANDOFF_DIR)/$$view is missing or empty"; exit 1; }; \
+	done
+	$(PYTHON_EXE) $(TME_ROOT)/flow/handoff_check_gds.py $(HANDOFF_DIR)/tme.gds $(HANDOFF_DIR)/tme.def
+	$(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract
+	$(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_check_views.tcl RUN_LOG_NAME_STEM=check_views
+	for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_$$mode \
+			HANDOFF_MODE=$$mode || exit 1; \
+	done
+endef
+
+# The checksums of the manifest, as sha256sum reads them, cover every view
+define handoff_manifest_check
+	test "$$(grep -cE '^[0-9a-f]{64}  ' $(HANDOFF_DIR)/MANIFEST)" = "$(words $(HANDOFF_FILES))"
+	cd $(HANDOFF_DIR) && grep -E '^[0-9a-f]{64}  ' MANIFEST | sha256sum --check --strict --quiet
+	@echo "pass  MANIFEST checksums of $(words $(HANDOFF_FILES)) views"
+endef
+
+handoff-check: handoff-chains-check
+	$(handoff_checks)
+	$(handoff_manifest_check)
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+# Each fault is planted in a copy beside the good views and must fail
+# its check with the expected line: an outline that the layout
+# overhangs, a pin dropped from the abstract, the first loaded net
+# dropped from the slow SPEF, the slow model shipped as the fast one, a
+# reference pin that the netlist lacks, two flops swapped in the chain
+# description, a flop dropped from the stitch's chain file and a view
+# changed after the manifest. Then every check is run on an empty folder
+# and must fail there too.
+
+HANDOFF_FAULT = $(HANDOFF_WORK)/fault
+HANDOFF_EMPTY = $(HANDOFF_WORK)/empty
+
+handoff-fault: $(HANDOFF_DIR)/MANIFEST $(HANDOFF_TRACE)
+	rm -rf $(HANDOFF_FAULT) $(HANDOFF_EMPTY)
+	mkdir -p $(HANDOFF_FAULT) $(HANDOFF_EMPTY)
+	for view in $(HANDOFF_FILES) MANIFEST; do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_FAULT)/$$view; done
+	rm $(HANDOFF_FAULT)/tme.lef $(HANDOFF_FAULT)/tme_ss.spef $(HANDOFF_FAULT)/tme_ff.lib \
+		$(HANDOFF_FAULT)/tme_func.sdc $(HANDOFF_FAULT)/tme_tap.txt
+	sed 's/^DIEAREA ( 0 0 ) ( [0-9]* /DIEAREA ( 0 0 ) ( 1000 /' $(HANDOFF_DIR)/tme.def > $(HANDOFF_FAULT)/narrow.def
+	sed '/^  PIN desc_valid$$/,/^  END desc_valid$$/d' $(HANDOFF_DIR)/tme.lef > $(HANDOFF_FAULT)/tme.lef
+	awk '/^\*D_NET/ { block = ""; conns = 0; inside = 1 } \
+		inside { block = block $$0 "\n"; if (/^\*[IP] /) conns++; \
+			if (/^\*END/) { inside = 0; if (!dropped && conns >= 2) dropped = 1; else printf "%s", block } next } \
+		{ print }' $(HANDOFF_DIR)/tme_ss.spef > $(HANDOFF_FAULT)/tme_ss.spef
+	sed 's/^library ("\?tme_ss"\?)/library (tme_ff)/' $(HANDOFF_DIR)/tme_ss.lib > $(HANDOFF_FAULT)/tme_ff.lib
+	sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_absent\/CLK}]/' \
+		$(HANDOFF_DIR)/tme_func.sdc > $(HANDOFF_FAULT)/tme_func.sdc
+	awk '/^  flop / && !swapped { if (held) { print; print held; swapped = 1; next } held = $$0; next } \
+		{ if (held && !swapped) { print held; held = "" } print }' $(HANDOFF_CHAINS) > $(HANDOFF_FAULT)/chains.txt
+	awk '/^  flop / && !dropped { dropped = 1; next } { print }' \
+		$(HANDOFF_SOURCE)/scan_chains.txt > $(HANDOFF_FAULT)/stitch.txt
+	echo "changed after the manifest" > $(HANDOFF_FAULT)/tme_tap.txt
+
+	! $(PYTHON_EXE) $(TME_ROOT)/flow/handoff_check_gds.py $(HANDOFF_DIR)/tme.gds $(HANDOFF_FAULT)/narrow.def \
+		> $(HANDOFF_WORK)/fault_gds.log
+	grep '^FAIL  layout' $(HANDOFF_WORK)/fault_gds.log
+	! $(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_check_abstract.tcl RUN_LOG_NAME_STEM=fault_abstract \
+		HANDOFF_DIR=$(abspath $(HANDOFF_FAULT)) > /dev/null
+	grep '^FAIL  every port has a pin (1: desc_valid)' $(HANDOFF_WORK)/fault_abstract.log
+	! $(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_check_views.tcl RUN_LOG_NAME_STEM=fault_views \
+		HANDOFF_DIR=$(abspath $(HANDOFF_FAULT)) > /dev/null
+	grep '^FAIL  tme_ss.spef: every driver with a load has parasitics' $(HANDOFF_WORK)/fault_views.log
+	grep '^FAIL  fast model at most' $(HANDOFF_WORK)/fault_views.log
+	! $(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_check_sdc.tcl RUN_LOG_NAME_STEM=fault_sdc \
+		HANDOFF_DIR=$(abspath $(HANDOFF_FAULT)) HANDOFF_MODE=func > /dev/null
+	grep '^FAIL  tme_func.sdc reads without complaint' $(HANDOFF_WORK)/fault_sdc.log
+	! ( $(call handoff_chain_check,$(HANDOFF_FAULT)/chains.txt) ) > $(HANDOFF_WORK)/fault_chains.log
+	grep '^FAIL  .* differs from the trace' $(HANDOFF_WORK)/fault_chains.log
+	! $(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_chains.tcl RUN_LOG_NAME_STEM=fault_stitch \
+		HANDOFF_CHAIN_DB=$(abspath $(HANDOFF_SOURCE))/6_final.odb \
+		HANDOFF_CHAIN_FILE=$(abspath $(HANDOFF_FAULT))/stitch.txt \
+		HANDOFF_CHAIN_OUT=$(abspath $(HANDOFF_FAULT))/stitch_trace.txt > /dev/null
+	grep '^FAIL  traced chains equal those of' $(HANDOFF_WORK)/fault_stitch.log
+	! test -e $(HANDOFF_FAULT)/stitch_trace.txt
+	! ( cd $(HANDOFF_FAULT) && grep -E '^[0-9a-f]{64}  ' MANIFEST | sha256sum --check --strict --quiet ) \
+		> $(HANDOFF_WORK)/fault_manifest.log 2>&1
+	grep 'tme_tap.txt: FAILED' $(HANDOFF_WORK)/fault_manifest.log
+
+	! $(PYTHON_EXE) $(TME_ROOT)/flow/handoff_check_gds.py $(HANDOFF_EMPTY)/tme.gds $(HANDOFF_EMPTY)/tme.def \
+		> $(HANDOFF_WORK)/empty_gds.log 2>&1
+	for check in abstract views sdc; do \
+		! $(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_check_$$check.tcl RUN_LOG_NAME_STEM=empty_$$check \
+			HANDOFF_DIR=$(abspath $(HANDOFF_EMPTY)) HANDOFF_MODE=func > /dev/null || exit 1; \
+	done
+	! $(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_chains.tcl RUN_LOG_NAME_STEM=empty_stitch \
+		HANDOFF_CHAIN_DB=$(abspath $(HANDOFF_EMPTY))/tme.odb \
+		HANDOFF_CHAIN_FILE=$(abspath $(HANDOFF_EMPTY))/scan_chains.txt \
+		HANDOFF_CHAIN_OUT=$(abspath $(HANDOFF_EMPTY))/trace.txt > /dev/null
+	! ( cd $(HANDOFF_EMPTY) && grep -E '^[0-9a-f]{64}  ' MANIFEST | sha256sum --check --strict --quiet ) \
+		> $(HANDOFF_WORK)/empty_manifest.log 2>&1
+	! ( $(call handoff_chain_check,$(HANDOFF_EMPTY)/chains.txt) ) > $(HANDOFF_WORK)/empty_chains.log
+	@echo "handoff-fault: every planted fault and every empty folder failed its check"
