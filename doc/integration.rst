@@ -28,20 +28,29 @@ Meizhou-TME specification.
    ===========================  ======================================  ==============================================
    View                         File                                    Content
    ===========================  ======================================  ==============================================
-   Layout                       ``tme.gds``                             Full layout with the macros merged
-   Abstract                     ``tme.lef``                             Outline, pins, power pads and blockages
-   Timing model                 ``tme_ss.lib``, ``tme_tt.lib``,         Port timing and clock insertion at each
-                                ``tme_ff.lib``                          sign-off corner
+   Layout                       ``tme.gds``                             Full layout; the SRAMs are empty cells of the
+                                                                        kit's abstract views
+   Abstract                     ``tme.lef``                             Outline, pins, power pins and blockages
+   Timing model                 ``tme_ss.lib``, ``tme_ff.lib``          Port timing and clock insertion at the slow and
+                                                                        the fast corner, each written alone
    Netlist                      ``tme.v``                               Final netlist, scan inserted
-   Parasitics                   ``tme.spef``                            Extracted parasitics of the routed block
+   Parasitics                   ``tme_ss.spef``, ``tme_ff.spef``        Extracted parasitics of the routed block; the
+                                                                        kit has one set of rules for both corners
    Constraints                  ``tme_func.sdc``, ``tme_shift.sdc``,    One file for each timing mode
                                 ``tme_capture.sdc``, ``tme_bist.sdc``
-   Scan chains                  ``tme_chains.txt``                      For each chain its ports, length and cells in
-                                                                        shift order, with the lockup latches marked
+   Scan chains                  ``tme_scan_chains.txt``                 For each chain its ports, length, parity and
+                                                                        cells in shift order, lockup latches marked
    TAP instruction map          ``tme_tap.txt``                         Codes, registers and lengths, as in the
                                                                         interface specification, section 12
    Routed database              ``tme.odb``                             OpenROAD database after routing
+   Manifest                     ``MANIFEST``                            Source, revision and SHA-256 of each view
    ===========================  ======================================  ==============================================
+
+The timing models are written from the func constraints without the
+driving cell and the derate, so that the chip applies its own. The
+scan chain description is also kept in the repository
+(``handoff/tme_scan_chains.txt``, written by ``make handoff-chains``),
+and ``make handoff`` fails when it differs from the final database.
 
 The netlist that is handed over is the scan-inserted netlist that was
 signed off. Its scan chains are the ones that the chain description
