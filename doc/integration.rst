@@ -10,12 +10,12 @@ Meizhou-TME integration notes
 ========
 
 Meizhou-TME is delivered as one hard block, ``tme``, a 3:2 rectangle of
-about 221 by 147 um (an estimate until the first placement) in ASAP7 with its own clock trees, power grid and
-test access. The NIC carries it twice, one instance for each 400G port.
-Both instances are the same GDS, abstract and timing model. What is
-seen at the ports and registers is given in the Meizhou-TME interface
-specification. The design, floorplan and clocking are given in the
-Meizhou-TME specification.
+233.7 by 157.1 um (run r08) in ASAP7 with its own clock trees, power
+grid and test access. The NIC carries it twice, one instance for each
+400G port. Both instances are the same GDS, abstract and timing model.
+What is seen at the ports and registers is given in the Meizhou-TME
+interface specification. The design, floorplan and clocking are given
+in the Meizhou-TME specification.
 
 2. Hand-off views
 =================
