@@ -1336,6 +1336,7 @@ module tme_tb;
     tme_message spare;
     int order [$];
     logic [6:0] above [4] = '{7'h01, 7'h06, 7'h2A, 7'h55};
+    int parity [4] = '{1, 0, 0, 1};
     int number;
     int next_handle;
     int after;
@@ -1423,6 +1424,30 @@ module tme_tb;
     drain();
     bind_set(others, 4, 8, 2);
     foreach (set[i]) void'(give_desc(set[i].later_data(0)));
+    finish_all();
+    others.delete();
+
+    // Binds that evict full maps of odd and even partitions
+    // Templates bound into an empty cache fill slots 0 to 3 in turn, so slots
+    // 0 and 2, and 1 and 3, hold maps that differ in every partition.
+    set.delete();
+    for (int i = 0; i < 4; i++) begin
+      tme_message m = new(256, 1);
+      set.push_back(m);
+      void'(give_post(m.post_data()));
+    end
+    drain();
+    foreach (set[i]) void'(give_desc(set[i].first_data(parity[i])));
+    drain();
+    foreach (set[i]) begin
+      take_handle(set[i]);
+      for (int p = parity[i] + 2; p < 256; p += 2) void'(give_desc(set[i].later_data(p)));
+    end
+    drain();
+    bind_set(others, 4, 1, 2);
+    foreach (set[i])
+      for (int p = 0; p < 256; p++)
+        if (set[i].left[p] > 0) void'(give_desc(set[i].later_data(p)));
     finish_all();
     others.delete();
 
