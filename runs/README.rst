@@ -13,21 +13,23 @@ derate. A dash means the stage did not produce the figure.
 
 .. table:: Runs
 
-   ===  =======  ==========  ========  ==========  =========  ========  ===  ==========  ======
-   Run  Commit   Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Area (um2)  Cells
-   ===  =======  ==========  ========  ==========  =========  ========  ===  ==========  ======
-   r01  f7d4ece  synthesis   --        --          --         --        --   18,614      65,462
-   r01  f7d4ece  synthesis   --        --          --         --        --   17,517      56,842
-   r02  3ba0415  synthesis   --        --          --         --        --   --          52,169
-   r03  3ba0415  placement   -242.3    -130,737    -0.2       --        --   --          58,421
-   r04  c2c68e2  placement   +18.4     0           -0.3       0         --   18,241      53,204
-   r05  c2c68e2  global rte  -6.1      -6.5        +20.0      0         --   --          61,591
-   r06  c2c68e2  det. route  --        --          --         0         --   --          --
-   r07  bae5bb5  det. route  +0.5      0           --         0         --   --          --
-   r08  f2ab59b  GDS         -38.8     -597        +8.8       0         0    18,936      60,340
-   ===  =======  ==========  ========  ==========  =========  ========  ===  ==========  ======
+   ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
+   Run  Commit   Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC     Area (um2)  Cells
+   ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
+   r01  f7d4ece  synthesis   --        --          --         --        --      18,614      65,462
+   r01  f7d4ece  synthesis   --        --          --         --        --      17,517      56,842
+   r02  3ba0415  synthesis   --        --          --         --        --      --          52,169
+   r03  3ba0415  placement   -242.3    -130,737    -0.2       --        --      --          58,421
+   r04  c2c68e2  placement   +18.4     0           -0.3       0         --      18,241      53,204
+   r05  c2c68e2  global rte  -6.1      -6.5        +20.0      0         --      --          61,591
+   r06  c2c68e2  det. route  --        --          --         0         --      --          --
+   r07  bae5bb5  det. route  +0.5      0           --         0         --      --          --
+   r08  f2ab59b  GDS         -38.8     -597        +8.8       0         0       18,936      60,340
+   r09  ee8391f  GDS, ECO    -2.0      -3.4        +11.3      0         19,215  18,931      60,283
+   ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
-Area is the design area of the flow's report, macros included. Cells
+Area is the design area of the flow's report, macros included (for r08
+and r09, the cell and macro area of the sign-off command). Cells
 are synthesized cells at synthesis and placed instances without taps
 at placement, except r03, whose count includes taps. Hold is the worst
 hold slack at the fast corner. Overflow is the global router's total
@@ -45,5 +47,14 @@ Records:
 * r07_route_off_track.rst: the second, stopped at the same pins, and
   their offset from the M4 tracks
 * r08_first_signoff.rst: the first routed design, GDS and full sign-off
+* r09_release_run.rst: make signoff from a clean checkout, with the
+  ECO on the routed database and the wider M8 and M9 straps
+
+signoff.csv holds the main figures of r09, written by its
+``--record`` run; the record check holds later runs to them.
+
+The RTL is frozen at commit ``c2c68e2``, the last change to rtl/, from
+r08 on. After it, an RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
 
 r05's cell count is after the tree, without taps.

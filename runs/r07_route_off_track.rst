@@ -14,17 +14,17 @@ kept, so the figures below were read from its console during the run.
 
 .. table:: r07 up to global route
 
-   ==========================  ==================
-   Figure                      r07
-   ==========================  ==================
-   Flops, scan chains          7,651, 16 of 478 to 479, 2 lockups
-   Hold buffers after the tree 5,802 (7,104 in r05)
-   Setup WNS after the tree    +4.15 ps
-   Hold WNS after the tree     +19.31 ps
-   Global-route overflow       0
-   Setup WNS at global route   +0.48 ps, 104 more hold buffers
-   Detailed route              DRT-0255 on 10 nets, iteration 0
-   ==========================  ==================
+   ============================  ==================================
+   Figure                        r07
+   ============================  ==================================
+   Flops, scan chains            7,651, 16 of 478 to 479, 2 lockups
+   Hold buffers after the tree   5,802 (7,104 in r05)
+   Setup WNS after the tree      +4.15 ps
+   Hold WNS after the tree       +19.31 ps
+   Global-route overflow         0
+   Setup WNS at global route     +0.48 ps, 104 more hold buffers
+   Detailed route                DRT-0255 on 10 nets, iteration 0
+   ============================  ==================================
 
 The failing pins were ``rd_out[0]``, ``wd_in[0]`` and ``wd_in[47]`` of
 ``u_arrival2``, ``rd_out[35]``, ``wd_in[10]`` and ``clk`` of
