@@ -18,10 +18,12 @@ covers it. A serious finding gives a wrong output, a lost or early
 event, a missed target or a failed sign-off check. A minor finding
 leaves a gap in timing, test or budgeting that would show up later.
 The last column names the bench runs, the Murphi models and the
-sign-off checks that cover each case. On 2026-12-22, at commit
-``684db17``, the twelve bench runs passed on the RTL in
-``signoff run signoff/tme.toml --only lock,design,bench``. The sign-off
-checks named here had not been run then.
+sign-off checks that cover each case. Run r09 (``make signoff`` from a
+clean checkout of ``ee8391f``) ran every check named here. The bench
+runs, ``gatesim``, ``crossings``, ``ir`` (1.44%) and ``size`` passed.
+``slack`` failed at SS in func, capture and bist by 1.98 ps on three
+endpoints, none of them on the paths of R10, and passed in shift and in
+every mode at hold, so R13 and R17 are covered by passing checks.
 
 2. Findings
 ===========
