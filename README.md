@@ -73,6 +73,28 @@ estimates.
 | completion_latency_cycles | <= 7 | 7 | bench `latency` |
 | Fragments with bursts of 32 misses | (1.0 for any stream) | 1.318, a stated limit | bench `workload` |
 
+The timing of r09 in each mode and corner is given below, in ps. TNS
+is the setup total over the missing endpoints; hold has no miss.
+
+| Mode | Corner | Setup WNS | Setup TNS | Hold WNS |
+|---|---|---|---|---|
+| func | SS | -2.0 | -3.4 | +13.9 |
+| func | TT | +160.9 | 0 | +11.6 |
+| func | FF | +223.2 | 0 | +11.3 |
+| shift | SS | +207.1 | 0 | +13.9 |
+| shift | TT | +470.2 | 0 | +11.6 |
+| shift | FF | +615.0 | 0 | +11.3 |
+| capture | SS | -2.0 | -3.4 | +13.9 |
+| capture | TT | +160.9 | 0 | +11.6 |
+| capture | FF | +223.2 | 0 | +11.3 |
+| bist | SS | -2.0 | -3.4 | +13.9 |
+| bist | TT | +160.9 | 0 | +11.6 |
+| bist | FF | +223.2 | 0 | +11.3 |
+
+The three missing endpoints are wildcard-list entries
+(`u_post.list_entry`); the worst path starts at the read data of
+`u_bucket1`.
+
 ## What is closed and what is open
 
 Closed: the specification (doc/), the review table, the two Murphi
