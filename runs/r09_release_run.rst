@@ -29,7 +29,11 @@ least that check.
                      record; open: rtl
 
 The record check failed only on its pending row, which the run itself
-made obsolete by writing runs/signoff.csv.
+made obsolete by writing runs/signoff.csv. The same layout was judged
+again with ``signoff run signoff/tme.toml`` at commit ``a45f98f``, whose
+pending list names every miss of r09, and gave ``SIGNOFF OPEN tme (not
+signed off): 23 passed; open: rtl, routing, drc, lvs, slack,
+electrical``, with the record check passing on the recorded figures.
 
 .. table:: r08 against r09
 

@@ -23,7 +23,10 @@ then the project's own checks. Its verdict was `SIGNOFF FAIL`: 22 checks passed,
 failed, with the RTL comparison open. The routing, DRC and LVS failures
 come from the detailed route of the new ECO stage; the route of the
 flow's own stage was clean in r08 (runs/r09_release_run.rst). Every
-miss is listed in `signoff/pending` with its figure.
+miss is listed in `signoff/pending` with its figure. The same layout,
+judged again with the configuration and pending list of commit
+`a45f98f`, gave `SIGNOFF OPEN`: 23 checks passed, the record check
+among them, and every failure stood under a pending row.
 
 The RTL is frozen at commit `c2c68e2`, the last change to rtl/. From
 here on an RTL change needs a reason from a report, a review or a
@@ -104,9 +107,9 @@ three clock trees and hold repair at both corners, the ECO stage, the
 project's own checks and the hand-off views (`make handoff`, checked
 on r08's final database).
 
-CI (`.ci/run`) was run on a clean clone of commit `7a33519` with an
-empty home and passed in 24 minutes, with `SIGNOFF_JOBS=4` while a flow
-run shared the machine.
+CI (`.ci/run`) was run on clean clones of commits `7a33519` and
+`a45f98f` with an empty home and passed both times, in 24 and 23
+minutes, with `SIGNOFF_JOBS=4` while other runs shared the machine.
 
 Open, each in `signoff/pending` with its figure:
 
