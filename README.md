@@ -108,7 +108,7 @@ project's own checks and the hand-off views (`make handoff`, checked
 on r08's final database).
 
 CI (`.ci/run`) was run on clean clones of commits `7a33519` and
-`a45f98f` with an empty home and passed both times, in 24 and 23
+`a45f98f` with an empty home and passed both times, in 24 and 20
 minutes, with `SIGNOFF_JOBS=4` while other runs shared the machine.
 
 Open, each in `signoff/pending` with its figure:
