@@ -18,7 +18,10 @@ filler cells in green, M4 and M7.*
 **The design is not signed off.** Run r09, one `make signoff` from a
 clean checkout of commit `ee8391f`, rebuilt the level to GDS and ran
 `signoff run signoff/tme.toml` in all four modes at the three corners,
-then the project's own checks. Its verdict was `SIGNOFF FAIL`: 22 checks passed, and setup
+then the project's own checks (the checkout was fast-forwarded to
+`8cfb5d7`, with bench, pending and document changes only, a minute into
+the sign-off step). Its verdict was `SIGNOFF FAIL`: 22 checks passed,
+and setup
 (-1.98 ps on 3 endpoints at SS), slew (2 pins), routing, DRC and LVS
 failed, with the RTL comparison open. The routing, DRC and LVS failures
 come from the detailed route of the new ECO stage; the route of the
