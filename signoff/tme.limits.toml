@@ -118,3 +118,17 @@ max    = 5
 [[goal]]
 figure = "bench_completion_latency_cycles"
 max    = 7
+
+[[goal]]
+figure = "bench_cycles_per_fragment_eight_templates"
+max    = 1.0
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+# 3:2 core at 54% utilization of the frozen design's cells and macros,
+# with its margin to the die edge
+
+[[goal]]
+figure = "die_area_um2"
+max    = 37100
