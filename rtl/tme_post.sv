@@ -125,11 +125,22 @@ module tme_post
     end
   end
 
+  // The opcode is decoded a cycle early, so the insert and cancel
+  // decisions in cycle 2 do not wait on posting_valid's wide fan-out
+  // (r08: posting_valid into the bucket and template write data was the
+  // worst setup path at SS).
+  logic posting_post;
+  logic posting_cancel;
+
   always_ff @(posedge clk) begin
     if (core_clear) begin
-      posting_valid <= 1'b0;
+      posting_valid  <= 1'b0;
+      posting_post   <= 1'b0;
+      posting_cancel <= 1'b0;
     end else begin
-      posting_valid <= post_grant;
+      posting_valid  <= post_grant;
+      posting_post   <= post_grant && held.opcode == OPCODE_POST;
+      posting_cancel <= post_grant && held.opcode == OPCODE_CANCEL;
     end
   end
 
@@ -187,8 +198,8 @@ module tme_post
   assign ways[3] = way_t'(bucket_rdata_high[255:128]);
 
   assign specific  = !posting.any_rank && !posting.any_tag;
-  assign is_post   = posting_valid && posting.opcode == OPCODE_POST;
-  assign is_cancel = posting_valid && posting.opcode == OPCODE_CANCEL;
+  assign is_post   = posting_post;
+  assign is_cancel = posting_cancel;
 
   // The way keys are compared once for a posting or a bind in cycle 2,
   // which never share a cycle.
@@ -265,13 +276,19 @@ module tme_post
   // ====================================================================
 
   logic                  remove;
-  logic [INDEX_BITS-1:0] remove_index;
 
+  logic [WILDCARD_ENTRIES-1:0] cancel_shift;
+  logic [WILDCARD_ENTRIES-1:0] bind_shift;
   logic [WILDCARD_ENTRIES-1:0] shifted;
 
+  // The cancel decision waits for the bucket read and the way compare,
+  // so both shift masks come from registers and the late cancel only
+  // selects between them (r09: bucket read to list_entry was the worst
+  // setup path at SS).
   assign remove       = list_cancel || bind_remove;
-  assign remove_index = list_cancel ? list_same_index : bind_remove_index;
-  assign shifted      = {WILDCARD_ENTRIES{remove}} & ~((WILDCARD_ENTRIES'(1) << remove_index) - WILDCARD_ENTRIES'(1));
+  assign cancel_shift = ~((WILDCARD_ENTRIES'(1) << list_same_index) - WILDCARD_ENTRIES'(1));
+  assign bind_shift   = {WILDCARD_ENTRIES{bind_remove}} & ~((WILDCARD_ENTRIES'(1) << bind_remove_index) - WILDCARD_ENTRIES'(1));
+  assign shifted      = list_cancel ? cancel_shift : bind_shift;
 
   always_comb begin
     for (int i = 0; i < WILDCARD_ENTRIES; i++) begin
