@@ -17,13 +17,20 @@ the specification or the reason for none, and the test or run that
 covers it. A serious finding gives a wrong output, a lost or early
 event, a missed target or a failed sign-off check. A minor finding
 leaves a gap in timing, test or budgeting that would show up later.
-The last column names the bench runs, the Murphi models and the
-sign-off checks that cover each case. Run r09 (``make signoff`` from a
-clean checkout of ``ee8391f``) ran every check named here. The bench
-runs, ``gatesim``, ``crossings``, ``ir`` (1.44%) and ``size`` passed.
-``slack`` failed at SS in func, capture and bist by 1.98 ps on three
-endpoints, none of them on the paths of R10, and passed in shift and in
-every mode at hold, so R13 and R17 are covered by passing checks.
+The last column names what covers each case: the bench runs of
+``signoff/tme.toml`` (listed in ``design.json`` and run in CI), the
+Murphi models of ``model/`` (``make model``, outside CI), the project's
+own checks in ``tests/cases/``, the sign-off checks and the run records
+in ``runs/``. Where the evidence is the sign-off of the final database,
+it is the release run (runs/r12_release_run.rst), which has not been
+made. Run r09 (``make signoff`` from a clean checkout of ``ee8391f``,
+runs/r09_release_run.rst) is the latest run of those checks. In r09
+the bench runs, ``gatesim``, ``crossings``, ``ir`` (1.44%), ``size``
+and the scan shift simulation passed. ``slack`` passed in shift mode
+and in every mode at hold, and failed at the slow corner in func,
+capture and bist by 1.98 ps on three endpoints. ``make bench`` at
+commit ``4fbdcf4`` passed all twelve bench runs, with the figures
+quoted below. Where no test or run covers a case, its row says so.
 
 2. Findings
 ===========
@@ -47,8 +54,10 @@ The findings are listed below.
      - serious
      - The count is written back in cycle 2 from the decrement, so a
        bank is held for exactly two edges.
-     - ``one_bank`` (``cycles_per_fragment_one_bank``),
-       ``model/pipeline.m``
+     - ``one_bank`` (repeated fragments of one partition in one bank,
+       ``cycles_per_fragment_one_bank`` 1.992),
+       ``model/pipeline.m`` at the bank size (two fragments of one
+       partition two cycles apart)
    * - R2
      - Two first fragments of one key two cycles apart, with two
        matching postings in the bin. The second read the bin before the
@@ -57,7 +66,9 @@ The findings are listed below.
      - The bin is written back in cycle 2 with the compare. The counter
        words of the new handle and the template are written in the same
        two edges.
-     - ``binds`` (``cycles_per_bind``), ``model/pipeline.m``
+     - ``binds`` (two first fragments of one key two edges apart bind two
+       receives, ``cycles_per_bind`` 1.968), ``model/pipeline.m`` at the
+       bank size (one bin of two ways)
    * - R3
      - The kit's model of ``fakeram_256x128`` ORs a write into the word.
        A count of 2 written over 1 read back 3, and March C- failed on
@@ -66,7 +77,10 @@ The findings are listed below.
      - The project models all three macro types, overwriting on a
        write, with defined read data after a write and X after a cycle
        with ``ce_in`` low.
-     - All twelve bench runs, sign-off ``gatesim``
+     - All twelve bench runs on the RTL with the project's models,
+       ``bist`` and ``bist_fault`` (March C- on the counter banks),
+       sign-off ``gatesim`` on both netlists (r09), release run
+       (runs/r12_release_run.rst)
    * - R4
      - A bind whose own partition had one fragment wrote that count as
        zero and set no bit. The pointer never passed the partition and
@@ -74,7 +88,9 @@ The findings are listed below.
      - serious
      - The bind installs the map with its own bit set and passes the
        partition to the completion unit.
-     - ``templates``, ``latency``, ``model/pipeline.m``
+     - ``templates`` (one-fragment partitions at the bind and later,
+       partition counts 1 to 64), ``latency`` (one-fragment bind),
+       ``model/pipeline.m`` at the cache size
    * - R5
      - The last arrival word of a finished template waited in a bank
        write buffer while its handle was bound again. The buffer then
@@ -84,7 +100,10 @@ The findings are listed below.
      - The bank write buffers are removed. A four-entry write-back map
        cache holds the active maps, a bind installs a zero map, and a
        finished template's slot is dropped.
-     - ``model/pipeline.m``, ``templates``
+     - ``model/pipeline.m`` at the bank size (a handle bound again after
+       its release), ``templates`` (a freed handle bound again at once
+       and after the window, a completion behind its bind on a reused
+       handle)
    * - R6
      - Two templates alternating in bank order, with completions back
        to back. Every completion gathered all four banks and the
@@ -92,7 +111,9 @@ The findings are listed below.
      - serious
      - The map cache serves the completions of up to four templates
        without a bank access. More templates are covered by R21.
-     - ``workload`` (``cycles_per_fragment``)
+     - ``workload`` (four templates interleaved,
+       ``cycles_per_fragment`` 1.000), ``templates`` (six templates
+       through the four slots, no rate measured)
    * - R7
      - One long-lived wildcard receive followed by 16 specific
        postings. All went to the list, and ``post_ready`` fell while
@@ -100,14 +121,16 @@ The findings are listed below.
      - serious
      - A specific posting goes to the list only when a list entry could
        match one of its messages or its bin is full.
-     - ``model/messages.m``, ``matching``
+     - ``model/messages.m``, ``matching`` (two long-lived wildcards
+       followed by more than 40 specific postings, with STATUS read)
    * - R8
      - With the wildcard list full, ``post_ready`` stayed low and a
        cancel queued behind the stalled posting could not be taken.
      - serious
      - A posting that needs the full list is answered with REJECTED,
        and ``post_ready`` never waits for list space.
-     - ``matching``
+     - ``matching`` (a full list, with cancels behind REJECTED
+       postings)
    * - R9
      - A TAP reset after a BIST run flipped a toggle crossing and
        started March C- in mid-traffic. A ring reset after one write
@@ -116,14 +139,19 @@ The findings are listed below.
      - Four-phase handshakes that reset to idle, a level BIST request,
        held data outside the ring reset, and receivers that load their
        synchronized input while in reset.
-     - ``resets``, sign-off ``crossings``
+     - ``resets`` (TAP reset after a finished run with the request high,
+       ring reset and core reset each with a CONTROL write in flight),
+       sign-off ``crossings`` (r09), release run
+       (runs/r12_release_run.rst)
    * - R10
      - The template read and the 8 by 11 bit multiply in one cycle came
        to 950 to 1,150 ps against 1,058 ps.
      - serious
      - The template fields are registered in cycle 2, multiplied in
        cycle 3 and added in cycle 4. ``dma_valid`` stays in cycle 5.
-     - ``latency`` (``dma_latency_cycles``), sign-off ``slack``
+     - ``latency`` (``dma_latency_cycles`` 5), sign-off ``slack`` at the
+       slow corner, whose three failing endpoints in r09 lie outside
+       these paths, release run (runs/r12_release_run.rst)
    * - R11
      - About 28 mW over 32,600 um2 with each bump as a point source
        came to about 2.7% overall and 3.2% over the bank cluster,
@@ -132,7 +160,10 @@ The findings are listed below.
      - Each bump feeds over its pad footprint, M7 is denser over the
        bank cluster, M8 and M9 are wide meshes, and the grid is
        analysed with the macro power before placement.
-     - Early IR run of the grid, sign-off ``ir``
+     - No early IR run of the grid was made, and no script or record
+       of one exists. Sign-off ``ir`` at the slow corner failed in r08
+       (3.34%) and passed in r09 (1.44%), release run
+       (runs/r12_release_run.rst)
    * - R12
      - A BIST start during traffic, or an abort after the second
        element, left the macros out of step with the flops.
@@ -140,13 +171,17 @@ The findings are listed below.
      - Both readies are low from the start until the run ends or is
        aborted, and the clears of a core reset follow. R19 completes
        the fence.
-     - ``bist``
+     - ``bist`` (traffic before, during and after a run, readies and
+       valids checked low through the fence, an abort by a falling
+       request), ``resets`` (aborts by TAP reset and by core reset)
    * - R13
      - Case analysis held the BIST select in every mode, so no mode
        timed its paths to the collar muxes.
      - minor
      - The BIST select is left free in bist mode.
-     - Sign-off ``slack`` in bist mode
+     - Sign-off ``slack`` in bist mode (r09), release run
+       (runs/r12_release_run.rst). No report in ``runs/`` shows the
+       collar paths themselves
    * - R14
      - With ``dma_ready`` low for ten cycles and ``cpl_ready`` high, a
        PARTITIONS_READY event left while the partition's last write was
@@ -154,7 +189,10 @@ The findings are listed below.
      - minor
      - An event is offered only after every DMA write produced before
        it has been transferred.
-     - ``backpressure``
+     - ``backpressure`` (``dma_ready`` low with ``cpl_ready`` high, and
+       random readies). The bench refuses a PARTITIONS_READY or
+       TEMPLATE_DONE that leaves before the DMA writes of its
+       partitions
    * - R15
      - Synthesis was held to 96,000 cells where sign-off allows 1.5
        times that. About 7,600 hold buffers on macro inputs appear
@@ -163,7 +201,11 @@ The findings are listed below.
      - The bar of 144,000 synthesized cells is stated. After the first
        synthesis ``WILDCARD_ENTRIES`` was set to 8, its lowest value,
        and the count stays above the plan.
-     - ``runs/r01_first_synthesis.rst``, sign-off ``size``
+     - Cell counts in runs/r01_first_synthesis.rst (synthesis),
+       runs/r04_placed_timing.rst (placement) and
+       runs/r09_release_run.rst (routed), sign-off ``size`` (r09),
+       release run (runs/r12_release_run.rst). The planned 48,000
+       placed cells are missed (``cell_count`` in ``signoff/pending``)
    * - R16
      - Two completions in succession for a template that was not
        cached, or a completion close behind its bind on a reused handle.
@@ -172,14 +214,19 @@ The findings are listed below.
      - serious
      - A missing template gets its slot in the look-up cycle, so the
        later completion hits it and reads the map after the first.
-     - ``model/pipeline.m``, ``templates``
+     - ``model/pipeline.m`` at the cache size, whose two
+       counterexamples are the ``templates`` cases of an evicted
+       template and of a completion behind its bind on a reused handle
    * - R17
      - Case analysis fixed the output of the BIST select flop in shift.
        That flop is scanned, so the hold check of its link to the next
        scan flop was lost.
      - serious
      - The BIST select is held by case analysis in func only.
-     - Sign-off ``slack`` in shift mode, scan shift simulation
+     - Sign-off ``slack`` in shift mode at hold (r09), the scan shift
+       simulation through all sixteen chains on the final netlist
+       (``make scan-shift``, tests/cases/scan_shift_tb.sv, r09), release
+       run (runs/r12_release_run.rst)
    * - R18
      - The asynchronous assertion of ``rst_n`` reached synchronous
        flops and the ready outputs without any timing check.
@@ -187,7 +234,10 @@ The findings are listed below.
      - Both edges of each reset are synchronized, only the registered
        reset drives flops and readies, and a minimum pulse width of four
        cycles is specified.
-     - ``resets``, sign-off ``crossings``
+     - ``resets`` (core reset in mid-traffic with accesses held through
+       it), sign-off ``crossings`` (r09), the four-state run
+       (``make four-state``, tests/cases/four_state_tb.sv, r09), release
+       run (runs/r12_release_run.rst)
    * - R19
      - Descriptors in flight when a BIST run started read the macros
        after the collars had switched, and their DMA writes went to
@@ -196,7 +246,9 @@ The findings are listed below.
      - The core is cleared at the start, one cycle before the collars
        switch. Readies and output valids stay low until the run ends,
        and the bins are cleared before the readies rise.
-     - ``bist``
+     - ``bist`` (a start with traffic in flight and a DMA write held by
+       ``dma_ready`` low, checked against the model cleared at the
+       start)
    * - R20
      - A cancel and a bind on one receive. The host could not tell which
        had won and whether the buffer was still in use.
@@ -204,7 +256,9 @@ The findings are listed below.
      - Every cancel is answered with CANCELLED, saying whether a receive
        was removed and naming it by its base. It leaves after the BIND
        of an earlier bind.
-     - ``matching``, ``model/messages.m``
+     - ``matching`` (a cancel before and after a bind, and a cancel and
+       a first fragment of one receive at one edge, twelve times),
+       ``model/messages.m``
    * - R21
      - More than four templates interleaved. Every completion missed
        the map cache, and the stream fell below one fragment per cycle.
@@ -212,5 +266,7 @@ The findings are listed below.
      - A completion queue of eight entries, and misses at one every two
        cycles. The rate of 1.0 is stated for streams within a bound of
        misses, and longer bursts are a stated limit.
-     - ``workload`` (``cycles_per_fragment_eight_templates``,
-       ``cycles_per_fragment_long_bursts``)
+     - ``workload`` (``cycles_per_fragment_eight_templates`` 1.000).
+       ``cycles_per_fragment_long_bursts`` (1.318) is printed without a
+       target, and bursts beyond the stated bound stay a limit
+       (``throughput_bursts`` in ``signoff/pending``)

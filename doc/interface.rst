@@ -67,7 +67,7 @@ low.
 ``dma_valid`` and ``cpl_valid`` obey the same rule as sources. Once
 raised, each stays high with its data unchanged until the transfer,
 except that a core reset or a BIST start drops it and discards the
-word.
+word. While a valid output is low, its data output is undefined.
 
 3. Descriptors
 ==============
@@ -358,17 +358,21 @@ A partition that arrives above the pointer produces no event. After
 TEMPLATE_DONE the handle is free and may be bound again. A later
 fragment that names it before that bind is refused with BAD_HANDLE.
 
-The handle is freed when the engine produces the template's
-TEMPLATE_DONE event. With the arrival path idle and the event output
-ready, that is five cycles after the edge that accepted the template's
-last fragment. Earlier arrivals waiting in the arrival path delay it,
-and it is free at the latest when TEMPLATE_DONE is transferred. From
-the edge that accepted the last fragment until then, two outcomes are
-free. A bind may take the handle or the lowest handle that was already
-free, and a later fragment that names the handle is refused with
-either EXTRA_FRAGMENT or BAD_HANDLE. Once a bind has taken the handle,
-a later fragment accepted after that bind is checked against the new
-template.
+The handle is freed when the engine makes the template's TEMPLATE_DONE
+event. That is at the earliest five edges after the edge that accepted
+the template's last fragment, later when descriptors or arrivals ahead
+of that fragment delay it, and always before TEMPLATE_DONE is
+transferred. From the edge that accepted the last fragment until
+TEMPLATE_DONE is transferred, the outcomes below are free.
+
+* A first fragment that matches may take the freed handle or the
+  lowest handle that was already free. When no other handle was free,
+  it may also produce ERROR NO_TEMPLATE.
+* A later fragment that names the handle and is accepted before any
+  bind has taken it is refused with EXTRA_FRAGMENT or BAD_HANDLE.
+
+A later fragment accepted after a bind that took the handle is checked
+against the new template.
 
 8.3 Order of the outputs
 ------------------------
@@ -383,31 +387,154 @@ produced before them.
 9. Where requests meet
 ======================
 
-Postings and descriptors enter on separate ports and may meet on one
-bin, one receive or one resource. The outcome in each such case is
-listed below.
+Descriptors take effect one at a time in the order in which they are
+accepted, and so do postings. A first fragment and a posting take
+effect in the order of acceptance, and in either order when they are
+accepted at the same edge. Each request takes effect whole, so no
+request sees part of another, and every accepted request is answered
+as sections 5 to 8 state. Only a core reset (section 10) and the start
+of a BIST run (section 13) discard accepted requests. The cases in
+which requests meet on one receive, template, queue, register or
+output are listed below, with their outcomes.
 
-.. table:: Outcomes where requests meet
+9.1 Receives
+------------
 
-   ===========================================  =========================================================
-   Case                                         Outcome
-   ===========================================  =========================================================
-   Posting and first fragment on one bin,       The order is free. Either the posting is stored first and
-   accepted at the same edge                    the fragment may bind it, or the fragment is matched first
-                                                and the posting is stored after it. Each is atomic.
-   Posting accepted at an edge before           The fragment sees the posting.
-   a first fragment
-   Cancel and bind on one receive               The one accepted first wins. At the same edge the order is
-                                                free. The loser is answered: CANCELLED with ``removed`` 0,
-                                                or UNEXPECTED (or a bind to another match).
-   Bind while the map cache is full             The least recently used entry is written back. No stall
-                                                is seen at the ports beyond ``desc_ready``.
-   Two completions of one uncached template     The second waits for the first's map. Both are counted.
-   Bind with no free template                   ERROR NO_TEMPLATE. The descriptor stream never waits for
-                                                a free template.
-   Posting with the wildcard list full          REJECTED if the posting needs the list. ``post_ready``
-                                                never waits for list space, so a cancel behind it is taken.
-   ===========================================  =========================================================
+The outcomes where postings and first fragments meet on one bin or one
+receive are listed below.
+
+.. table:: Postings and first fragments
+
+   ==========================================  =========================================================
+   Case                                        Outcome
+   ==========================================  =========================================================
+   Posting and first fragment on one bin,      The order is free. Either the posting is stored first and
+   accepted at the same edge                   the fragment may bind it, or the fragment is matched first
+                                               and the posting is stored after it.
+   Posting accepted at an earlier edge than    The fragment is matched after the posting has taken
+   a first fragment                            effect, whatever the spacing.
+   First fragment accepted at an earlier       The fragment is matched without the posting.
+   edge than a posting
+   Cancel and first fragment on one receive    The one accepted first wins. At the same edge the order is
+                                               free. A cancel that loses answers CANCELLED with
+                                               ``removed`` 0 (section 7.2). A fragment that loses binds
+                                               the next oldest match or produces UNEXPECTED.
+   Posting and a later cancel of one receive   The cancel removes the receive unless the posting was
+                                               rejected or a bind took the receive first.
+   Two first fragments with one key            Each is matched as its own message, at any spacing,
+                                               including back to back. The second never binds the
+                                               receive that the first took.
+   Posting that needs a full wildcard list     REJECTED. ``post_ready`` never waits for list space, so a
+                                               cancel behind it is taken.
+   Receive stored in a bin under another       A first fragment or a cancel looks only in the bin of the
+   HASH_SEED                                   current seed, so it does not find that receive.
+   ==========================================  =========================================================
+
+9.2 Templates and fragments
+---------------------------
+
+The outcomes where fragments meet on one template, partition or
+counter bank are listed below.
+
+.. table:: Fragments
+
+   ==========================================  =========================================================
+   Case                                        Outcome
+   ==========================================  =========================================================
+   Later fragment accepted after the first     The fragment is checked against that template, even when
+   fragment that bound its template            it is accepted before the BIND event leaves.
+   Two fragments of one partition, or of       Both are counted, at any spacing. Fragments of one bank
+   partitions in one counter bank              are taken at one every two cycles (section 15).
+   Partitions of one template arriving at      Every arrival is counted. Each advance of the pointer gives
+   consecutive edges                           one event, with rising pointers, and no partition is
+                                               reported twice.
+   Last fragment of a template and a later     Section 8.2.
+   request that names or takes its handle
+   First fragment that matches while no        ERROR NO_TEMPLATE. The descriptor stream never waits for a
+   template is free                            free template.
+   Bind while the map cache holds four         No effect at the ports beyond the rate. Every arrival is
+   templates, or two arrivals of a template    counted.
+   that the cache does not hold
+   ==========================================  =========================================================
+
+9.3 Outputs and queues
+----------------------
+
+The outcomes where outputs meet, or wait on one another, are listed
+below.
+
+.. table:: Outputs
+
+   ==========================================  =========================================================
+   Case                                        Outcome
+   ==========================================  =========================================================
+   DMA write and event both valid, both        Both are transferred at that edge. The two ports are
+   readies high                                independent, except that an event never leaves at or
+                                               before the edge of a DMA write produced before it
+                                               (section 8.3).
+   ``dma_ready`` low, ``cpl_ready`` high       DMA writes wait in order, and each event waits for the DMA
+                                               writes produced before it. An event produced before every
+                                               waiting DMA write can still leave.
+   ``cpl_ready`` low, or events made faster    Events wait in order, and none is dropped.
+   than they leave
+   Queues full                                 The engine stops taking descriptors and postings, and
+                                               ``desc_ready`` and ``post_ready`` fall. No request or
+                                               output is lost, and both readies rise again once outputs
+                                               are transferred.
+   Answer to a posting while events wait       The answer takes its place in the order of section 6 and
+   behind DMA writes                           waits with them.
+   ==========================================  =========================================================
+
+9.4 Configuration
+-----------------
+
+The outcomes where ring accesses meet the core's use of the same
+register are listed below. Resets are covered in section 10.
+
+.. table:: Configuration
+
+   ==========================================  =========================================================
+   Case                                        Outcome
+   ==========================================  =========================================================
+   CONTROL write while requests flow           ENABLE and HASH_SEED apply together at one ``clk`` edge,
+                                               within the time of section 11.2. A request accepted near
+                                               that edge sees either the old or the new value, never a
+                                               mix of the two.
+   ENABLE written 0 while requests are in      The readies fall. Requests already accepted are finished,
+   flight                                      and their outputs leave.
+   Two CONTROL writes close together           Section 11.2.
+   CONTROL read while the core applies         The read returns the ring's register, which holds the
+   another value                               fields last written over the ring (0x0001 after a ring
+                                               reset). It may differ from the applied value until a write
+                                               reaches the core.
+   Register read while the register changes    Both data bytes come from the value that the register held
+                                               when the frame's header was taken.
+   ==========================================  =========================================================
+
+9.5 Test access
+---------------
+
+The outcomes where test access meets functional operation are listed
+below.
+
+.. table:: Test access
+
+   ==========================================  =========================================================
+   Case                                        Outcome
+   ==========================================  =========================================================
+   TAP access in functional operation          Shifting IDCODE, BYPASS or BIST_STATUS, and an update of
+                                               BIST_CTRL that keeps its level, have no effect outside
+                                               the TAP. Raising the BIST_CTRL level starts a run
+                                               (section 13).
+   SCAN selected in functional operation       Not allowed. While SCAN is selected and both resets are
+                                               high the engine runs on, but a reset asserted then acts at
+                                               the next edge, without its synchronizer.
+   BIST start with traffic                     The run is fenced from traffic (section 13).
+   BIST_CTRL lowered during a run              The run is aborted (section 13).
+   BIST_CTRL lowered after the run ended       Nothing happens, and the results stay readable.
+   BIST request and a core or TAP reset        Section 10.
+   BIST_STATUS captured during a run           Section 12.
+   ==========================================  =========================================================
 
 10. Resets
 ==========
@@ -416,35 +543,64 @@ Each clock domain has its own reset. ``rst_n`` and ``ring_rst_n`` are
 sampled by two-flop synchronizers in their domains, so that both the
 assertion and the release act on a clock edge. Each must be held low
 for at least four cycles of its clock. ``trst_n`` resets the TAP
-asynchronously. The effect of each reset alone is given below.
+asynchronously. The effect of each reset alone, and what the other two
+domains see of it, is given below.
 
 .. table:: Reset of one domain
 
-   ===============  ==========================================================================
-   Reset            Effect
-   ===============  ==========================================================================
-   ``rst_n``        Discards every descriptor, posting, DMA write and event in flight. Clears
-                    the templates, pointers, map cache and wildcard list, returns the applied
-                    configuration to its default, aborts a BIST run and clears the BIST
-                    results, then clears the 64 bins
-                    in 64 cycles. ``desc_ready`` and ``post_ready`` stay low until the bins
-                    are clear. A transfer is accepted in the first cycle in which ready is high.
-   ``ring_rst_n``   Returns the ring registers to their defaults and discards a frame in
-                    progress. The core keeps its applied configuration.
-   ``trst_n``       Selects IDCODE, leaves test mode and withdraws the BIST request, which
-                    aborts a running BIST. The Test-Logic-Reset state reached by ``tms``
-                    does the same.
-   ===============  ==========================================================================
+   ===============  ===========================================================  ===========================================================
+   Reset            Effect in its own domain                                     Seen by the other domains
+   ===============  ===========================================================  ===========================================================
+   ``rst_n``        Discards every descriptor, posting, DMA write and event in   The ring keeps its registers, so CONTROL may read a value
+                    flight. Removes every posted receive and bound template,     that the core no longer applies. STATUS is not refreshed
+                    and clears the pointers, the map cache and the wildcard      while ``rst_n`` is low. The TAP keeps its state and
+                    list. Returns the applied configuration to ENABLE 1 and      instruction. A BIST run is aborted, and BIST_STATUS then
+                    HASH_SEED 0. After the release the 64 bins are cleared in    reads 0. A BIST request that is high when the reset ends
+                    64 cycles, and the readies stay low until they are clear.    starts nothing until it falls and rises again.
+   ``ring_rst_n``   Discards the frame in progress, so the next byte taken is a  The core keeps its applied configuration and runs on. The
+                    frame header. Returns CONTROL to 0x0001 and SCRATCH to 0.    TAP is not affected.
+                    STATUS reads 0 until its next refresh.
+   ``trst_n``       Takes the controller to Test-Logic-Reset, selects IDCODE,    A BIST run in progress is aborted, so the core clears its
+                    leaves test mode and sets the BIST request to 0. Reaching    bins again before the readies rise, and BIST_STATUS reads 0.
+                    Test-Logic-Reset by ``tms`` does the same.                   After a finished run nothing changes in the core, and the
+                                                                                 results stay readable. The ring is not affected.
+   ===============  ===========================================================  ===========================================================
 
-At power-up both resets must be asserted together, and ``rst_n`` must
-not be released before ``ring_rst_n`` has been low for four cycles of
-``ring_clk``. Until the ring reset has acted, the ring side of the
-configuration handshake is unknown, and a core released earlier can
-take that unknown state for a configuration write.
+The port timing of the two synchronized resets is given below. Edges
+are rising edges of the domain's clock. Edge 1 of the assertion is the
+first edge at which the reset is low, and edge 1 of the release is the
+first edge at which it is high again. A reset that changes close to an
+edge may be seen one edge later.
 
-A configuration write in flight when either side is reset may be lost,
-but is never applied in part. After a core reset the CONTROL register
-must be written again if a value other than the default is wanted.
+.. table:: Port timing of the synchronized resets
+
+   ===============  ===========================================================  ===========================================================
+   Reset            Assertion                                                    Release
+   ===============  ===========================================================  ===========================================================
+   ``rst_n``        Transfers can still be made at edges 1 to 3. Descriptors     ``desc_ready`` and ``post_ready`` are first high at edge
+                    and postings taken there are discarded, while DMA writes     68, when the bins are clear, and a transfer held through
+                    and events transferred there are valid. From edge 4 the      the reset is accepted at that edge.
+                    readies, ``dma_valid`` and ``cpl_valid`` are low.
+   ``ring_rst_n``   Bytes taken at edges 1 and 2 are handled and forwarded as    Bytes offered at edges 1 and 2 are dropped. The first byte
+                    usual. From edge 3 bytes are dropped, and                    is taken at edge 3 and must be a frame header, so the
+                    ``ring_out_valid`` is low from edge 4.                       upstream node starts a new frame after the reset.
+   ===============  ===========================================================  ===========================================================
+
+At power-up ``rst_n`` and ``ring_rst_n`` must be asserted together,
+and ``rst_n`` must not be released before ``ring_rst_n`` has been low
+for four cycles of ``ring_clk``. Until the ring reset has acted, the
+ring side of the configuration handshake is unknown, and a core
+released earlier can take that unknown state for a configuration
+write. The TAP must be reset as well, by ``trst_n`` or by six ``tck``
+cycles with ``tms`` high, before either of them is released, because
+test mode powers up unknown and selects the path of both resets. After
+power-up each reset may be asserted alone, at any time, and no order
+between them is required.
+
+A configuration write in flight when either side is reset, or made
+while the core is in reset, may be lost, but is never applied in part.
+After a core reset the CONTROL register must be written again if a
+value other than the default is wanted.
 
 11. Configuration ring
 ======================
@@ -552,7 +708,9 @@ the macro order are given below.
    =====  ===============  =====  ===============
 
 All fields read as 0 from a start until the run ends, and after an
-abort.
+abort. A capture made within two ``tck`` cycles after a core reset may
+return the old or the cleared value of each bit, because the results
+are cleared in the ``clk`` domain.
 
 13. Memory BIST
 ===============
@@ -565,12 +723,17 @@ set by the 256-word macros.
 
 A run is fenced from traffic. At its start the core is cleared as by a
 core reset, before the macros are switched to the BIST, and the ready
-outputs fall. They stay low until the run ends or is aborted and the
-bins have been cleared again. Descriptors and postings in flight at
-the start are discarded, as are DMA writes and events not yet
-transferred. The applied configuration is kept across a run. The
-results of the last run are kept until the next start or a core reset,
-and a TAP reset leaves them readable.
+outputs fall. Counting the ``clk`` edges after the rising ``tck`` edge
+that updates the request to 1, transfers can still be made at edges 1
+to 4 (to 5 when the request is seen late), and from then on the
+readies, ``dma_valid`` and ``cpl_valid`` are low. They stay low until
+the run ends or is aborted and the bins have been cleared again. Every
+posted receive and bound template is removed. Descriptors and postings
+taken before the readies fall and not yet answered are discarded, as
+are DMA writes and events not yet transferred. The applied
+configuration is kept across a run, and CONTROL writes made during it
+are applied. The results of the last run are kept until the next start
+or a core reset.
 
 14. Scan
 ========
