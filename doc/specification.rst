@@ -948,6 +948,39 @@ The macro inputs need about 50 ps of hold plus the 8 ps uncertainty at
 every corner. The 1,518 macro inputs (2 x 264 + 6 x 73 + 4 x 138) get
 hold buffers after the clock tree, about 7,600 of them (an estimate).
 
+16.1 Repair margins
+-------------------
+
+Timing repair works on estimates: placement parasitics up to the clock
+tree, the global router's layer estimates up to global route, and the
+extraction of the routed database in the ECO. Each repair margin is the
+gap measured between the estimate that a repair stage acts on and the
+extracted slack that the sign-off command later reads, rounded up. The
+gaps measured so far are listed below.
+
+.. table:: Measured gaps between repair estimates and extracted slack
+
+   ==============================  ======  ==============  ==============  ======
+   Step                            Run     Estimate        Extracted       Gap
+   ==============================  ======  ==============  ==============  ======
+   Setup, global route to routed   r08     +0.4 ps         -38.8 ps        39 ps
+   Setup, global route to routed   r09     +0.05 ps        -31.7 ps        32 ps
+   Hold, global route to routed    r09     +20.3 ps        +11.4 ps        9 ps
+   Setup, ECO repair to sign-off   r09     +22.1 ps        -1.98 ps        24 ps
+   Hold, ECO repair to sign-off    r09     +13.1 ps        +11.3 ps        2 ps
+   Slew, ECO repair to sign-off    r09     0.32 ns limit   0.3595 ns       12%
+   ==============================  ======  ==============  ==============  ======
+
+The repair after global route takes a setup margin of 40 ps, the larger
+gap, so that detailed routing starts at positive slack and the ECO only
+cleans up. Its hold margin is 12 ps, the 9 ps gap with 3 ps for the
+spread between runs, on top of the 8 ps hold uncertainty of the
+constraints. The ECO's margins are 30 ps for setup and 5 ps for hold.
+Its slew and capacitance margin is 25%, twice the 12% by which a pin
+behind an ECO buffer ended above the limit. The ECO routes its changed
+nets after repair and does not repair again, so its margins must cover
+that route's wires.
+
 17. Cell budget
 ===============
 

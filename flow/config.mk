@@ -45,10 +45,14 @@ export SYNTH_MEMORY_MAX_BITS  = 16384
 # floorplan.tcl sizes the core for TME_UTILIZATION from the synthesized area
 # and the scan swap. TME_PLACED_GROWTH allows for the clock tree and the hold
 # buffers on the macro inputs, so the placed block sits about 2 points lower.
+# Since RTL freeze the core is the r09 outline, TME_CORE_WIDTH by
+# TME_CORE_HEIGHT, and the computed size is only reported.
 export TME_UTILIZATION     = 54
 export TME_ASPECT          = 1.5
 export TME_PLACED_GROWTH   = 1.12
 export CORE_MARGIN         = 2.16
+export TME_CORE_WIDTH      = 229.392
+export TME_CORE_HEIGHT     = 152.820
 
 export PRE_FLOORPLAN_TCL   = $(TME_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL       = $(TME_ROOT)/flow/pins.tcl
@@ -75,8 +79,12 @@ export TME_CHAIN_FILE        = $(RESULTS_DIR)/scan_chains.txt
 # ----------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------
-export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 20
+# From the gap between the global route's estimate and the extraction
+# after detailed routing: setup lost 32 ps (r09) and 39 ps (r05 to r08),
+# hold lost 9 ps (r09). The derivation is in doc/specification.rst,
+# section 16.
+export SETUP_SLACK_MARGIN  = 40
+export HOLD_SLACK_MARGIN   = 12
 export TNS_END_PERCENT     = 100
 
 # ----------------------------------------------------------------------

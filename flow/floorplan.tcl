@@ -51,6 +51,13 @@ set width  [expr {sqrt($core_area * $::env(TME_ASPECT))}]
 set height [expr {$width / $::env(TME_ASPECT)}]
 set width  [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
+puts [format "tme floorplan: %.3f x %.3f um at %s%% of this netlist" $width $height $::env(TME_UTILIZATION)]
+
+# The outline was frozen with the RTL (r09), so later netlists keep it
+if {[info exists ::env(TME_CORE_WIDTH)]} {
+    set width  $::env(TME_CORE_WIDTH)
+    set height $::env(TME_CORE_HEIGHT)
+}
 
 set core_x1 [expr {$margin + $width}]
 set core_y1 [expr {$margin + $height}]
