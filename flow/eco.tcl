@@ -1,5 +1,5 @@
 # ======================================================================
-# eco.tcl    Setup and slew repair on the routed database
+# eco.tcl    Setup, slew and hold repair on the routed database
 # ======================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -34,32 +34,36 @@ proc cell_masters {} {
     return $masters
 }
 
+# The kit has one set of extraction rules, so each corner reads the same
+# SPEF; read once for all corners, the fast corner's hold came out off.
+proc read_extracted {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+proc report_state {label} {
+    puts "eco: $label"
+    report_tns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+}
+
 # ----------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------
-# The kit has one set of extraction rules, so each corner reads the same
-# SPEF; read once for all corners, the fast corner's hold came out off.
 
-set spef $::env(RESULTS_DIR)/5_4_eco_start.spef
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-puts "eco: before repair"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -violators
+read_extracted $::env(RESULTS_DIR)/5_4_eco_start.spef
+report_state "before repair"
 
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
-# Margins of 20 ps in setup and 10% in slew cover the gap between the
-# repair's estimate on rerouted nets and the extraction after routing.
-# Hold keeps 10 ps, half the flow's margin, because every hold buffer
-# adds to a utilization that already stands at 54.5% (r08).
+# Margins come from the gap between the repair's estimate and the
+# extraction after routing (doc/specification.rst, section 16).
 
 set pins_before    [net_pins]
 set masters_before [cell_masters]
@@ -67,59 +71,70 @@ set masters_before [cell_masters]
 remove_fillers
 global_route -start_incremental
 
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_design -slew_margin $::env(TME_ECO_SLEW_MARGIN) -cap_margin $::env(TME_ECO_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(TME_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(TME_ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move in legalization
 set masters_after [cell_masters]
-set fixed {}
+set locked {}
 dict for {name master} $masters_after {
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $master} {
         set inst [$block findInst $name]
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend fixed $inst
+            lappend locked $inst
         }
     }
 }
-puts "eco: [expr {[dict size $masters_after] - [llength $fixed]}] cells free to move"
+puts "eco: [expr {[dict size $masters_after] - [llength $locked]}] cells free to move"
 detailed_placement
-foreach inst $fixed { $inst setPlacementStatus PLACED }
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-global_route -end_incremental
+# ----------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------
 
-# Every signal wire is routed again along its guide. With only the
-# changed nets' wires removed, the router's violations grew past 790,000
-# at 30% of its first pass (r08).
-set changed 0
+set changed {}
 dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { incr changed }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend changed $name
+    }
 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr rerouted
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: $changed nets changed, $rerouted wires removed"
+puts "eco: [llength $changed] nets changed and routed again"
 
-# ----------------------------------------------------------------------
-# Routing and fill
-# ----------------------------------------------------------------------
-
+global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    -droute_end_iter $::env(TME_ECO_ROUTE_ITERATIONS) -verbose 1
+
+# Where the router can't finish around the kept wires, every signal
+# wire is routed again along its guide.
+if {[detailed_route_num_drvs] > 0} {
+    puts "eco: [detailed_route_num_drvs] violations around the kept wires, routing every net again"
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+    puts "eco: $removed wires removed"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 if {[detailed_route_num_drvs] > 0} {
     error "eco: [detailed_route_num_drvs] routing violations left"
 }
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
 if {![design_is_routed]} {
     error "eco: some nets are not routed"
 }
@@ -127,17 +142,11 @@ if {![design_is_routed]} {
 # ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
+# Written ahead of the extraction, which drops the router's patches
+# (runs/r10_route_integrity.rst).
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 
-puts "eco: after repair"
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+read_extracted $::env(RESULTS_DIR)/5_4_eco_end.spef
+report_state "after repair"

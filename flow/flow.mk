@@ -9,6 +9,7 @@ FLOW_VARIANT ?= base
 FLOW_CORES    = 8
 FLOW_WORK     = $(TME_ROOT)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/tme/$(FLOW_VARIANT)
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/tme/$(FLOW_VARIANT)
 FLOW_RTL     ?= $(sort $(wildcard $(TME_ROOT)/rtl/*.sv))
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
@@ -70,12 +71,21 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(TME_ROOT)/flow/route.mk
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
 
-# Setup and slew repair on the routed database. The flow's run target
-# returns the status of its log pipe, so the database is the verdict.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(TME_ROOT)/flow/eco.tcl
-	rm -f $@ $(FLOW_RESULTS)/5_route.sdc
+# Setup, slew and hold repair on the routed database, in a stage of its
+# own so that 5_3_fillcell.odb stays the flow's route. The flow's run
+# target returns the status of its log pipe, so the files are the
+# verdict. The router's checker then reads the saved database afresh.
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb \
+		$(addprefix $(TME_ROOT)/flow/,eco.tcl eco_check.tcl route.mk)
+	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_REPORTS)/5_5_eco_check.txt
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $@ && test -s $(FLOW_RESULTS)/5_route.sdc
+	test -s $@ && test -s $(FLOW_RESULTS)/5_4_eco.sdc
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_5_eco_check
+	grep -qx "markers 0" $(FLOW_REPORTS)/5_5_eco_check.txt || { rm -f $@; exit 1; }
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+	cp $< $@
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 # The final database, netlist, DEF and extraction, then the stream
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
@@ -89,7 +99,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------
 # These run in the flow's own environment, so they see its settings.
 
-.PHONY: place-report cts-report bumps
+.PHONY: place-report cts-report hold-report bumps
 
 place-report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report \
@@ -98,6 +108,11 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 cts-report: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_cts.tcl RUN_LOG_NAME_STEM=cts_report \
 		REPORT_DB=$(FLOW_RESULTS)/4_cts.odb
+
+# Hold buffers after the tree's repair and in the final database
+hold-report: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/6_final.odb
+	REPORT_DB=$(FLOW_RESULTS)/4_cts.odb openroad -exit -no_splash $(TME_ROOT)/flow/report_hold.tcl
+	REPORT_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash $(TME_ROOT)/flow/report_hold.tcl
 
 # Feed points for the [power] table of signoff/implementation.toml
 bumps: $(FLOW_RESULTS)/2_floorplan.odb
