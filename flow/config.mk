@@ -32,7 +32,10 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 # ----------------------------------------------------------------------
 export SYNTH_HIERARCHICAL     = 0
-export SYNTH_ARGS             = -noabc
+# FSM extraction is off, so every register keeps its RTL name and coding.
+# It recoded u_post.list_same_index as one-hot, which the sign-off
+# comparison with the RTL could not pair.
+export SYNTH_ARGS             = -noabc -nofsm
 export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 

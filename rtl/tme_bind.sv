@@ -243,7 +243,15 @@ module tme_bind
   // Stage 2
   // ====================================================================
 
+  // Only the fields that can change are registered. The opcodes, the
+  // source event code, the top bit of the other event codes and the zero
+  // pads are driven as constants, because synthesis removes constant
+  // registers and the netlist would then lack their RTL partners.
   map_request_t install;
+  logic [63:0]  event_next;
+  logic [62:4]  event_held;
+  logic [54:0]  source_held;
+  logic [44:0]  install_held;
 
   always_comb begin
     install             = '0;
@@ -253,6 +261,18 @@ module tme_bind
     install.own         = s1_bind.fragments == 4'd1 && !range_error;
     install.range_error = range_error;
     install.payload     = s1_bind.payload;
+  end
+
+  always_comb begin
+    if (bad_count) begin
+      event_next = error_event(CAUSE_BAD_COUNT, 7'd0, s1_bind.partition, s1_bind.payload);
+    end else if (!matched) begin
+      event_next = {EVENT_UNEXPECTED, s1_bind.payload, s1_bind.rank, s1_bind.partition, s1_bind.fragments, 4'd0};
+    end else if (!bind_handle_ok) begin
+      event_next = error_event(CAUSE_NO_TEMPLATE, 7'd0, s1_bind.partition, s1_bind.payload);
+    end else begin
+      event_next = {EVENT_BIND, bind_handle, chosen_base, 13'd0};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -269,24 +289,23 @@ module tme_bind
 
   always_ff @(posedge clk) begin
     if (s1_valid && s1_first) begin
-      entry[0].op <= OP_EVENT;
-      if (bad_count) begin
-        entry[0].word <= error_event(CAUSE_BAD_COUNT, 7'd0, s1_bind.partition, s1_bind.payload);
-      end else if (!matched) begin
-        entry[0].word <= {EVENT_UNEXPECTED, s1_bind.payload, s1_bind.rank, s1_bind.partition, s1_bind.fragments, 4'd0};
-      end else if (!bind_handle_ok) begin
-        entry[0].word <= error_event(CAUSE_NO_TEMPLATE, 7'd0, s1_bind.partition, s1_bind.payload);
-      end else begin
-        entry[0].word <= {EVENT_BIND, bind_handle, chosen_base, 13'd0};
-      end
-      entry[1].op   <= OP_EVENT;
-      entry[1].word <= {EVENT_SOURCE, bind_handle, s1_bind.rank, s1_bind.tag, 5'd0};
-      entry[2].op   <= OP_INSTALL;
-      entry[2].word <= 64'(install);
-      s2_base       <= chosen_base;
-      s2_size       <= chosen_size;
-      s2_handle     <= bind_handle;
+      event_held   <= event_next[62:4];
+      source_held  <= {bind_handle, s1_bind.rank, s1_bind.tag};
+      install_held <= install[44:0];
+      s2_base      <= chosen_base;
+      s2_size      <= chosen_size;
+      s2_handle    <= bind_handle;
     end
+  end
+
+  // Entries
+  always_comb begin
+    entry[0].op   = OP_EVENT;
+    entry[0].word = {1'b0, event_held, 4'd0};
+    entry[1].op   = OP_EVENT;
+    entry[1].word = {EVENT_SOURCE, source_held, 5'd0};
+    entry[2].op   = OP_INSTALL;
+    entry[2].word = 64'(install_held);
   end
 
 endmodule

@@ -34,27 +34,36 @@ module tme_egress (
   // Eight entries and the output register match the ingress credits
   localparam int DMA_DEPTH = 8;
 
-  logic [127:0] dma_queue [DMA_DEPTH];
-  logic [2:0]   dma_head;
-  logic [2:0]   dma_tail;
-  logic [3:0]   dma_queued;
-  logic [3:0]   dma_total;
-  logic         dma_load;
-  logic         dma_pop;
-  logic         dma_keep;
-  logic         dma_next_valid;
-  logic [127:0] dma_next;
+  // Bits 30:0 of a DMA write are reserved and driven as zero, so neither
+  // the queue nor the output register holds them. Registers that only
+  // load zero are removed in synthesis and would lose their RTL partner.
+  localparam int DMA_LOW = 31;
+
+  // The queue is a packed array so that it is never inferred as a memory
+  logic [DMA_DEPTH-1:0][127:DMA_LOW] dma_queue;
+  logic [127:DMA_LOW]                dma_next;
+  logic [127:DMA_LOW]                dma_held;
+  logic [2:0]                        dma_head;
+  logic [2:0]                        dma_tail;
+  logic [3:0]                        dma_queued;
+  logic [3:0]                        dma_total;
+  logic                              dma_load;
+  logic                              dma_pop;
+  logic                              dma_keep;
+  logic                              dma_next_valid;
 
   assign dma_sent       = dma_valid && dma_ready;
   assign dma_load       = !dma_valid || dma_ready;
   assign dma_next_valid = dma_queued != 4'd0 || dma_enqueue;
-  assign dma_next       = dma_queued != 4'd0 ? dma_queue[dma_head] : dma_word;
+  assign dma_next       = dma_queued != 4'd0 ? dma_queue[dma_head] : dma_word[127:DMA_LOW];
   assign dma_pop        = dma_load && dma_queued != 4'd0;
   assign dma_keep       = dma_enqueue && !(dma_load && dma_queued == 4'd0);
 
   always_ff @(posedge clk) begin
-    if (dma_enqueue) begin
-      dma_queue[dma_tail] <= dma_word;
+    for (int i = 0; i < DMA_DEPTH; i++) begin
+      if (dma_enqueue && dma_tail == 3'(i)) begin
+        dma_queue[i] <= dma_word[127:DMA_LOW];
+      end
     end
   end
 
@@ -78,9 +87,11 @@ module tme_egress (
 
   always_ff @(posedge clk) begin
     if (dma_load) begin
-      dma_data <= dma_next;
+      dma_held <= dma_next;
     end
   end
+
+  assign dma_data = {dma_held, DMA_LOW'(0)};
 
   // ====================================================================
   // Event queue
