@@ -99,7 +99,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------
 # These run in the flow's own environment, so they see its settings.
 
-.PHONY: place-report cts-report hold-report bumps
+.PHONY: place-report cts-report hold-report route-check-fault bumps
 
 place-report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report \
@@ -108,6 +108,13 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 cts-report: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_cts.tcl RUN_LOG_NAME_STEM=cts_report \
 		REPORT_DB=$(FLOW_RESULTS)/4_cts.odb
+
+# The ECO's route check must find the patches that extraction drops
+route-check-fault: $(FLOW_RESULTS)/5_4_eco.odb
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/tests/cases/route_check_fault.tcl \
+		RUN_LOG_NAME_STEM=route_check_fault
+	grep -q "route_check_fault: .* markers confirmed, as expected" \
+		$(FLOW_WORK)/logs/asap7/tme/$(FLOW_VARIANT)/route_check_fault.log
 
 # Hold buffers after the tree's repair and in the final database
 hold-report: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/6_final.odb
