@@ -17,6 +17,7 @@ include tests/cases/infra.mk
 include tests/cases/scan_shift.mk
 include tests/cases/own_checks.mk
 include flow/handoff.mk
+include flow/cells_by_unit.mk
 
 # ----------------------------------------------------------------------
 # Function

@@ -452,14 +452,10 @@ below.
    templates interleaved                             per fragment
    ================================================  =============================================
 
-With two or more fragments per partition the queue absorbs bursts of
-misses. The stated rate of 1.0 cycle per fragment holds while no window
-of *W* fragments holds more than *W*/2 + 8 misses, as the Meizhou-TME
-interface specification states in section 15. A stream that offers one
-fragment for each of four partitions of eight templates and then the
-closing fragment of each breaks this bound and runs slower while the
-misses last. The bench measures 1.318 cycles per fragment for groups of
-32 such misses (section 18). This is a limit of the design.
+With two or more fragments per partition the queue absorbs short runs
+of misses. Section 18.2 derives the exact bound, at most ⌈*W*/2⌉ + 4
+misses in any *W* consecutive fragments, and the rate beyond it, which
+is a limit of the design.
 
 5.4 Pointers and events
 -----------------------
@@ -984,45 +980,121 @@ that route's wires.
 17. Cell budget
 ===============
 
-``WILDCARD_ENTRIES`` is 8, the lowest depth accepted, and the cell
-count stays above the planned 48,000. The plan took each list entry at
-about 450 cells and expected the parameter to bring the placed count
-nearest 48,000. The first synthesis (runs/r01_first_synthesis.rst) gave
-65,462 cells at the planned 16 entries and 56,842 at 8, so each entry
-costs about 1,080 mapped cells. Every entry holds 125 bits and takes
-part in the posting, cancel and bind compares and in the compaction of
-the list. At 8 entries the synthesized netlist alone is above the plan,
-before the hold buffers, the clock tree and timing repair are added.
+The requirements planned about 48,000 placed cells, with
+``WILDCARD_ENTRIES`` between 8 and 24 as the sizing parameter. The list
+is at 8 entries, its lowest accepted depth, and the block is larger than
+planned. The flow's flat synthesis of the frozen RTL (commit
+``c2c68e2``) gives 54,097 logic cells and the twelve macros, the same
+count that sign-off recorded for run r09. The planned size is therefore
+corrected to about 54,100 synthesized and about 60,300 placed cells
+(r09). The locked cell figure of 96,000 and the sign-off bar of 144,000
+synthesized cells cover both. No function was removed or added to move
+the count.
 
-Two later changes moved the count. The first removed area that the
-function does not need: one counter modify datapath now serves the four
-banks, the posting unit and the bind matcher share their comparators,
-and the mask below the pointer is gone. The second shortened the
-completion path for timing (section 16). The counts are listed below.
-The count after routing is not yet known and is to be recorded in
-``runs/``.
+17.1 Cells by unit
+------------------
 
-.. table:: Cell counts
+``make cells-by-unit`` synthesizes the RTL a second time with the flow's
+settings, except that every module keeps its boundary, and counts the
+cells and flops of each unit of section 2. Each clock gate,
+synchronizer and find-first-zero is counted in the unit that contains
+it, the twelve SRAM wrappers are counted with their macros, and the top
+level holds the two reset synchronizers. The target
+writes the generated table ``doc/cells_by_unit.txt``, whose figures are
+listed below with the flat synthesis for comparison.
 
-   ===================================================  ===============
-   Figure                                               Cells
-   ===================================================  ===============
-   Planned size, placed                                 about 48,000
-   Locked cell figure                                   96,000
-   Sign-off bar on the synthesized netlist, 1.5 times   144,000
-   First synthesis, 16 entries                          65,462
-   First synthesis, 8 entries                           56,842
-   Synthesis after the area changes, 8 entries          52,169
-   Synthesis after the timing changes, 8 entries        54,723
-   Instances after placement, same netlist              58,935
-   Cost of one wildcard entry                           about 1,080
-   Hold buffers on macro inputs (estimate)              about 7,600
-   ===================================================  ===============
+.. table:: Cells and flops by unit (hierarchical synthesis, eight list entries)
 
-The synthesized figures are from Yosys in the flow, and the placed
-figure is from its placement step. The placed figure comes before the
-clock tree, hold repair and routing, which are expected to add cells.
-SLVT cells are at most 28% of the cells, and LVT is free.
+   =================  ======  =====  ==============================================
+   Unit               Cells   Flops  Main state
+   =================  ======  =====  ==============================================
+   Ingress            2,844   660    Capture register, skid buffer, stage
+                                     registers
+   Posting            11,870  1,317  Wildcard list of 8 entries, held posting
+   Bind matcher       4,405   232    Stage registers of a bind
+   Template store     1,686   188    128 bound flags, free list
+   Counter unit       3,602   64     One shared modify datapath
+   Arrival unit       15,665  1,998  Completion queue of 8 entries, four
+                                     256-bit map slots
+   Completion unit    6,037   1,243  128 pointers of 9 bits
+   Address unit       1,562   126    Offset multiply and address add
+   Output stage       9,785   1,790  DMA queue of 8 x 128 bits, event queue
+                                     of 8 x 64 bits
+   Ring node          602     121    Ring registers and handshakes
+   TAP                1,008   183    TAP controller and data registers
+   Memory BIST        1,044   194    Address sequencers, per-macro status
+   SRAM wrappers      3,444   12     BIST collars and the twelve macros
+   Top level          29      4      Reset synchronizers
+   Total              63,583  8,132
+   Flat synthesis     54,109  7,841  The netlist that the flow places
+   =================  ======  =====  ==============================================
+
+The hierarchical total is 9,474 cells above the flat one. Kept
+boundaries stop the optimizer from merging inverters and constants
+across units and from removing logic whose result no other unit uses.
+Inverters make up 3,067 of the difference, and 291 flops are removed
+only in the flat netlist. The unit figures are therefore upper bounds,
+and they locate the cells by their shares. Both totals include the
+twelve macros.
+
+17.2 Difference from the plan
+-----------------------------
+
+The plan gave a total and a cost of about 450 cells for each wildcard
+entry, but no figure for each unit. The synthesized netlist alone is
+6,097 cells above the planned placed size, and the growth after
+synthesis (section 17.3) adds the rest. The difference lies in the
+following places.
+
+* The posting unit is the one unit with a planned cost. Each list entry
+  holds 125 bits and takes part in the posting, cancel and bind compares
+  and in the compaction of the list. It costs about 1,080 synthesized
+  cells (r01), and a flat synthesis of the frozen RTL at 16 entries
+  gives 62,590 cells, about 1,060 an entry. The eight entries therefore
+  take about 5,000 cells more than planned, most of the excess at
+  synthesis.
+* Four units are mainly flop arrays whose depth and width the function
+  fixes: the arrival unit (completion queue and map slots), the output
+  stage (DMA and event queues), the posting unit (wildcard list) and the
+  completion unit (pointers). Together they hold 6,348 of the 8,132
+  flops and 43,357 of the 63,583 cells in the table above.
+* The plan allowed for hold buffers on about 1,500 macro inputs. Hold
+  repair after the clock tree inserts 5,706 buffers (section 17.3), and
+  5,228 of the 5,775 pins that they drive are scan inputs. The hold
+  margin on the shift paths, not the macro inputs, sets most of the
+  growth after placement.
+
+17.3 Growth after synthesis
+---------------------------
+
+The stages up to the clock tree were run again for this section at
+commit ``4fbdcf4`` (``make cts``, four threads), whose RTL and flow
+settings are those of r09. r09 recorded the synthesized and the final
+count but not the stages between them. The count after each stage is
+listed below, without the 5,734 tap cells and with the twelve macros.
+
+.. table:: Cells by stage (``make cts`` at ``4fbdcf4``, and r09)
+
+   ==========================================  ======  ======  ===============
+   Stage                                       Cells   Change  Run
+   ==========================================  ======  ======  ===============
+   Synthesis, flat                             54,109          ``4fbdcf4``,
+                                                               r09
+   Floorplan, tie cells and scan swap of       54,177  +68     ``4fbdcf4``
+   7,651 flops one for one
+   Global placement, 5,267 synthesis buffers   52,640  -1,537  ``4fbdcf4``
+   removed, 448 port buffers, 2 lockup
+   latches, buffering of long and loaded nets
+   Repair after placement                      52,658  +18     ``4fbdcf4``
+   Clock tree, 1,169 buffers and 645 dummy     60,189  +7,531  ``4fbdcf4``
+   loads, then 5,706 hold buffers and 11
+   other cells
+   Routing and ECO, final                      60,283  +94     r09
+   ==========================================  ======  ======  ===============
+
+An earlier placement of the same RTL with older settings (r04)
+gave 53,204 cells. r09's final count of 60,283 cells is 12,283 above the
+plan, and its SLVT share is 9.72%, against the limit of 28%.
 
 18. Throughput and latency
 ==========================
@@ -1032,14 +1104,17 @@ section 15, follow from the pipeline. A later fragment holds its counter
 bank for two edges, which gives 1.0 cycle per fragment across banks and
 2.0 within one bank. A bind holds the bucket store, the template store
 and every counter bank for two edges, which gives 2.0 cycles per bind.
-Completions keep the fragment rate within the bound derived in section
-5.3.
+Completions keep the fragment rate at 1.0 within the bound of section
+18.2.
+
+18.1 Measured figures
+---------------------
 
 The testbench measures these figures in RTL simulation. They are listed
-below with the bench run that prints each. The figures are those of the
-sign-off bench run of section 19.1.
+below with the bench run that prints each, as the sign-off bench of run
+r09 recorded them.
 
-.. table:: Measured rates and latencies (RTL simulation)
+.. table:: Measured rates and latencies (RTL simulation, r09)
 
    =======================================  ============  ========  ========
    Figure                                   Run           Measured  Target
@@ -1053,16 +1128,77 @@ sign-off bench run of section 19.1.
    ``completion_latency_cycles``            latency       7         7
    =======================================  ============  ========  ========
 
-The long-burst figure is a limit of the design and has no target. Its
-stream offers one fragment for each of four partitions of eight
-templates and then the closing fragment of each, so 32 misses of the map
-cache come together, well beyond the bound of section 5.3.
+The workload run gives three streams of two fragments per partition,
+striped over the banks. Four templates completing in turn always hit
+the map cache. Eight templates interleaved give runs of eight misses
+between eight fragments that complete nothing, which meets the bound of
+section 18.2 with no margin. The long-burst stream offers one fragment
+for each of four partitions of eight templates and then the closing
+fragment of each, so runs of up to 32 misses come together, beyond the
+bound. Sign-off holds the first two figures of the workload run to 1.0,
+and the long-burst figure has no target.
 
 The latency run takes the largest of several cases: a bind, a fragment
 that completes nothing, a completion that hits, one whose map was
 evicted, one above the pointer and a bind of a one-fragment partition.
 Every case gives ``dma_valid`` by edge 5 and every event gives
 ``cpl_valid`` by edge 7, as the cycles of sections 3.1 and 3.2 show.
+
+18.2 Completions that miss the map cache
+----------------------------------------
+
+With more than four templates completing in turn, completions miss the
+map cache, and the rate depends on the figures below, read from the
+RTL.
+
+.. table:: Figures that set the miss rate
+
+   ================================================  ========================
+   Figure                                            Value
+   ================================================  ========================
+   Completion queue                                  8 entries
+   Entries reserved by a later fragment in cycles    1 each
+   2 and 3
+   Room that a later fragment needs to issue         2 entries
+   Cycle in which its entry enters the queue         3
+   Arrival bank accesses a cycle                     1, read or write
+   Bank cycles of a miss with a valid victim         2 (write-back, read)
+   ================================================  ========================
+
+A miss with a valid victim writes the victim back in stage A and reads
+the banks in stage R. Because each bank is a single-port macro, stage A
+does not take such a miss in the cycle after it took a miss, so misses
+leave the queue at one every two cycles. Every miss has a valid victim once the
+four slots are filled. A completion that hits takes one cycle of stage
+A and no bank cycle.
+
+In a stream of one fragment a cycle, cycles 2 and 3 always hold a
+fragment, which reserves two of the eight entries. A later fragment
+needs room for two more, so it issues only while the queue holds at
+most four entries. Consider any *W* consecutive fragments, *M* of which
+complete and miss. Their entries arrive in *W* cycles, during which
+stage A takes at most ⌈*W*/2⌉ misses, so the queue holds at least
+*M* - ⌈*W*/2⌉ of them when the last one has arrived, three cycles after
+its fragment issued. If that exceeds four, the next fragment is held.
+While the queue is not empty, stage A takes a miss at least every two
+cycles, so the converse holds as well. One fragment per cycle therefore
+holds exactly when no *W* consecutive fragments include more than
+⌈*W*/2⌉ + 4 completions that miss. For a
+single run of misses this means at most 9 in a row, since 10 > 5 + 4.
+A completion that hits needs no more than a miss, so a stream that meets
+the bound with every completion counted as a miss also keeps the rate.
+The bound applies to later fragments with the outputs ready. A bind
+reserves three entries and a posting one, and the first four misses
+into empty slots write nothing back.
+
+Beyond the bound the ingress waits for stage A, which takes one miss
+every two cycles. A stream in which a share *f* above one half of the
+fragments complete and miss then runs at 2 *f* cycles per fragment, and
+at 2.0 when every fragment does, as with one fragment per partition
+over more than four templates. An isolated run of *N* misses costs
+about *N* - 10 cycles more than *N* fragments, about 22 cycles for each
+run of 32 in the long-burst stream, which the bench measures as 1.318
+cycles per fragment over its 504 fragments.
 
 19. Verification
 ================
@@ -1109,8 +1245,9 @@ measure a target print a FIGURE line.
 
 On 2026-12-22, at commit ``684db17``, ``signoff run signoff/tme.toml
 --only lock,design,bench`` passed the lock, design and bench checks,
-with all twelve runs passing on the RTL. The figures of section 18 come
-from that run. No other sign-off check was run then.
+with all twelve runs passing on the RTL. No other sign-off check was run
+then. The sign-off bench of run r09 gave the same figures, which section
+18 lists.
 
 19.2 Models
 -----------
