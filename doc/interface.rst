@@ -752,9 +752,12 @@ be low.
 The rates below hold with the outputs ready and descriptors offered in
 every cycle. They are averages over a stream. With more than four
 templates completing in turn, each arrival that misses the map cache
-takes two cycles of the arrival banks, and a queue of eight arrivals
-absorbs bursts. A stream in which no window of *W* fragments holds
-more than *W*/2 + 8 such misses keeps the stated rate.
+takes two cycles of the arrival banks, and the queue of eight arrivals
+absorbs short bursts. A stream keeps the stated rate exactly when no
+*W* consecutive fragments hold more than ⌈*W*/2⌉ + 4 completions that
+miss, which allows at most 9 misses in a row. Beyond that bound each
+miss takes two cycles. The derivation is in the Meizhou-TME
+specification, section 18.2.
 
 .. table:: Throughput
 
