@@ -93,7 +93,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # ----------------------------------------------------------------------
-# Routing of the changed nets
+# Routing
 # ----------------------------------------------------------------------
 
 set changed {}
@@ -106,28 +106,24 @@ foreach name $changed {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $changed] nets changed and routed again"
-
+puts "eco: [llength $changed] nets changed"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(TME_ECO_ROUTE_ITERATIONS) -verbose 1
 
-# Where the router can't finish around the kept wires, every signal
-# wire is routed again along its guide.
-if {[detailed_route_num_drvs] > 0} {
-    puts "eco: [detailed_route_num_drvs] violations around the kept wires, routing every net again"
-    set removed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        odb::dbWire_destroy $wire
-        incr removed
-    }
-    puts "eco: $removed wires removed"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# Around the kept wires the router does not converge: with only the
+# changed nets removed it counted 1,248,499 violations at 70% of its
+# first pass (r11, 145 nets), and over 790,000 in r08. Every signal wire
+# is therefore routed again along its guide.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr removed
 }
+puts "eco: $removed wires removed"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {[detailed_route_num_drvs] > 0} {
     error "eco: [detailed_route_num_drvs] routing violations left"
 }
