@@ -961,17 +961,21 @@ gaps measured so far are listed below.
    ==============================  ======  ==============  ==============  ======
    Setup, global route to routed   r08     +0.4 ps         -38.8 ps        39 ps
    Setup, global route to routed   r09     +0.05 ps        -31.7 ps        32 ps
-   Hold, global route to routed    r09     +20.3 ps        +11.4 ps        9 ps
+   Setup, global route to routed   r11     +40.1 ps        +21.35 ps       19 ps
+   Hold, global route to routed    r09     --              +11.4 ps        9 ps
+   Hold, global route to routed    r11     +12.0 ps        +5.45 ps        7 ps
    Setup, ECO repair to sign-off   r09     +22.1 ps        -1.98 ps        24 ps
    Hold, ECO repair to sign-off    r09     +13.1 ps        +11.3 ps        2 ps
    Slew, ECO repair to sign-off    r09     0.32 ns limit   0.3595 ns       12%
    ==============================  ======  ==============  ==============  ======
 
-The repair after global route takes a setup margin of 40 ps, the larger
-gap, so that detailed routing starts at positive slack and the ECO only
-cleans up. Its hold margin is 12 ps, the 9 ps gap with 3 ps for the
-spread between runs, on top of the 8 ps hold uncertainty of the
-constraints. The ECO's margins are 30 ps for setup and 5 ps for hold.
+The r09 hold gap was read from that run's logs, which were not kept,
+so its estimate is not listed. The repair after global route takes a
+setup margin of 40 ps, the largest gap, so that detailed routing starts
+at positive slack and the ECO only cleans up. Its hold margin is 12 ps,
+the 9 ps gap with 3 ps for the spread between runs, on top of the 8 ps
+hold uncertainty of the constraints. r11, the first run with these
+margins, routed at +21.35 ps of setup and +5.45 ps of hold. The ECO's margins are 30 ps for setup and 5 ps for hold.
 Its slew and capacitance margin is 25%, twice the 12% by which a pin
 behind an ECO buffer ended above the limit. The ECO routes its changed
 nets after repair and does not repair again, so its margins must cover
