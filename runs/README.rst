@@ -26,6 +26,8 @@ derate. A dash means the stage did not produce the figure.
    r07  bae5bb5  det. route  +0.5      0           --         0         --      --          --
    r08  f2ab59b  GDS         -38.8     -597        +8.8       0         0       18,936      60,340
    r09  ee8391f  GDS, ECO    -2.0      -3.4        +11.3      0         19,215  18,931      60,283
+   r10  4fbdcf4  r09 route   --        --          --         --        --      --          --
+   r11  (tree)   ECO route   +21.35    0           +5.45      0         --      --          62,120
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (for r08
@@ -49,6 +51,10 @@ Records:
 * r08_first_signoff.rst: the first routed design, GDS and full sign-off
 * r09_release_run.rst: make signoff from a clean checkout, with the
   ECO on the routed database and the wider M8 and M9 straps
+* r10_route_integrity.rst: r09's route judged again before and after an
+  extraction alone, which drops the router's patches
+* r11_margins_and_eco.rst: the derived repair margins through detailed
+  route, and the ECO's route of only its changed nets, stopped
 
 signoff.csv holds the main figures of r09, written by its
 ``--record`` run; the record check holds later runs to them.
@@ -57,4 +63,8 @@ The RTL is frozen at commit ``c2c68e2``, the last change to rtl/, from
 r08 on. After it, an RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
-r05's cell count is after the tree, without taps.
+r05's cell count is after the tree, without taps. r11 ran in a work
+tree at ``4fbdcf4`` with the changes of ``20d3f62`` to ``3c19f60``
+uncommitted; its WNS and hold are the extraction of the flow's route
+before the ECO, and its cell count is the global route's instance
+count.
