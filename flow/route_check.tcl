@@ -1,11 +1,17 @@
 # ======================================================================
-# route_check.tcl    Router's checker with tile-edge markers confirmed
+# route_check.tcl    Router's checker on a saved database, box by box
 # ======================================================================
 
-# The checker works in tiles, and a marker on a tile's edge can be false
-# (a via or patch seen from one side only). Each marker is checked again
-# in a window centred on it, where no tile edge lies, and counts only if
-# the window finds it too.
+# The whole block in one call needs over 38 GB, and repeated calls in
+# one session keep their memory, so each box of a grid is checked in a
+# session of its own (route_check_box.tcl).
+#
+# A bare check also reports false markers on the edges of its tiles of
+# seven gcells. On r11's route from the flow's own stage, a stage whose
+# route sign-off's routing check had passed (r10), all 689 markers lay
+# within 50 nm of those edges. Markers that close to a tile edge are
+# left out, so the check is blind there, and sign-off's routing check
+# judges them.
 
 proc route_check_read {report} {
     set markers {}
@@ -27,62 +33,86 @@ proc route_check_read {report} {
     return $markers
 }
 
-proc route_check_box {x1 y1 x2 y2 report} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set box {}
-    foreach value [list $x1 $y1 $x2 $y2] {
-        lappend box [expr {round($value * $dbu)}]
-    }
-    file delete -force $report
-    drt::check_drc -box $box -output_file $report
-    return [route_check_read $report]
-}
-
-proc route_check_same {a b} {
-    lassign $a type_a layer_a ax1 ay1 ax2 ay2
-    lassign $b type_b layer_b bx1 by1 bx2 by2
-    if {$type_a ne $type_b || $layer_a ne $layer_b} { return 0 }
-    set tolerance 0.001
-    return [expr {$bx1 <= $ax2 + $tolerance && $ax1 <= $bx2 + $tolerance &&
-                  $by1 <= $ay2 + $tolerance && $ay1 <= $by2 + $tolerance}]
-}
-
-# Returns the markers that the windows confirm, stopping at the limit
-proc route_check {report window {limit 50}} {
-    set full [route_check_read $report]
-    set confirmed {}
-    set judged [dict create]
-    set windows 0
-    set half [expr {$window / 2.0}]
-    set inner [expr {$window / 4.0}]
-
-    for {set index 0} {$index < [llength $full]} {incr index} {
-        if {[llength $confirmed] >= $limit} break
-        if {[dict exists $judged $index]} continue
-        lassign [lindex $full $index] type layer x1 y1 x2 y2
-        set cx [expr {($x1 + $x2) / 2.0}]
-        set cy [expr {($y1 + $y2) / 2.0}]
-        set found [route_check_box [expr {$cx - $half}] [expr {$cy - $half}] \
-                       [expr {$cx + $half}] [expr {$cy + $half}] $report.window]
-        incr windows
-
-        # The window also judges the other markers well inside it
-        for {set other $index} {$other < [llength $full]} {incr other} {
-            if {[dict exists $judged $other]} continue
-            set marker [lindex $full $other]
-            lassign $marker - - mx1 my1 mx2 my2
-            if {$other != $index && ($mx1 < $cx - $inner || $mx2 > $cx + $inner ||
-                                     $my1 < $cy - $inner || $my2 > $cy + $inner)} continue
-            dict set judged $other 1
-            foreach candidate $found {
-                if {[route_check_same $marker $candidate]} {
-                    lappend confirmed $marker
-                    break
-                }
-            }
+# Boxes as {name x1 y1 x2 y2} in um, and the tile size
+proc route_check_boxes {database columns rows} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $database
+    set block [[$db getChip] getBlock]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [[$block getGCellGrid] getGridX]
+    set tile [expr {7.0 * ([lindex $grid 1] - [lindex $grid 0]) / $dbu}]
+    set x0 [expr {double([$die xMin]) / $dbu}]
+    set y0 [expr {double([$die yMin]) / $dbu}]
+    set width  [expr {double([$die dx]) / $dbu / $columns}]
+    set height [expr {double([$die dy]) / $dbu / $rows}]
+    set boxes {}
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set x1 [expr {$x0 + $column * $width}]
+            set y1 [expr {$y0 + $row * $height}]
+            lappend boxes [list $column.$row $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $height}]]
         }
     }
-    puts "route_check: [llength $full] markers in the full check, [llength $confirmed]\
-          confirmed in $windows windows of $window um (the count stops at $limit)"
-    return $confirmed
+    odb::dbDatabase_destroy $db
+    return [list $boxes $tile]
+}
+
+# Distance in um from the span a..b to the nearest tile edge
+proc route_check_edge {a b tile} {
+    set edge [expr {round(($a + $b) / 2.0 / $tile) * $tile}]
+    if {$a <= $edge && $edge <= $b} { return 0.0 }
+    return [expr {min(abs($a - $edge), abs($b - $edge))}]
+}
+
+# Returns the markers away from the tile edges. Sessions run `parallel`
+# at a time, each with `threads` threads; one that fails, or ends
+# without its stamp, stops the check.
+proc route_check {database prefix columns rows parallel threads} {
+    lassign [route_check_boxes $database $columns $rows] boxes tile
+    set script $::env(TME_ROOT)/flow/route_check_box.tcl
+    set markers {}
+
+    while {[llength $boxes] > 0} {
+        set batch [lrange $boxes 0 [expr {$parallel - 1}]]
+        set boxes [lrange $boxes $parallel end]
+        set sessions {}
+        foreach box $batch {
+            lassign $box name x1 y1 x2 y2
+            set report $prefix.$name.rpt
+            file delete -force $report $report.done
+            set ::env(ROUTE_CHECK_DB)     $database
+            set ::env(ROUTE_CHECK_BOX)    [list $x1 $y1 $x2 $y2]
+            set ::env(ROUTE_CHECK_REPORT) $report
+            set command [list $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $threads $script]
+            lappend sessions [list $name [open "|$command 2>@1" r]]
+        }
+        foreach session $sessions {
+            lassign $session name channel
+            set report $prefix.$name.rpt
+            set log [read $channel]
+            if {[catch {close $channel} message]} {
+                puts $log
+                error "route_check: the session of box $name failed: $message"
+            }
+            if {![file exists $report.done]} {
+                puts $log
+                error "route_check: the session of box $name ended without its stamp"
+            }
+            set found [route_check_read $report]
+            lappend markers {*}$found
+            puts "route_check: box $name, [llength $found] markers"
+        }
+    }
+
+    set kept {}
+    foreach marker $markers {
+        lassign $marker type layer x1 y1 x2 y2
+        if {[route_check_edge $x1 $x2 $tile] > 0.05 && [route_check_edge $y1 $y2 $tile] > 0.05} {
+            lappend kept $marker
+        }
+    }
+    puts "route_check: [llength $markers] markers, [llength $kept] farther than 50 nm\
+          from the edges of the $tile um tiles"
+    return $kept
 }

@@ -3,18 +3,18 @@
 # ======================================================================
 
 # Extraction drops the router's patches, so the check must then find
-# confirmed markers; the run fails when it finds none.
+# markers; the run fails when it finds none.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TME_ROOT)/flow/route_check.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set database $::env(RESULTS_DIR)/route_check_fault.odb
+write_db $database
 
-set report $::env(REPORTS_DIR)/route_check_fault.rpt
-file delete -force $report
-drt::check_drc -output_file $report
-set confirmed [route_check $report 6.0 5]
+set confirmed [route_check $database $::env(REPORTS_DIR)/route_check_fault 4 3 2 4]
+file delete $database
 if {[llength $confirmed] == 0} {
     error "route_check_fault: no marker confirmed on the database without patches"
 }
