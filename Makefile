@@ -80,12 +80,15 @@ clean:
 # Layout pictures for the README
 # ----------------------------------------------------------------------
 
-picture: $(FLOW_RESULTS)/3_place.odb
-	mkdir -p build/picture
-	TME_DB=$< TME_DEF=build/picture/placed.def openroad -exit -no_splash flow/write_def.tcl
-	$(PYTHON_EXE) flow/picture.py build/picture/placed.def doc/images/tme_placed.png 800
+# PICTURE_RESULTS=DIR takes the databases from another flow run
+PICTURE_RESULTS ?= $(FLOW_RESULTS)
 
-picture-routed: $(FLOW_RESULTS)/6_final.odb
+picture: $(PICTURE_RESULTS)/3_place.odb
 	mkdir -p build/picture
-	TME_DB=$< TME_DEF=build/picture/routed.def openroad -exit -no_splash flow/write_def.tcl
-	$(PYTHON_EXE) flow/picture.py build/picture/routed.def doc/images/tme_routed.png 1000
+	openroad -python -no_splash -exit flow/picture_shapes.py $< build/picture/placed.shapes
+	$(PYTHON_EXE) flow/picture.py placed build/picture/placed.shapes doc/images/tme_placed.png 1000
+
+picture-routed: $(PICTURE_RESULTS)/6_final.odb
+	mkdir -p build/picture
+	openroad -python -no_splash -exit flow/picture_shapes.py $< build/picture/routed.shapes
+	$(PYTHON_EXE) flow/picture.py routed build/picture/routed.shapes doc/images/tme_routed.png 1000
