@@ -9,54 +9,127 @@ Meizhou-TME integration notes
 1. Block
 ========
 
-Meizhou-TME is delivered as one hard block, ``tme``, a 3:2 rectangle of
-233.7 by 157.1 um (run r08) in ASAP7 with its own clock trees, power
-grid and test access. The NIC carries it twice, one instance for each
-400G port. Both instances are the same GDS, abstract and timing model.
-What is seen at the ports and registers is given in the Meizhou-TME
-interface specification. The design, floorplan and clocking are given
-in the Meizhou-TME specification.
+Meizhou-TME is delivered as one hard block, ``tme``, in ASAP7 with its
+own clock trees, power grid, scan chains, memory BIST and test access
+port. The NIC carries it twice, one instance for each 400G port, and
+both instances use the same views. What is seen at the ports and
+registers is given in the Meizhou-TME interface specification. The
+design, floorplan and clocking are given in the Meizhou-TME
+specification.
+
+Figures marked "(release run)" are those of the release run, which had
+not been made when this page was written. Every other figure names the
+run that produced it.
 
 2. Hand-off views
 =================
 
-``make handoff`` builds every view from the routed database into
-``build/handoff/``. The views are listed below.
+``make handoff`` builds every view from the final database of a flow
+run into ``build/handoff/`` and reads each one back before it writes the
+manifest. ``HANDOFF_SOURCE`` names the run's results folder and
+defaults to the repository's own build. The views are listed below.
 
 .. table:: Hand-off views
 
-   ===========================  ======================================  ==============================================
-   View                         File                                    Content
-   ===========================  ======================================  ==============================================
-   Layout                       ``tme.gds``                             Full layout; the SRAMs are empty cells of the
-                                                                        kit's abstract views
-   Abstract                     ``tme.lef``                             Outline, pins, power pins and blockages
-   Timing model                 ``tme_ss.lib``, ``tme_ff.lib``          Port timing and clock insertion at the slow and
-                                                                        the fast corner, each written alone
-   Netlist                      ``tme.v``                               Final netlist, scan inserted
-   Parasitics                   ``tme_ss.spef``, ``tme_ff.spef``        Extracted parasitics of the routed block; the
-                                                                        kit has one set of rules for both corners
-   Constraints                  ``tme_func.sdc``, ``tme_shift.sdc``,    One file for each timing mode
-                                ``tme_capture.sdc``, ``tme_bist.sdc``
-   Scan chains                  ``tme_scan_chains.txt``                 For each chain its ports, length, parity and
-                                                                        cells in shift order, lockup latches marked
-   TAP instruction map          ``tme_tap.txt``                         Codes, registers and lengths, as in the
-                                                                        interface specification, section 12
-   Routed database              ``tme.odb``                             OpenROAD database after routing
-   Manifest                     ``MANIFEST``                            Source, revision and SHA-256 of each view
-   ===========================  ======================================  ==============================================
+   ================  ==========================  ======  ========================================  ==============================================
+   View              File                        Corner  Made by                                   Checked by
+   ================  ==========================  ======  ========================================  ==============================================
+   Layout            ``tme.gds``                 --      Flow's GDS stage, copied                  Every DEF component streamed once, one top
+                                                                                                   cell, layout inside the outline, every cell
+                                                                                                   but the SRAMs drawn
+   Routed database   ``tme.odb``                 --      Flow's final stage, copied                Every cell placed, every signal net routed,
+                                                                                                   same components as the DEF and the netlist
+   Netlist           ``tme.v``                   --      Flow's final stage, copied                Links against the libraries; every instance
+                                                                                                   is in the database under the same master
+   DEF               ``tme.def``                 --      Flow's final stage, copied                Read by the layout and abstract checks
+   Abstract          ``tme.lef``                 --      ``write_abstract_lef``, every used layer  Read beside the technology LEF alone: class,
+                                                         blocked                                   size, a pin of the right direction on the
+                                                                                                   edge for every port, supply pins on M9,
+                                                                                                   M1 to M7 blocked
+   Parasitics        ``tme_ss.spef``             SS      ``extract_parasitics`` (OpenRCX)          Reads onto the netlist; every driver with a
+                                                                                                   load annotated
+   Parasitics        ``tme_ff.spef``             FF      Copy of ``tme_ss.spef``                   As ``tme_ss.spef``
+   Timing model      ``tme_ss.lib``              SS      ``write_timing_model``, func mode, only   Every port and arc kind present; clock tree
+                                                         the SS libraries loaded                   paths equal to the netlist's latencies with
+                                                                                                   an ideal clock edge
+   Timing model      ``tme_ff.lib``              FF      ``write_timing_model``, func mode, only   Every port and arc kind present; clock and
+                                                         the FF libraries loaded                   output arcs under 0.8 of the SS model's
+   Constraints       ``tme_func.sdc``,           SS, FF  Mode SDC read on the routed database      Reads onto the netlist without complaint and
+                     ``tme_shift.sdc``,                  with both corners, written by             gives the same worst setup and hold slack at
+                     ``tme_capture.sdc``,                ``write_sdc``                             both corners as the source SDC
+                     ``tme_bist.sdc``
+   Scan chains       ``tme_scan_chains.txt``     --      Traced from scan_in to scan_out in the    Equal to a new trace of the final database,
+                                                         final database (``make handoff-chains``)  which must equal the stitch's chain file;
+                                                                                                   every cell named is in the netlist
+   TAP map           ``tme_tap.txt``             --      Written by hand                           Codes, lengths and fields against the RTL and
+                                                                                                   the interface specification; its BIST steps
+                                                                                                   simulated on the TAP and BIST controller
+   Manifest          ``MANIFEST``                --      Source database, revision, SHA-256 of     ``sha256sum --check`` of every view
+                                                         each view
+   ================  ==========================  ======  ========================================  ==============================================
 
-The timing models are written from the func constraints without the
-driving cell and the derate, so that the chip applies its own. The
-scan chain description is also kept in the repository
-(``handoff/tme_scan_chains.txt``, written by ``make handoff-chains``),
-and ``make handoff`` fails when it differs from the final database.
+Each timing model is written in a session of its own that loads only
+its corner's libraries. With both corners loaded, the fast model took
+the slow clock-to-output delays, which would hide a hold miss at the
+chip. The models are written from the func SDC with
+``set_driving_cell`` and ``set_timing_derate`` removed, because
+``write_timing_model`` adds the delay of the cell that drives ``clk``
+to every arc, and the chip applies its own drivers and derates. The
+kit's OpenRCX rules hold a single RC model, so the two SPEF files are
+the same extraction.
 
-The netlist that is handed over is the scan-inserted netlist that was
-signed off. Its scan chains are the ones that the chain description
-lists, and the constraints name the same ports and clocks.
+The mode SDC files count each port budget from the clock pin of the
+register that the routed block's tree reaches at its mean arrival
+(``-reference_pin``), and hold the test controls by case analysis on
+register pins. They apply to the netlist with the SPEF files, and not
+to the timing models, which lack those pins.
 
-3. Clocks
+``make handoff-fault`` plants one fault in a copy of each view and
+requires its check to fail with the expected line, and then runs every
+check on an empty folder. The faults are: an outline that the layout
+overhangs, the placed database and the synthesized netlist handed over
+as the final ones, a pin dropped from the abstract, a loaded net
+dropped from the SS SPEF, the SS model shipped as the FF one, an SS
+model written with the driving cells, a reference pin that the
+netlist lacks, a capture SDC with a faster clock, two flops swapped in
+the chain description, a flop dropped from the stitch's chain file, a
+TAP map with a wrong code and too short a BIST wait, and a view
+changed after the manifest.
+
+The chain description and the TAP map are also kept in the repository
+(``handoff/``). ``make handoff`` fails when the committed chain
+description differs from the final database, and ``make
+handoff-chains`` renews it from a new run. The hand-off of the release
+run took (release run) minutes.
+
+3. Outline and pins
+===================
+
+The die is 233.712 by 157.140 um (36,726 um2, run r09), a 3:2
+rectangle, with the core 2.16 um inside each edge. The pins are placed
+by side according to the data flow, spread evenly over a span of each
+edge on the routing tracks. They are listed below with the spans that
+the pin script gives on this outline, measured along the edge from the
+south-west corner.
+
+.. table:: Pin sides
+
+   =====  ============================================================  ====  =====  ==============
+   Side   Ports                                                         Pins  Layer  Span (um)
+   =====  ============================================================  ====  =====  ==============
+   West   ``desc_*``                                                    130   M4     4.7 to 152.4
+   North  ``post_*``                                                    130   M5     6.6 to 118.6
+   East   ``cpl_*`` (lower part), ``dma_*`` (upper part)                196   M4     4.6 to 152.6
+   South  ``ring_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,   60    M5     6.9 to 117.4
+          ``scan_*``, then ``clk`` and ``rst_n`` at the centre
+   =====  ============================================================  ====  =====  ==============
+
+The exact pin positions are those of the LEF. Signals inside the block
+use M2 to M7. M8 and M9 carry power over the whole block, so no chip
+signal can be routed across it. The eastern halves of the north and
+south edges hold no pins.
+
+4. Clocks
 =========
 
 The block has three clock inputs, asynchronous to each other in
@@ -79,10 +152,12 @@ lockup latches. At-speed capture needs two ``clk`` pulses at 850 MHz,
 which the chip's clock control supplies. The block contains no divided
 or generated clock.
 
-The port budgets are external delays counted from the mean arrival of
-the clock at the port registers. The timing model gives the insertion
-delay of each tree, so the chip can align its own registers with it.
-The budgets that the chip must meet are listed below.
+The insertion delay of each tree is given by the timing models. In run
+r09 the ``clk`` tree had a latency of 282.5 ps and a skew of 58.7 ps at
+SS. The figures of the release run are (release run). The port budgets
+are external delays counted from the mean arrival of the clock at the
+port registers, so the chip aligns its own registers with the model's
+clock tree path. The budgets that the chip must meet are listed below.
 
 .. table:: External budgets
 
@@ -97,12 +172,14 @@ The budgets that the chip must meet are listed below.
    Every port in shift          tester        4 ns         4 ns
    ===========================  ============  ===========  ============
 
-4. Resets
-=========
+5. Resets and power-up
+======================
 
-Each clock domain has its own reset, and each reset may be applied
-alone. What each does is given in the Meizhou-TME interface
-specification, section 10. The minimum pulse widths are listed below.
+Each clock domain has its own reset, and what each does alone is given
+in the Meizhou-TME interface specification, section 10. ``rst_n`` and
+``ring_rst_n`` pass two-flop synchronizers in their domains, so they
+may come from any source. ``trst_n`` clears the TAP asynchronously. The
+minimum pulse widths are listed below.
 
 .. table:: Reset pulse widths
 
@@ -116,19 +193,31 @@ specification, section 10. The minimum pulse widths are listed below.
                                         release
    ===============  ==================  ============================================
 
-``rst_n`` and ``ring_rst_n`` are synchronized on both edges inside the
-block, so they may come from any source. A pulse shorter than four
-cycles may be missed. After ``rst_n`` rises, both readies stay low
-while the 64 bins are cleared and rise about 67 ``clk`` cycles after
-the first edge that samples ``rst_n`` high.
+The order at power-up is fixed, because test mode bypasses the reset
+synchronizers and the core's configuration handshake reads the ring
+side. The chip must follow the steps below.
 
-At power-up ``trst_n`` must be asserted before functional traffic
-starts. This selects IDCODE and clears test mode, which would otherwise
-bypass the reset synchronizers. The order of the three releases is
-free. A CONTROL value other than the default must be written again
+1. Hold ``trst_n``, ``rst_n`` and ``ring_rst_n`` low while the supply
+   ramps.
+2. Start ``clk`` and ``ring_clk``. The TAP is reset by ``trst_n`` low
+   without ``tck``.
+3. Keep ``rst_n`` low until ``ring_rst_n`` has been low for at least
+   four ``ring_clk`` cycles and ``rst_n`` itself for four ``clk``
+   cycles.
+4. Release ``rst_n`` and ``ring_rst_n`` in either order. ``trst_n``
+   may be released at any time after step 2, with ``tms`` high.
+5. Wait for ``desc_ready`` and ``post_ready``, which rise about 67
+   ``clk`` cycles after the first edge that samples ``rst_n`` high,
+   then write CONTROL over the ring if a value other than the default is
+   wanted.
+
+A core released before the ring reset has acted can take the ring's
+unknown handshake state for a configuration write (four-state run on
+the synthesized netlist). The block has no reset of its own on that
+path. A CONTROL value other than the default must be written again
 after every core reset.
 
-5. Data ports
+6. Data ports
 =============
 
 The four valid/ready ports follow the Meizhou-TME interface
@@ -146,45 +235,18 @@ credits are used and its skid buffer is full. With ``cpl_ready`` low,
 both ``desc_ready`` and ``post_ready`` fall once the eight-entry event
 queue and the completion queue behind it are full.
 
-6. Pins and layers
-==================
+7. Configuration
+================
 
-The pins are placed on the sides of the data flow. They are listed
-below.
-
-.. table:: Pin sides
-
-   =====  ==========================================================  ====  =====
-   Side   Ports                                                       Pins  Layer
-   =====  ==========================================================  ====  =====
-   West   ``desc_*``                                                  130   M4
-   North  ``post_*``                                                  130   M5
-   East   ``dma_*``, ``cpl_*``                                        196   M4
-   South  ``clk``, ``rst_n``, ``ring_*``, ``tck``, ``trst_n``,        60    M5
-          ``tms``, ``tdi``, ``tdo``, ``scan_*``
-   =====  ==========================================================  ====  =====
-
-The exact pin positions and layers are those of the LEF. Signals inside
-the block use M2 to M7. M8 and M9 carry power from the bumps over the
-whole block, so no chip signal can be routed across it.
-
-7. Power
-========
-
-VDD and VSS reach the block from bumps on a 48 um grid, alternating, so
-each rail has one bump per 4,608 um2, about seven a rail over the block.
-The grid feeds each bump over its pad footprint on M9. The pads in the
-LEF must fall on the chip's bump grid, so each instance is placed with
-its pads on bump positions.
-
-In a hierarchy the drop limit is shared out between the levels, because
-their drops add. The block's share is a static drop of 3% per rail at
-1.25 times its heavier load, which is 2.4% at the load itself, counted
-from the bump pads to the cells. The drop in the package, the bumps and
-any chip-level metal ahead of the pads is the chip's share and must fit
-in the rest of the chip's limit. The block's heavier load is expected
-to be its memory BIST run. The estimated load and current per bump are
-given in the Meizhou-TME specification, section 15.
+The block is configured through a daisy-chained register ring on
+``ring_clk``. The frames and registers are given in the Meizhou-TME
+interface specification, section 11. Each node acts on a frame whose
+hop count is 0 on arrival and forwards every byte one ``ring_clk``
+cycle later, with the hop count decremented. A node is therefore
+addressed by its position on the ring, the first node after the ring
+master taking hop count 0. Both instances return the same RING_ID, so
+the chip addresses them by their positions alone. The ring ports run on
+``ring_clk`` alone and need no relation to ``clk``.
 
 8. Test access
 ==============
@@ -194,7 +256,7 @@ given in the Meizhou-TME specification, section 15.
 
 Scan runs through the TAP. The SCAN instruction holds test mode, which
 bypasses the reset synchronizers so that the tester drives ``rst_n``
-and ``ring_rst_n`` directly. A scan session follows the steps below:
+and ``ring_rst_n`` directly. A scan session follows the steps below.
 
 1. Reset the TAP with ``trst_n`` (or five ``tck`` cycles with ``tms``
    high).
@@ -208,49 +270,136 @@ and ``ring_rst_n`` directly. A scan session follows the steps below:
 6. Shift the response out while the next pattern shifts in.
 7. Leave by a TAP reset, which clears test mode.
 
-The sixteen chains have their own ``scan_in`` and ``scan_out`` ports. In
+The sixteen chains have their own ``scan_in`` and ``scan_out`` ports.
+In run r09 they held 478 to 479 flops each and two lockup latches in
+all. Every scan flop has only an inverting output, so the chain
+description gives the inversion parity of every cell and chain. In
 functional operation ``scan_en`` must be low.
 
 8.2 Memory BIST
 ---------------
 
-A BIST run tests all twelve macros at the ``clk`` rate, so ``clk`` must
-run at 850 MHz for an at-speed test. It is run through the TAP as
-below:
-
-1. Load the instruction register with ``0100`` (BIST_CTRL).
-2. Shift in 1 and pass Update-DR, which raises the request and starts
-   the run.
-3. Wait at least 200 ``tck`` cycles (4 us). The run takes about 2,600
-   ``clk`` cycles, which is 3.1 us or 153 ``tck`` cycles.
-4. Load ``0101`` (BIST_STATUS) and shift out its 120 bits. Each macro
-   has done in bit ``10i``, fail in bit ``10i+1`` and the first failing
-   address in bits ``10i+9`` to ``10i+2``.
-5. Load ``0100`` again and shift in 0, which withdraws the request so
-   that the next run can start.
+A BIST run applies March C- to all twelve macros at once at the ``clk``
+rate, so ``clk`` must run at 850 MHz for an at-speed test. The
+instruction codes, register lengths, the BIST_STATUS fields and the
+start and status procedure with its ``tck`` sequences are given in the
+TAP map (``tme_tap.txt``). The run takes 2,560 ``clk`` cycles of March
+operations, and done rises at most 2,568 ``clk`` cycles after the
+request, which is 3.02 us or 151 ``tck`` cycles at 50 MHz. The map's
+procedure waits 200 ``tck`` cycles in Run-Test/Idle before it reads the
+results.
 
 A run is fenced from traffic. Both readies are low from the start until
-the run has ended and the bins have been cleared again, about 2,670
-``clk`` cycles, and traffic in flight at the start is discarded. The
-NIC must hold its traffic, or accept its loss, while a run is in
-progress. The applied configuration is kept across a run. A core reset
-clears the results, so BIST_STATUS must be read before ``rst_n`` is
-asserted.
+the run has ended and the bins have been cleared again, and traffic in
+flight at the start is discarded. The NIC must hold its traffic, or
+accept its loss, while a run is in progress. The applied configuration
+is kept across a run. A core reset clears the results, so BIST_STATUS
+must be read before ``rst_n`` is asserted.
 
-9. Configuration
+9. Power
+========
+
+9.1 Supply current
+------------------
+
+The block has one supply, VDD at 0.63 V at the slow corner, and its
+ground VSS. The sign-off power runs of run r09 give the currents below,
+each rail carrying the block's whole current. The SRAM power rests on
+the kit's abstract views, so these figures are estimates.
+
+.. table:: Supply current per rail
+
+   ==================================  ==========  ===========  ========================
+   Load                                Power       Current      Current at 1.25 times
+   ==================================  ==========  ===========  ========================
+   Fragment workload (run r09)         62.27 mW    98.8 mA      123.6 mA
+   Memory BIST (run r09)               61.17 mW    97.1 mA      121.4 mA
+   Fragment workload (release run)     (release    (release     (release run)
+                                       run)        run)
+   Memory BIST (release run)           (release    (release     (release run)
+                                       run)        run)
+   ==================================  ==========  ===========  ========================
+
+The current is the power divided by the supply. The workload was the
+heavier load in r09, so the drop is judged at its power. Its static
+drop was 1.44% (9.1 mV) in r09, against the block's share of 2.4% at
+the load. The drop of each rail in the release run is (release run).
+
+9.2 Bumps and feed points
+-------------------------
+
+VDD and VSS reach the block from bumps on a 48 um grid centred on the
+die, alternating in a checkerboard. On this outline the grid has five
+columns and three rows, eight bumps for VDD and seven for VSS. Each
+16 um pad feeds the 2 um M9 straps of its net that pass under it, at
+three points on each strap, 6 um apart. The bumps are listed below, with
+the coordinates of their centres from the die's south-west corner.
+
+.. table:: Bumps
+
+   ======  ===========  =====================  ====================================
+   Net     y (um)       x (um)                 M9 straps fed per bump, x (um)
+   ======  ===========  =====================  ====================================
+   VDD     30.57        20.86, 116.86, 212.86  3, at x - 6.9, x - 0.9, x + 5.1
+   VSS     30.57        68.86, 164.86          2, at x - 3.9, x + 2.1
+   VSS     78.57        20.86, 116.86, 212.86  2, at x - 3.9, x + 2.1
+   VDD     78.57        68.86, 164.86          3, at x - 6.9, x - 0.9, x + 5.1
+   VDD     126.57       20.86, 116.86, 212.86  3, at x - 6.9, x - 0.9, x + 5.1
+   VSS     126.57       68.86, 164.86          2, at x - 3.9, x + 2.1
+   ======  ===========  =====================  ====================================
+
+The average current per bump at the r09 workload is 12.4 mA for VDD
+and 14.1 mA for VSS, and 15.4 and 17.7 mA at 1.25 times. The current of
+each bump in the release run is (release run). Each instance must be
+placed with its pads on the chip's bump grid. ``make bumps`` prints the
+feed points for the sign-off configuration from the floorplan.
+
+In a hierarchy the drop limit is shared out between the levels, because
+their drops add. The block's share is a static drop of 3% per rail at
+1.25 times its heavier load, which is 2.4% at the load itself, counted
+from the bump pads to the cells. The drop in the package, the bumps and
+any chip-level metal ahead of the pads is the chip's share and must fit
+in the rest of the chip's limit.
+
+10. Macro power in the power runs
+=================================
+
+11. Known limits
 ================
 
-The block is configured through a daisy-chained register ring on
-``ring_clk``. The frames and registers are given in the Meizhou-TME
-interface specification, section 11. Each node acts on a frame whose
-hop count is 0 on arrival and forwards every byte one ``ring_clk``
-cycle later, with the hop count decremented. A node is therefore
-addressed by its position on the ring, the first node after the ring
-master taking hop count 0. Both instances return the same RING_ID, so
-the chip addresses them by their positions alone. The ring ports run on
-``ring_clk`` alone and need no relation to ``clk``.
+The block is not signed off. The limits known at hand-off are listed
+below with their figures and the runs that gave them.
 
-10. Two engines
+.. table:: Known limits
+
+   ================================  ==============================================  ==================
+   Limit                             Figure                                          Run
+   ================================  ==============================================  ==================
+   Setup at SS in func, capture      -1.98 ps on 3 of 17,140 endpoints (TNS          r09; (release run)
+   and bist                          3.4 ps), into the wildcard list
+   Slew at SS                        2 pins over 0.32 ns, worst 0.3595 ns            r09; (release run)
+   Routing, DRC and LVS after the    31,324 router markers, 19,215 deck violations,  r09; (release run)
+   ECO route                         11 M2 wires missing from the GDS; none in r08
+   Final netlist against the RTL     Not equal on the 31 reserved ``dma_data``       r09
+                                     bits and unpaired registers; equal to the
+                                     synthesized netlist
+   Throughput with bursts of         1.318 cycles per fragment with 32 misses in a   bench ``workload``
+   map-cache misses                  row, against 1.0
+   Placed cells                      60,283, against about 48,000 planned            r09
+   Power-up order                    ``rst_n`` released before the ring reset has    four-state run
+                                     acted leaves the configuration unknown
+   SRAM views                        Typical timing and power only, empty GDS        every run
+                                     cells: SRAM paths, power and drop are
+                                     estimates
+   Parasitics                        One RC model for both corners                   every run
+   Timing models                     func mode only, without the derates             every run
+   ================================  ==============================================  ==================
+
+The SRAM paths take a 10% derate in every mode, because their views are
+typical only. The layout check of the hand-off holds the SRAMs only to
+their placements, since the kit draws nothing inside them.
+
+12. Two engines
 ===============
 
 The NIC places the same block twice, one instance for each 400G port.
@@ -271,7 +420,7 @@ concern both are listed below.
    Scan                 Sixteen chains each. The chip may route all 32 or join them, with
                         both instances clocked from one tester timing in shift.
    Power                Each instance is fed from the bumps over it and has its own share of
-                        the drop, as in section 7.
+                        the drop, as in section 9.
    Placement            Each instance must have its pads on the bump grid. The parser side
                         is west, so a mirrored instance puts it on the east.
    ===================  =====================================================================

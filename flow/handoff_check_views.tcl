@@ -248,6 +248,60 @@ if {[info exists values(ss)] && [info exists values(ff)]} {
             $worst $compared [sample $slower]]
 }
 
+# The slow model's clock tree paths must be the latencies of the netlist
+# with its parasitics, the clocks driven by an ideal edge. A model
+# written with a driving cell on the clock ports adds that cell's delay
+# to every arc, which would hide hold at the chip. tck is left out,
+# because its model path ends at the falling-edge tdo register, which
+# the rising-edge latency of report_clock_latency does not cover.
+if {[info exists values(ss)]} {
+    read_spef $views/tme_ss.spef
+    create_clock -name clk      -period 1176  [get_ports clk]
+    create_clock -name ring_clk -period 5000  [get_ports ring_clk]
+    create_clock -name tck      -period 20000 [get_ports tck]
+    set_propagated_clock [all_clocks]
+    sta::redirect_string_begin
+    report_clock_latency -digits 3
+    set report [sta::redirect_string_end]
+
+    # Rising-edge latencies of each clock, minimum and maximum
+    set latency {}
+    set clock ""
+    set edge ""
+    foreach line [split $report "\n"] {
+        if {[regexp {^Clock (\S+)$} $line -> clock]} {
+            set edge ""
+        } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line edge]} {
+        } elseif {$edge eq "rise -> rise" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> shortest longest]} {
+            dict set latency $clock [list $shortest $longest]
+        }
+    }
+
+    set compared 0
+    set apart {}
+    foreach clock {clk ring_clk} {
+        if {![dict exists $latency $clock]} {
+            lappend apart "$clock not reported"
+            continue
+        }
+        lassign [dict get $latency $clock] shortest longest
+        foreach {type measured} [list min_clock_tree_path $shortest max_clock_tree_path $longest] {
+            set key [list $clock {} $type]
+            if {![dict exists $values(ss) $key]} {
+                lappend apart "$clock $type absent"
+                continue
+            }
+            incr compared
+            set modelled [dict get $values(ss) $key]
+            if {abs($modelled - $measured) > 3.0} {
+                lappend apart [format "%s %s %.1f for %.1f" $clock $type $modelled $measured]
+            }
+        }
+    }
+    verdict [expr {$compared == 4 && ![llength $apart]}] \
+        "tme_ss clock tree paths within 3 ps of the netlist's latencies with ideal clock edges[sample $apart]"
+}
+
 # ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------

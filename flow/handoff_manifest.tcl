@@ -26,7 +26,7 @@ set origin {
     tme.v                {6_final.v}                      {ORFS final stage, copied}
     tme.def              {6_final.def}                    {ORFS final stage, copied}
     tme_scan_chains.txt  {handoff/tme_scan_chains.txt}    {flow/handoff_chains.tcl, held to a new trace}
-    tme_tap.txt          {doc/interface.rst}              {Test access port section, copied}
+    tme_tap.txt          {handoff/tme_tap.txt}            {held to the RTL by flow/handoff_check_tap.py}
     tme.lef              {tme.odb}                        {flow/handoff_views.tcl, write_abstract_lef}
     tme_ss.spef          {tme.odb}                        {flow/handoff_views.tcl, extract_parasitics}
     tme_ff.spef          {tme.odb}                        {flow/handoff_views.tcl, copy of tme_ss.spef}
