@@ -16,6 +16,7 @@ include flow/flow.mk
 include tests/cases/infra.mk
 include tests/cases/scan_shift.mk
 include tests/cases/own_checks.mk
+include tests/cases/test_power.mk
 include flow/handoff.mk
 include flow/cells_by_unit.mk
 
@@ -54,7 +55,7 @@ placed-checks: $(FLOW_RESULTS)/3_place.odb
 # but both parts always run.
 
 OWN_CHECKS = scan-shift scan-shift-fault four-state four-state-fault slvt-share slvt-share-fault \
-             power-pair power-pair-fault
+             power-pair power-pair-fault test-power test-power-fault
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
 SIGNOFF_RECORD ?=
