@@ -361,8 +361,104 @@ from the bump pads to the cells. The drop in the package, the bumps and
 any chip-level metal ahead of the pads is the chip's share and must fit
 in the rest of the chip's limit.
 
-10. Macro power in the power runs
-=================================
+10. Macro power and test loads
+==============================
+
+10.1 Macro power in the power runs
+----------------------------------
+
+The power check of the sign-off command computes each instance's power
+from the SS Liberty and the activity of the simulated run. It then adds
+the specification's per-macro figure (``power.macro_mw`` of the limits
+file: 2.0 mW for each ``fakeram7_64x256`` and ``fakeram_256x128``, 1.0 mW
+for each ``fakeram7_128x64``) to every macro instance, whether or not
+the run accesses it. The twelve macros therefore add 18 mW to every run.
+This comes on top of the macros' own Liberty figure, which is the
+energy of every clock edge plus leakage, 29.2 mW for the twelve at
+850 MHz. The ir check draws the same total from the grid.
+
+This was read in ``signoff help layout`` (the ``[power]`` settings, where
+``macro_mw`` is added to each instance of the macro) and in the check's
+report of the workload run on the routed database before the ECO stage,
+whose instance powers in ``power/instances.tsv`` add up to 44.13 mW
+against its ``power_mw`` of 62.13 mW.
+
+Both runs carry the same 18 mW, so their order is set by the logic
+alone. The accesses per core cycle of each macro were read from the
+activity of the same two runs, as the share of the run for which the
+macro's ``ce_in`` is high. They are listed below.
+
+.. table:: Macro accesses per core cycle over the power runs
+
+   ========================  ========  ========  ==============  ========
+   Macros                    Each      BIST run  Workload run    BIST
+                                                                 window
+   ========================  ========  ========  ==============  ========
+   ``u_bucket0``, ``1``      2.0 mW    0.134     0.093           1.000
+   ``u_template0``, ``1``    1.0 mW    0.198     0.611           1.000
+   ``u_arrival0`` to ``3``   1.0 mW    0.192     0.481           1.000
+   ``u_counter0`` to ``3``   2.0 mW    0.331     0.305 to 0.325  1.000
+   Weighted sum                        4.35 mW   6.08 mW         18.0 mW
+   ========================  ========  ========  ==============  ========
+
+With each macro's figure weighted by these rates, the workload run
+draws 50.20 mW and the BIST run 47.43 mW, so the workload run remains
+the heavier of the two. Both are averages over the whole run, with
+reset, traffic, TAP access and idle cycles included (2.46 us and
+22.2 us). Inside its March sequences the BIST accesses every macro in
+every cycle. Over 400 such cycles (the BIST window of
+``make test-power``) the block draws 61.89 mW with a drop of 1.44%,
+which is more than either run draws when weighted, but less than the
+drop of 1.51% computed for the workload with every macro at its full
+figure.
+
+10.2 Scan test loads
+--------------------
+
+Scan testing can set the drop ahead of mission mode, as described in
+LSI test design and its automation, advanced topics, section on test
+techniques for low-power design, part 2 (power problems in scan-based
+test). The loads of scan shift and of the at-speed capture were
+therefore measured. ``make test-power`` simulates the final netlist
+through one load of random fill on all sixteen chains, followed by
+100 shift cycles at 100 MHz, or by the launch and capture pulses at
+850 MHz. Power comes from the activity of every pin in that window,
+with the extracted parasitics at the SS corner, and the drop from the
+grid and the bump feed points of the sign-off configuration, with the
+platform's layer resistances. Each macro adds its figure
+times its accesses in the window. The results are given below with the
+two power runs of the sign-off command. All figures come from the
+routed database before the ECO stage, whose supply pins were joined to
+their nets with ``global_connect`` in a copy.
+
+.. table:: Test loads against the mission loads (SS, 0.63 V)
+
+   ==============  ========  ========  ========  =========  ========
+   Load            Clock     Window    Power     Weighted   Drop,
+                                       (flat)    power      weighted
+   ==============  ========  ========  ========  =========  ========
+   BIST run        850 MHz   22.2 us   61.08 mW  47.43 mW   1.34%
+   Workload run    850 MHz   2.46 us   62.13 mW  50.20 mW   1.42%
+   BIST window     850 MHz   470 ns    61.89 mW  61.89 mW   1.44%
+   Scan shift      100 MHz   1.0 us    27.24 mW  9.97 mW    0.26%
+   Scan capture    850 MHz   2.35 ns   65.48 mW  53.48 mW   1.36%
+   ==============  ========  ========  ========  =========  ========
+
+Flat power adds every macro's whole figure, as the sign-off command
+does. Weighted power adds it in proportion to the accesses. The drop is
+the worse of VDD and VSS at the weighted power. The limit at the load
+is 2.4%.
+
+Neither scan load is heavier than the mission loads. Shift with random
+fill at 100 MHz draws 9.97 mW, of which 2.1 mW is leakage. The rest
+scales with the shift clock and would reach the BIST window's load
+only near 760 MHz, so the tester may shift at the specification's
+100 MHz with random fill and needs no low-power fill. The launch and
+capture pulses draw 53.48 mW at a drop of 1.36%, below the BIST window
+and the workload run. The tester must keep to one launch and one
+capture pulse at 850 MHz after each load (launch on capture), with
+random fill or a fill that toggles fewer flops. A burst of at-speed
+pulses longer than two cycles was not measured.
 
 11. Known limits
 ================
