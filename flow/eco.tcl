@@ -36,9 +36,7 @@ proc cell_masters {} {
 
 # The kit has one set of extraction rules, so each corner reads the same
 # SPEF; read once for all corners, the fast corner's hold came out off.
-proc read_extracted {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+proc read_corners {spef} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
@@ -55,8 +53,11 @@ proc report_state {label} {
 # Extracted parasitics
 # ----------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-read_extracted $::env(RESULTS_DIR)/5_4_eco_start.spef
+# Extraction drops the router's patches from the database in memory
+# (runs/r10_route_integrity.rst), and the kept wires must keep them, so
+# the routed database was extracted in a session of its own
+# (eco_extract.tcl).
+read_corners $::env(RESULTS_DIR)/5_4_eco_start.spef
 report_state "before repair"
 
 # ----------------------------------------------------------------------
@@ -106,24 +107,28 @@ foreach name $changed {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [llength $changed] nets changed"
+puts "eco: [llength $changed] nets changed and routed again"
 global_route -end_incremental
-
-# Around the kept wires the router does not converge: with only the
-# changed nets removed it counted 1,248,499 violations at 70% of its
-# first pass (r11, 145 nets), and over 790,000 in r08. Every signal wire
-# is therefore routed again along its guide.
-set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr removed
-}
-puts "eco: $removed wires removed"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    -droute_end_iter $::env(TME_ECO_ROUTE_ITERATIONS) -verbose 1
+
+# Should the router not finish around the kept wires, every signal wire
+# is routed again along its guide. That costs the repair's slack: r12
+# went from +32.9 ps estimated to -11.45 ps extracted.
+if {[detailed_route_num_drvs] > 0} {
+    puts "eco: [detailed_route_num_drvs] violations around the kept wires, routing every net again"
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+    puts "eco: $removed wires removed"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 if {[detailed_route_num_drvs] > 0} {
     error "eco: [detailed_route_num_drvs] routing violations left"
 }
@@ -144,5 +149,8 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 
-read_extracted $::env(RESULTS_DIR)/5_4_eco_end.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_end.spef
+read_corners $::env(RESULTS_DIR)/5_4_eco_end.spef
 report_state "after repair"

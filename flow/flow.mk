@@ -76,8 +76,12 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(TME_ROOT)/flow/r
 # target returns the status of its log pipe, so the files are the
 # verdict. The router's checker then reads the saved database afresh.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb \
-		$(addprefix $(TME_ROOT)/flow/,eco.tcl eco_check.tcl route.mk)
-	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_REPORTS)/5_5_eco_check.txt
+		$(addprefix $(TME_ROOT)/flow/,eco_extract.tcl eco.tcl eco_check.tcl route_check.tcl \
+		  route_check_box.tcl route.mk)
+	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_4_eco_start.spef \
+		$(FLOW_REPORTS)/5_5_eco_check.txt
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -s $(FLOW_RESULTS)/5_4_eco_start.spef
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $@ && test -s $(FLOW_RESULTS)/5_4_eco.sdc
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_5_eco_check
