@@ -159,15 +159,18 @@ cells but no fill shapes.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: unit tests, bench, coverage and mutants, flow through placement, `signoff run --early`, the placed-database checks, floorplan and scan check. CI runs it through `.ci/run`. |
-| `make signoff` | Rebuilds the level to GDS (synthesis, floorplan, placement, trees, global and detailed route, ECO, final, GDS), runs `signoff run signoff/tme.toml`, then the own checks; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
-| `make own-checks` | Scan shift, four-state, SLVT share and power pair, each with its fault run |
-| `make handoff`, `make handoff-fault`, `make handoff-chains-check` | Hand-off views into build/handoff/ with their checks (doc/integration.rst, section 2) |
+| `make signoff` | Rebuilds the level to GDS (synthesis, floorplan, placement, trees, global and detailed route, ECO with its route check, final, GDS), runs `signoff run signoff/tme.toml`, then the own checks; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make own-checks` | Scan shift, four-state, SLVT share, power pair and test power, each with its fault run |
+| `make test-power`, `make test-power-fault` | Power and static drop of scan shift, capture and a BIST window on the final netlist (doc/integration.rst, section 10) |
+| `make handoff`, `make handoff-fault`, `make handoff-chains`, `make handoff-chains-check` | Hand-off views into build/handoff/ with their checks (doc/integration.rst, section 2); `HANDOFF_SOURCE` names another run's results |
 | `make bench` | `signoff run signoff/tme.toml --only lock,design,bench` |
 | `make synth floorplan place cts grt route final gds` | Flow stages; each saves its database under build/flow |
+| `make hold-report`, `make route-check-fault` | Hold buffers by scan and functional paths; the ECO's route check on a database whose patches extraction has dropped, which must fail |
+| `make cells-by-unit` | Cells and flops of each unit from a hierarchical synthesis (doc/cells_by_unit.txt) |
 | `make early`, `make placed-checks`, `make check-floorplan` | Constraints and taps, then placement, macros, supplies, structure and crossings on the placed database; floorplan and scan targets |
 | `make bumps` | Supply feed points of the bump pads, for the [power] table of signoff/implementation.toml |
 | `make model`, `make model-counterexample` | Murphi models (outside CI) |
-| `make picture`, `make picture-routed` | Layout pictures of the placed and the final database |
+| `make picture`, `make picture-routed` | Placed design by unit and routed design with its clock trees; `PICTURE_RESULTS` names another run's results |
 
 ## Repository
 
@@ -177,7 +180,7 @@ cells but no fill shapes.
 | tb/ | Bench, reference model, macro models |
 | constraints/ | SDC for func, shift, capture and bist, and the flow's SDC |
 | flow/ | ORFS settings, the project's Tcl hooks, ECO and hand-off scripts |
-| handoff/ | Scan chain description of the final database |
+| handoff/ | Scan chain description of the final database and the TAP map |
 | model/ | Murphi models |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Specification, interface, integration notes, review table |
