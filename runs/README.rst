@@ -59,9 +59,11 @@ Records:
 signoff.csv holds the main figures of r09, written by its
 ``--record`` run; the record check holds later runs to them.
 
-The RTL is frozen at commit ``c2c68e2``, the last change to rtl/, from
-r08 on. After it, an RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+The RTL was frozen at commit ``c2c68e2`` from r08 on. After it, an RTL
+change needs a reason from a report, a review or a failing test, named
+in its commit. Two such changes followed, both in r12: ``20d3f62``
+(the posting unit's worst paths of r08 and r09) and ``851968d`` (the
+``rtl`` check's report of r09).
 
 r05's cell count is after the tree, without taps. r11 ran in a work
 tree at ``4fbdcf4`` with the changes of ``20d3f62`` to ``3c19f60``
