@@ -87,9 +87,22 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb \
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_5_eco_check
 	grep -qx "markers 0" $(FLOW_REPORTS)/5_5_eco_check.txt || { rm -f $@; exit 1; }
 
+# The ECO's route does not yet complete: with the kept wires the router
+# stops on a pin without access (DRT-1231), and a route of every wire
+# lost 44 ps of the repair (r12). Until it does, TME_ECO = 0 takes the
+# flow's own route, which r12 extracted at +2.93 ps of setup and
+# +6.25 ps of hold, with 49 pins over the slew limit.
+TME_ECO ?= 0
+
+ifeq ($(TME_ECO),1)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
 	cp $< $@
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+else
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	cp $< $@
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+endif
 
 # The final database, netlist, DEF and extraction, then the stream
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
