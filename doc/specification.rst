@@ -988,10 +988,10 @@ The requirements planned about 48,000 placed cells, with
 ``WILDCARD_ENTRIES`` between 8 and 24 as the sizing parameter. The list
 is at 8 entries, its lowest accepted depth, and the block is larger than
 planned. The flow's flat synthesis of the frozen RTL (commit
-``c2c68e2``) gives 54,097 logic cells and the twelve macros, the same
-count that sign-off recorded for run r09. The planned size is therefore
-corrected to about 54,100 synthesized and about 60,300 placed cells
-(r09). The locked cell figure of 96,000 and the sign-off bar of 144,000
+``c2c68e2``) gave 54,097 logic cells and the twelve macros, the count
+that sign-off recorded for run r09, and the release RTL gives 54,241
+and the twelve macros (r12). The planned size is therefore corrected to
+about 54,300 synthesized and about 56,500 placed cells (r12). The locked cell figure of 96,000 and the sign-off bar of 144,000
 synthesized cells cover both. No function was removed or added to move
 the count.
 
@@ -1062,43 +1062,46 @@ following places.
   stage (DMA and event queues), the posting unit (wildcard list) and the
   completion unit (pointers). Together they hold 6,348 of the 8,132
   flops and 43,357 of the 63,583 cells in the table above.
-* The plan allowed for hold buffers on about 1,500 macro inputs. Hold
-  repair after the clock tree inserts 5,706 buffers (section 17.3), and
-  5,228 of the 5,775 pins that they drive are scan inputs. The hold
-  margin on the shift paths, not the macro inputs, sets most of the
-  growth after placement.
+* The plan allowed for hold buffers on about 1,500 macro inputs. With
+  the 20 ps hold margin of r09, hold repair after the clock tree
+  inserted 5,706 buffers (section 17.3), and 5,228 of the 5,775 pins
+  that they drive are scan inputs. With the 12 ps margin derived in
+  section 16.1 it inserts 1,840 in r12, 1,569 of them on scan paths,
+  and global route adds 95.
 
 17.3 Growth after synthesis
 ---------------------------
 
 The stages up to the clock tree were run again for this section at
 commit ``4fbdcf4`` (``make cts``, four threads), whose RTL and flow
-settings are those of r09. r09 recorded the synthesized and the final
-count but not the stages between them. The count after each stage is
-listed below, without the 5,734 tap cells and with the twelve macros.
+settings are those of r09, because r09 recorded only the synthesized and
+the final count. The count after each stage is listed below for that
+run and for the release run r12, without the 5,734 tap cells and with
+the twelve macros.
 
-.. table:: Cells by stage (``make cts`` at ``4fbdcf4``, and r09)
+.. table:: Cells by stage
 
-   ==========================================  ======  ======  ===============
-   Stage                                       Cells   Change  Run
-   ==========================================  ======  ======  ===============
-   Synthesis, flat                             54,109          ``4fbdcf4``,
-                                                               r09
-   Floorplan, tie cells and scan swap of       54,177  +68     ``4fbdcf4``
+   ==========================================  ==============  ========
+   Stage                                       ``4fbdcf4``,    r12
+                                               r09 final
+   ==========================================  ==============  ========
+   Synthesis, flat                             54,109          54,253
+   Floorplan, tie cells and scan swap of       54,177          54,309
    7,651 flops one for one
-   Global placement, 5,267 synthesis buffers   52,640  -1,537  ``4fbdcf4``
-   removed, 448 port buffers, 2 lockup
-   latches, buffering of long and loaded nets
-   Repair after placement                      52,658  +18     ``4fbdcf4``
-   Clock tree, 1,169 buffers and 645 dummy     60,189  +7,531  ``4fbdcf4``
-   loads, then 5,706 hold buffers and 11
-   other cells
-   Routing and ECO, final                      60,283  +94     r09
-   ==========================================  ======  ======  ===============
+   Global placement and repair, synthesis      52,658          52,537
+   buffers removed, port buffers, lockup
+   latches, buffering of long nets
+   Clock trees, then hold repair               60,189          56,211
+   Hold buffers of the tree's repair           5,706           1,840
+   Global route and its repair                 --              56,325
+   Routing (r09 with ECO), final               60,283          56,325
+   ==========================================  ==============  ========
 
-An earlier placement of the same RTL with older settings (r04)
-gave 53,204 cells. r09's final count of 60,283 cells is 12,283 above the
-plan, and its SLVT share is 9.72%, against the limit of 28%.
+The clock trees add about 1,800 buffers and dummy loads in both runs.
+The difference lies in the hold repair, whose margin fell from 20 to
+12 ps (section 16.1). An earlier placement of the r09 RTL with older
+settings (r04) gave 53,204 cells. r12's final count of 56,325 cells is 8,325 above
+the plan.
 
 18. Throughput and latency
 ==========================
