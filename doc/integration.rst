@@ -17,9 +17,8 @@ registers is given in the Meizhou-TME interface specification. The
 design, floorplan and clocking are given in the Meizhou-TME
 specification.
 
-Figures marked "(release run)" are those of the release run, which had
-not been made when this page was written. Every other figure names the
-run that produced it.
+Every figure names the run that produced it. The release run is r12
+(runs/r12_release_run.rst).
 
 2. Hand-off views
 =================
@@ -100,7 +99,7 @@ The chain description and the TAP map are also kept in the repository
 (``handoff/``). ``make handoff`` fails when the committed chain
 description differs from the final database, and ``make
 handoff-chains`` renews it from a new run. The hand-off of the release
-run took (release run) minutes.
+run of r12 is listed in runs/r12_release_run.rst.
 
 3. Outline and pins
 ===================
@@ -154,7 +153,7 @@ or generated clock.
 
 The insertion delay of each tree is given by the timing models. In run
 r09 the ``clk`` tree had a latency of 282.5 ps and a skew of 58.7 ps at
-SS. The figures of the release run are (release run). The port budgets
+SS, and in r12 (the release run) 278.4 ps and 59.0 ps. The port budgets
 are external delays counted from the mean arrival of the clock at the
 port registers, so the chip aligns its own registers with the model's
 clock tree path. The budgets that the chip must meet are listed below.
@@ -314,16 +313,14 @@ the kit's abstract views, so these figures are estimates.
    ==================================  ==========  ===========  ========================
    Fragment workload (run r09)         62.27 mW    98.8 mA      123.6 mA
    Memory BIST (run r09)               61.17 mW    97.1 mA      121.4 mA
-   Fragment workload (release run)     (release    (release     (release run)
-                                       run)        run)
-   Memory BIST (release run)           (release    (release     (release run)
-                                       run)        run)
+   Fragment workload (run r12)         62.33 mW    98.9 mA      123.7 mA
+   Memory BIST (run r12)               61.06 mW    96.9 mA      121.1 mA
    ==================================  ==========  ===========  ========================
 
 The current is the power divided by the supply. The workload was the
 heavier load in r09, so the drop is judged at its power. Its static
 drop was 1.44% (9.1 mV) in r09, against the block's share of 2.4% at
-the load. The drop of each rail in the release run is (release run).
+the load. In r12 the worse rail dropped 1.44% (9.1 mV) at the workload.
 
 9.2 Bumps and feed points
 -------------------------
@@ -350,7 +347,7 @@ the coordinates of their centres from the die's south-west corner.
 
 The average current per bump at the r09 workload is 12.4 mA for VDD
 and 14.1 mA for VSS, and 15.4 and 17.7 mA at 1.25 times. The current of
-each bump in the release run is (release run). Each instance must be
+each bump in r12 is the same to 0.1 mA. Each instance must be
 placed with its pads on the chip's bump grid. ``make bumps`` prints the
 feed points for the sign-off configuration from the floorplan.
 
@@ -379,7 +376,7 @@ energy of every clock edge plus leakage, 29.2 mW for the twelve at
 
 This was read in ``signoff help layout`` (the ``[power]`` settings, where
 ``macro_mw`` is added to each instance of the macro) and in the check's
-report of the workload run on the routed database before the ECO stage,
+report of the workload run on r11's routed database before the ECO stage,
 whose instance powers in ``power/instances.tsv`` add up to 44.13 mW
 against its ``power_mw`` of 62.13 mW.
 
@@ -402,14 +399,14 @@ macro's ``ce_in`` is high. They are listed below.
    ========================  ========  ========  ==============  ========
 
 With each macro's figure weighted by these rates, the workload run
-draws 50.20 mW and the BIST run 47.43 mW, so the workload run remains
+draws 50.40 mW and the BIST run 47.41 mW in r12, so the workload run remains
 the heavier of the two. Both are averages over the whole run, with
 reset, traffic, TAP access and idle cycles included (2.46 us and
 22.2 us). Inside its March sequences the BIST accesses every macro in
 every cycle. Over 400 such cycles (the BIST window of
-``make test-power``) the block draws 61.89 mW with a drop of 1.44%,
+``make test-power``) the block draws 61.85 mW with a drop of 1.41% (r12),
 which is more than either run draws when weighted, but less than the
-drop of 1.51% computed for the workload with every macro at its full
+drop of 1.44% computed for the workload with every macro at its full
 figure.
 
 10.2 Scan test loads
@@ -428,8 +425,7 @@ grid and the bump feed points of the sign-off configuration, with the
 platform's layer resistances. Each macro adds its figure
 times its accesses in the window. The results are given below with the
 two power runs of the sign-off command. All figures come from the
-routed database before the ECO stage, whose supply pins were joined to
-their nets with ``global_connect`` in a copy.
+final database of r12.
 
 .. table:: Test loads against the mission loads (SS, 0.63 V)
 
@@ -437,11 +433,11 @@ their nets with ``global_connect`` in a copy.
    Load            Clock     Window    Power     Weighted   Drop,
                                        (flat)    power      weighted
    ==============  ========  ========  ========  =========  ========
-   BIST run        850 MHz   22.2 us   61.08 mW  47.43 mW   1.34%
-   Workload run    850 MHz   2.46 us   62.13 mW  50.20 mW   1.42%
-   BIST window     850 MHz   470 ns    61.89 mW  61.89 mW   1.44%
-   Scan shift      100 MHz   1.0 us    27.24 mW  9.97 mW    0.26%
-   Scan capture    850 MHz   2.35 ns   65.48 mW  53.48 mW   1.36%
+   BIST run        850 MHz   22.2 us   61.06 mW  47.41 mW   1.12%
+   Workload run    850 MHz   2.46 us   62.33 mW  50.40 mW   1.28%
+   BIST window     850 MHz   470 ns    61.85 mW  61.85 mW   1.41%
+   Scan shift      100 MHz   1.0 us    27.36 mW  10.01 mW   0.21%
+   Scan capture    850 MHz   2.35 ns   65.73 mW  49.73 mW   1.18%
    ==============  ========  ========  ========  =========  ========
 
 Flat power adds every macro's whole figure, as the sign-off command
@@ -450,11 +446,11 @@ the worse of VDD and VSS at the weighted power. The limit at the load
 is 2.4%.
 
 Neither scan load is heavier than the mission loads. Shift with random
-fill at 100 MHz draws 9.97 mW, of which 2.1 mW is leakage. The rest
+fill at 100 MHz draws 10.01 mW, of which about 2.4 mW is leakage. The rest
 scales with the shift clock and would reach the BIST window's load
-only near 760 MHz, so the tester may shift at the specification's
+only near 766 MHz, so the tester may shift at the specification's
 100 MHz with random fill and needs no low-power fill. The launch and
-capture pulses draw 53.48 mW at a drop of 1.36%, below the BIST window
+capture pulses draw 49.73 mW at a drop of 1.18%, below the BIST window
 and the workload run. The tester must keep to one launch and one
 capture pulse at 850 MHz after each load (launch on capture), with
 random fill or a fill that toggles fewer flops. A burst of at-speed
@@ -471,17 +467,15 @@ below with their figures and the runs that gave them.
    ================================  ==============================================  ==================
    Limit                             Figure                                          Run
    ================================  ==============================================  ==================
-   Setup at SS in func, capture      -1.98 ps on 3 of 17,140 endpoints (TNS          r09; (release run)
-   and bist                          3.4 ps), into the wildcard list
-   Slew at SS                        2 pins over 0.32 ns, worst 0.3595 ns            r09; (release run)
-   Routing, DRC and LVS after the    31,324 router markers, 19,215 deck violations,  r09; (release run)
-   ECO route                         11 M2 wires missing from the GDS; none in r08
-   Final netlist against the RTL     Not equal on the 31 reserved ``dma_data``       r09
-                                     bits and unpaired registers; equal to the
-                                     synthesized netlist
+   Setup at SS in func, capture      +2.93 ps, met with little margin                r12
+   and bist
+   Slew                              21 pins over 0.32 ns at SS (worst 0.3624 ns),   r12
+                                     4 at TT, 47 at FF, on scan-out and
+                                     scan-enable nets
+   Utilization                       53.34%, below the goal of 53.5%                 r12
    Throughput with bursts of         1.318 cycles per fragment with 32 misses in a   bench ``workload``
    map-cache misses                  row, against 1.0
-   Placed cells                      60,283, against about 48,000 planned            r09
+   Placed cells                      56,313, against about 48,000 planned            r12
    Power-up order                    ``rst_n`` released before the ring reset has    four-state run
                                      acted leaves the configuration unknown
    SRAM views                        Typical timing and power only, empty GDS        every run

@@ -28,6 +28,7 @@ derate. A dash means the stage did not produce the figure.
    r09  ee8391f  GDS, ECO    -2.0      -3.4        +11.3      0         19,215  18,931      60,283
    r10  4fbdcf4  r09 route   --        --          --         --        --      --          --
    r11  (tree)   ECO route   +21.35    0           +5.45      0         --      --          62,120
+   r12  e60cbe7  GDS         +2.9      0           +6.2       0         0       18,531      56,313
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (for r08
@@ -55,8 +56,10 @@ Records:
   extraction alone, which drops the router's patches
 * r11_margins_and_eco.rst: the derived repair margins through detailed
   route, and the ECO's route of only its changed nets, stopped
+* r12_release_run.rst: the release run, three ECO routes that failed,
+  and sign-off of the flow's own route
 
-signoff.csv holds the main figures of r09, written by its
+signoff.csv holds the main figures of r12, written by its
 ``--record`` run; the record check holds later runs to them.
 
 The RTL was frozen at commit ``c2c68e2`` from r08 on. After it, an RTL

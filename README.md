@@ -9,139 +9,114 @@ strictly in order. The block is flat, in ASAP7 at 850 MHz, with twelve
 SRAM macros, sixteen scan chains, March C- memory BIST and an IEEE
 1149.1 TAP. The NIC instantiates it twice.
 
-![Routed tme, run r09](doc/images/tme_routed.png)
+![Routed tme, run r12](doc/images/tme_routed.png)
 
-*Routed design of run r09 (commit `ee8391f`), made by `make
-picture-routed` (flow/picture.py): macros in cyan, standard cells and
-filler cells in green, M4 and M7.*
+*Final database of run r12, made by `make picture-routed`
+(flow/picture_shapes.py, flow/picture.py): standard cells in grey,
+macros outlined, the three clock trees by root. The placed design by
+unit is in doc/images/tme_placed.png.*
 
-**The design is not signed off.** Run r09, one `make signoff` from a
-clean checkout of commit `ee8391f`, rebuilt the level to GDS and ran
-`signoff run signoff/tme.toml` in all four modes at the three corners,
-then the project's own checks (the checkout was fast-forwarded to
-`8cfb5d7`, with bench, pending and document changes only, a minute into
-the sign-off step). Its verdict was `SIGNOFF FAIL`: 22 checks passed,
-and setup
-(-1.98 ps on 3 endpoints at SS), slew (2 pins), routing, DRC and LVS
-failed, with the RTL comparison open. The routing, DRC and LVS failures
-come from the detailed route of the new ECO stage; the route of the
-flow's own stage was clean in r08 (runs/r09_release_run.rst). Every
-miss is listed in `signoff/pending` with its figure. The same layout,
-judged again with the configuration and pending list of commit
-`a45f98f`, gave `SIGNOFF OPEN`: 23 checks passed, the record check
-among them, and every failure stood under a pending row.
-
-The RTL is frozen at commit `c2c68e2`, the last change to rtl/. From
-here on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+**Release 1.0 is not signed off.** Run r12 (runs/r12_release_run.rst)
+built the layout in a clean clone and ran `make
+signoff SIGNOFF_RECORD=--record`. The checkout was moved forward during
+the run, as its record says, and the layout is that of commit
+`e60cbe7`. Its verdict was `SIGNOFF FAIL`: 22 checks passed, routing,
+drc, lvs and slack failed only on stale pending rows, the utilisation
+goal failed (53.34% against 53.5%), and slew stayed open (21 pins over
+0.32 ns at SS). With the pending list of commit `4f4a75f` the same
+build was judged again (figures below). Setup and hold now pass in
+every mode and corner, and the router, the deck, LVS and the RTL
+comparison are clean. The ECO stage is switched off (`TME_ECO = 0`),
+because its route of the repair does not yet complete. The release
+commit, the run and the release check are listed in section "Release
+1.0".
 
 ## Targets and results
 
-Each figure names the run that made it. Timing is from the sign-off
-command, flat on the whole block (the level has no partitions, so flat
-timing is the command's own), with extracted parasitics and 5% OCV.
-Paths through the SRAMs rest on their typical-only timing views with a
-derate, and the SRAM power on their Liberty, so those figures are
-estimates.
+Each figure is from run r12 unless another run is named. Timing is from
+the sign-off command, flat on the whole block, with extracted
+parasitics and 5% OCV. Paths through the SRAMs rest on their
+typical-only timing views with a derate, and the SRAM power on their
+Liberty, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func (capture, bist the same) | >= 0 at 1.176 ns | WNS -1.98 ps, TNS -3.4 ps, 3 of 17,140 endpoints | r09 |
-| Setup at TT and FF, func | >= 0 | +160.9 ps, +223.2 ps | r09 |
-| Setup, shift (SS, FF) | >= 0 | +207.1 ps, +615.0 ps | r09 |
-| Hold, every mode (SS, TT, FF) | >= 0 | +13.9, +11.6, +11.3 ps | r09 |
-| Clock skew, latency (clk, SS) | (command's limits) | 58.7 ps, 282.5 ps | r09 |
-| Slew | <= 0.32 ns | 2 pins over, worst 0.3595 ns at SS | r09 |
-| Static IR drop at the heavier load | <= 2.4% | 1.44% (9.1 mV) at the workload | r09 |
-| Power, workload / BIST | heavier named | 62.27 mW / 61.17 mW (47.2 mW in the SRAMs), workload heavier | r09, `make power-pair` |
-| DRC (flow's KLayout deck) | no violation beyond stock classes | 19,215 (V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3); 0 in r08 | r09, r08 |
-| LVS (GDS traced to the database) | clean | 11 M2 wires missing from the GDS; pass in r08 | r09, r08 |
-| Router violations on the database | 0 | 31,324 after the ECO; 0 in r08 | r09, r08 |
-| Antenna | no violation | N/A, the kit has no antenna rules | r09 |
-| Placed cells | about 48,000 | 60,283 (53,204 before the trees and hold repair) | r09 |
-| Synthesized cells | at most 144,000 | 54,097 (48,828 logic cells) | r09 |
-| Utilization | 54% | 54.48% (cells, taps and macros) | r09 |
-| Outline | 3:2 | core 229.39 x 152.82 um, die 233.71 x 157.14 um | r09 |
-| SLVT share | at most 28% | 9.72% of cells | r09, `make slvt-share` |
-| Scan shift, 16 chains | every chain shifts | pass, chains of 478 to 479 flops, 2 lockup latches; the cut chain fails alone | r09, `make scan-shift` |
-| Four-state run | no control output unknown after reset | pass | r09, `make four-state` |
-| BIST on all twelve macros, planted fault | pass, right macro and address | pass on the synthesized and the final netlist | r09, `gatesim` |
-| Gate-level bench | all runs pass | 12 runs from 4 starts on both netlists | r09, `gatesim` |
-| Final netlist against the synthesized one | equal | pass | r09, `equiv` |
-| Final netlist against the RTL | equal | open, see below | r09, `rtl` |
-| Crossings | every crossing listed | 3,670, pass | r09 |
-| Coverage | 90% lines and branches | 100% of 892 lines and 455 branches | r09 |
-| Mutants caught | 85% and 70% | 29/30 and 19/20 | r09 |
-| cycles_per_fragment | <= 1.0 | 1.000 | bench `workload` |
-| cycles_per_fragment_one_bank | <= 2.0 | 1.992 | bench `one_bank` |
-| cycles_per_bind | <= 2.0 | 1.968 | bench `binds` |
-| dma_latency_cycles | <= 5 | 5 | bench `latency` |
-| completion_latency_cycles | <= 7 | 7 | bench `latency` |
-| Fragments with bursts of 32 misses | (1.0 for any stream) | 1.318, a stated limit | bench `workload` |
+| Setup at SS, func, capture, bist | >= 0 at 1.176 ns | +2.93 ps, `u_post.posting_valid` to `u_post.list_entry[609]` | r12 |
+| Setup at TT and FF, func | >= 0 | +181.8 ps, +236.2 ps | r12 |
+| Setup, shift (SS, FF) | >= 0 | +258.8 ps, +590.2 ps | r12 |
+| Hold, every mode (SS, TT, FF) | >= 0 | +18.9, +14.8, +6.2 ps | r12 |
+| Clock skew, latency (clk, SS) | (command's limits) | 59.0 ps, 278.4 ps | r12 |
+| Slew | <= 0.32 ns | open: 21 pins over at SS (worst 0.3624 ns), 4 at TT, 47 at FF | r12 |
+| Static IR drop at the heavier load | <= 2.4% | 1.44% (9.1 mV) at the workload | r12 |
+| Power, workload / BIST | heavier named | 62.33 mW / 61.06 mW, workload heavier | r12, `make power-pair` |
+| Test loads (shift 100 MHz, capture 850 MHz) | below the mission load | 10.0 mW (0.21%), 49.7 mW (1.18%) weighted | r12, `make test-power` |
+| DRC (flow's KLayout deck) | no violation beyond stock classes | 0 (71,893 markers of stock classes) | r12 |
+| LVS (GDS traced to the database) | clean | pass | r12 |
+| Router violations on the database | 0 | 0 | r12 |
+| Antenna | no violation | N/A, the kit has no antenna rules | r12 |
+| Final netlist against the RTL | equal | pass (8 of 25,320 points on 20,000 random cycles) | r12, `rtl` |
+| Final netlist against the synthesized one | equal | pass | r12, `equiv` |
+| Placed cells | about 48,000 | 56,313 (specification, section 17) | r12 |
+| Synthesized cells | at most 144,000 | 54,241 | r12 |
+| Utilization | 54% | 53.34%, goal 53.5 to 54.5 missed | r12 |
+| Outline | 3:2, die at most 37,100 um2 | die 233.71 x 157.14 um (36,726 um2) | r12 |
+| Hold buffers | (none) | 1,935, 1,640 on scan paths (5,706 with r09's margin) | r12, `make hold-report` |
+| Scan shift, 16 chains | every chain shifts | pass, 16 chains of up to 479 flops; the cut chain fails alone | r12, `make scan-shift` |
+| BIST on all twelve macros, planted fault | pass, right macro and address | pass on the synthesized and the final netlist | r12, `gatesim` |
+| Gate-level bench | all runs pass | pass on both netlists | r12, `gatesim` |
+| Four-state run | no control output unknown after reset | pass | r12, `make four-state` |
+| Crossings | every crossing listed | pass | r12 |
+| Coverage, mutants | 90%; 85% and 70% | pass; survivors 29 and 96 listed | r12 |
+| cycles_per_fragment, eight templates | <= 1.0 | 1.000, 1.000 | bench `workload` |
+| cycles_per_fragment_one_bank, cycles_per_bind | <= 2.0 | 1.992, 1.968 | bench |
+| dma_latency_cycles, completion_latency_cycles | <= 5, <= 7 | 5, 7 | bench `latency` |
+| Fragments with bursts of 32 misses | (1.0 for any stream) | 1.318; 1.0 holds up to 9 misses in a row | bench `workload` |
 
-The timing of r09 in each mode and corner is given below, in ps. TNS
-is the setup total over the missing endpoints; hold has no miss.
+Setup and hold of r12 in ps, the same in func, capture and bist:
 
-| Mode | Corner | Setup WNS | Setup TNS | Hold WNS |
-|---|---|---|---|---|
-| func | SS | -2.0 | -3.4 | +13.9 |
-| func | TT | +160.9 | 0 | +11.6 |
-| func | FF | +223.2 | 0 | +11.3 |
-| shift | SS | +207.1 | 0 | +13.9 |
-| shift | TT | +470.2 | 0 | +11.6 |
-| shift | FF | +615.0 | 0 | +11.3 |
-| capture | SS | -2.0 | -3.4 | +13.9 |
-| capture | TT | +160.9 | 0 | +11.6 |
-| capture | FF | +223.2 | 0 | +11.3 |
-| bist | SS | -2.0 | -3.4 | +13.9 |
-| bist | TT | +160.9 | 0 | +11.6 |
-| bist | FF | +223.2 | 0 | +11.3 |
-
-The three missing endpoints are wildcard-list entries
-(`u_post.list_entry`); the worst path starts at the read data of
-`u_bucket1`.
+| Mode | Corner | Setup WNS | Hold WNS |
+|---|---|---|---|
+| func, capture, bist | SS | +2.9 | +18.9 |
+| func, capture, bist | TT | +181.8 | +14.8 |
+| func, capture, bist | FF | +236.2 | +6.2 |
+| shift | SS | +258.8 | +18.9 |
+| shift | TT | +483.6 | +14.8 |
+| shift | FF | +590.2 | +6.2 |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the review table, the two Murphi
-models (`make model`), the RTL (frozen), the bench with its reference
-model, constraints for the four modes, the flow to GDS with scan, the
-three clock trees and hold repair at both corners, the ECO stage, the
-project's own checks and the hand-off views (`make handoff`, checked
-on r08's final database).
-
-CI (`.ci/run`) was run on clean clones of commits `7a33519` and
-`a45f98f` with an empty home and passed both times, in 24 and 20
-minutes, with `SIGNOFF_JOBS=4` while other runs shared the machine.
+Closed in r12, against r09: the route integrity failures (the ECO had
+written its database after an extraction, which drops the router's
+patches, runs/r10_route_integrity.rst), setup at SS (the posting unit's
+paths and margins derived from the measured estimate gaps, runs/r11),
+the RTL comparison (reserved DMA bits and constant bind fields as
+constants, no FSM recoding), and the hold-buffer count.
 
 Open, each in `signoff/pending` with its figure:
 
-- The ECO's detailed route leaves routing and deck violations, and 11
-  short M2 wires that do not reach the GDS. The route of the flow's own
-  stage (r08) had none, so the next run either routes the ECO's changes
-  through that stage or finds what the ECO session leaves out.
-- Setup at SS misses by 1.98 ps on 3 endpoints and slew by 2 pins,
-  after the ECO (-31.7 ps before it). A larger setup margin in the ECO
-  is the next step.
-- The comparison of the final netlist with the RTL fails on the 31
-  reserved DMA data bits, which synthesis makes constant while the RTL
-  keeps them in registers, and on the map cache and egress DMA queue
-  registers, which the comparison does not pair. The comparison with
-  the synthesized netlist passes, as do all bench runs on both
-  netlists.
+- Slew: 21 pins over 0.32 ns at SS, most on scan-enable and scan-out
+  nets. The ECO repairs them, but its route of the repair stops with
+  DRT-1231 where wires are kept, and a route of every wire lost 44 ps of
+  setup, so the release takes the flow's own route.
+- Utilisation 53.34% against the project's goal of 53.5%: the outline
+  is frozen, and the derived hold margin removed about 3,800 hold
+  buffers.
 - Mutants 29 and 96 survive: neither changes an output that the
   specification defines.
-- The placed cell count is about 26% above the planned 48,000 with
-  the wildcard list at its lowest accepted depth, and the design keeps
-  one fragment per cycle only while bursts of map-cache misses fit its
-  eight-entry completion queue (doc/specification.rst, section 5).
-- The core's configuration handshake needs the two resets to overlap
-  at power-up (doc/interface.rst, section 10), found by the four-state
-  run.
+- The design keeps one fragment per cycle only while no W consecutive
+  fragments hold more than ceil(W/2) + 4 map-cache misses
+  (doc/specification.rst, section 18.2).
+- Not done: the scan chains were not stitched again by clock-tree leaf.
+  The core's configuration handshake needs the two resets to overlap at
+  power-up (doc/interface.rst, section 10).
 
 The SRAMs are the kit's fakeram abstracts: their GDS cells are empty,
 and their timing and power views are typical only, so paths through
 them, the power and the drop are estimates.
+
+## Release 1.0
+
+RELEASE_SECTION
 
 ## Tools
 
