@@ -22,13 +22,12 @@ The last column names what covers each case: the bench runs of
 Murphi models of ``model/`` (``make model``, outside CI), the project's
 own checks in ``tests/cases/``, the sign-off checks and the run records
 in ``runs/``. Where the evidence is the sign-off of the final database,
-it is the release run (runs/r12_release_run.rst), which has not been
-made. Run r09 (``make signoff`` from a clean checkout of ``ee8391f``,
-runs/r09_release_run.rst) is the latest run of those checks. In r09
-the bench runs, ``gatesim``, ``crossings``, ``ir`` (1.44%), ``size``
-and the scan shift simulation passed. ``slack`` passed in shift mode
-and in every mode at hold, and failed at the slow corner in func,
-capture and bist by 1.98 ps on three endpoints. ``make bench`` at
+it is the release run r12 (runs/r12_release_run.rst). In r12 the bench
+runs, ``gatesim``, ``crossings``, ``ir`` (1.44%), ``size``, ``rtl``,
+``routing``, ``drc``, ``lvs`` and the scan shift simulation passed, and
+``slack`` passed in every mode and corner (setup +2.93 ps at SS, hold
++6.2 ps at FF). ``electrical`` stayed open on slew (21 pins at SS).
+Earlier figures quoted in the rows are from r09. ``make bench`` at
 commit ``4fbdcf4`` passed all twelve bench runs, with the figures
 quoted below. Where no test or run covers a case, its row says so.
 
