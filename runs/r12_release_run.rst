@@ -119,3 +119,16 @@ capture 49.7 mW and 1.18%, a BIST window 61.8 mW and 1.41%, all
 weighted by macro accesses). The ECO's route check (``make
 route-check-fault``) was not run on a database without patches at this
 size; it was seen to fail on ORFS's gcd only.
+
+Judged again and released
+-------------------------
+
+With the pending list of ``4f4a75f`` (r12's slew and utilisation rows
+and the project's own rows), ``signoff run signoff/tme.toml`` on the
+same build gave ``SIGNOFF OPEN tme (not signed off): 27 passed; open:
+electrical, goals``, the record check passing on the recorded figures.
+``make handoff-chains && make handoff`` then built and checked all 15
+hand-off views from the final database in 13 minutes at four threads,
+and the renewed chain description was committed. The release check is
+given below.
+

@@ -24,7 +24,8 @@ the run, as its record says, and the layout is that of commit
 drc, lvs and slack failed only on stale pending rows, the utilisation
 goal failed (53.34% against 53.5%), and slew stayed open (21 pins over
 0.32 ns at SS). With the pending list of commit `4f4a75f` the same
-build was judged again (figures below). Setup and hold now pass in
+build was judged again: `SIGNOFF OPEN tme (not signed off): 27 passed;
+open: electrical, goals`. Setup and hold now pass in
 every mode and corner, and the router, the deck, LVS and the RTL
 comparison are clean. The ECO stage is switched off (`TME_ECO = 0`),
 because its route of the repair does not yet complete. The release
@@ -116,7 +117,30 @@ them, the power and the drop are estimates.
 
 ## Release 1.0
 
-RELEASE_SECTION
+Release 1.0 is commit `e60cbe7`, whose layout run r12 built and
+judged; the commits after it change only the pending list, the
+records, the chain description renewed from r12 and the documents.
+Its figures are those above.
+
+| Step | Command | Result |
+|---|---|---|
+| Layout and sign-off | `make signoff SIGNOFF_RECORD=--record` | `SIGNOFF FAIL`, 22 passed, on r09's pending rows; runs/signoff.csv written |
+| Judged again with r12's pending list | `signoff run signoff/tme.toml` | `SIGNOFF OPEN`, 27 passed, open: electrical, goals |
+| Release bars | `signoff run signoff/tme.toml --release` | RELEASE_VERDICT |
+| Scan shift through all sixteen chains of the final netlist | `make scan-shift` (in `make signoff`) | pass; 16 chains of up to 479 flops, 990 shift cycles; the cut chain fails alone |
+| BIST on all twelve macros, planted fault | `gatesim` in `signoff run` | pass on the synthesized and the final netlist |
+| Hand-off views | `make handoff-chains && make handoff` | all 15 views checked, 13 minutes at four threads |
+
+CI (`.ci/run`) passed on a clean clone of commit `3ed0a5e` with an
+empty home in 26 minutes, with `SIGNOFF_JOBS=4` while the release run
+shared the machine. CI_LATER
+
+To repeat the release run:
+
+    git clone <repository> tme && cd tme
+    mkdir -p /var/cache/tme-build && ln -s /var/cache/tme-build build
+    make signoff
+
 
 ## Tools
 
