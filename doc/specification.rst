@@ -964,6 +964,9 @@ gaps measured so far are listed below.
    Setup, global route to routed   r11     +40.1 ps        +21.35 ps       19 ps
    Hold, global route to routed    r09     --              +11.4 ps        9 ps
    Hold, global route to routed    r11     +12.0 ps        +5.45 ps        7 ps
+   Setup, global route to routed   r12     +35.2 ps        +2.93 ps        32 ps
+   Hold, global route to routed    r12     +12.0 ps        +6.25 ps        6 ps
+   Setup, ECO, every wire again    r12     +32.9 ps        -11.45 ps       44 ps
    Setup, ECO repair to sign-off   r09     +22.1 ps        -1.98 ps        24 ps
    Hold, ECO repair to sign-off    r09     +13.1 ps        +11.3 ps        2 ps
    Slew, ECO repair to sign-off    r09     0.32 ns limit   0.3595 ns       12%
@@ -979,7 +982,10 @@ margins, routed at +21.35 ps of setup and +5.45 ps of hold. The ECO's margins ar
 Its slew and capacitance margin is 25%, twice the 12% by which a pin
 behind an ECO buffer ended above the limit. The ECO routes its changed
 nets after repair and does not repair again, so its margins must cover
-that route's wires.
+that route's wires. A route of every wire moved setup by 44 ps in r12,
+more than any margin the repair reached, which is why the ECO must keep
+the unchanged wires. Its route of the changed nets does not yet
+complete, so r12 takes the flow's own route.
 
 17. Cell budget
 ===============
