@@ -132,3 +132,13 @@ hand-off views from the final database in 13 minutes at four threads,
 and the renewed chain description was committed. The release check is
 given below.
 
+.. code-block:: text
+
+   signoff run signoff/tme.toml --release
+   FAIL  electrical   13 of 25 items passed
+   FAIL  goals        8 of 9 items passed
+   SIGNOFF FAIL tme (not signed off): 27 passed; failed: electrical, goals
+
+The release bars allow no open item, so the two pending rows fail
+there. Release 1.0 goes out from this database, not signed off, with
+both items in ``signoff/pending``.

@@ -126,14 +126,15 @@ Its figures are those above.
 |---|---|---|
 | Layout and sign-off | `make signoff SIGNOFF_RECORD=--record` | `SIGNOFF FAIL`, 22 passed, on r09's pending rows; runs/signoff.csv written |
 | Judged again with r12's pending list | `signoff run signoff/tme.toml` | `SIGNOFF OPEN`, 27 passed, open: electrical, goals |
-| Release bars | `signoff run signoff/tme.toml --release` | RELEASE_VERDICT |
+| Release bars | `signoff run signoff/tme.toml --release` | `SIGNOFF FAIL tme (not signed off): 27 passed; failed: electrical, goals`, since the release bars allow nothing open |
 | Scan shift through all sixteen chains of the final netlist | `make scan-shift` (in `make signoff`) | pass; 16 chains of up to 479 flops, 990 shift cycles; the cut chain fails alone |
 | BIST on all twelve macros, planted fault | `gatesim` in `signoff run` | pass on the synthesized and the final netlist |
 | Hand-off views | `make handoff-chains && make handoff` | all 15 views checked, 13 minutes at four threads |
 
-CI (`.ci/run`) passed on a clean clone of commit `3ed0a5e` with an
-empty home in 26 minutes, with `SIGNOFF_JOBS=4` while the release run
-shared the machine. CI_LATER
+CI (`.ci/run`) passed on clean clones of commits `3ed0a5e` and
+`b48297a` with an empty home, in 26 and 25 minutes, with
+`SIGNOFF_JOBS=4` while the release run shared the machine. The later
+commits change only documents, records and the chain description.
 
 To repeat the release run:
 
