@@ -48,13 +48,19 @@ export SYNTH_MEMORY_MAX_BITS  = 16384
 # floorplan.tcl sizes the core for TME_UTILIZATION from the synthesized area
 # and the scan swap. TME_PLACED_GROWTH allows for the clock tree and the hold
 # buffers on the macro inputs, so the placed block sits about 2 points lower.
-# Since RTL freeze the core is the r09 outline, TME_CORE_WIDTH by
-# TME_CORE_HEIGHT, and the computed size is only reported.
+# Since RTL freeze the core is fixed, TME_CORE_WIDTH by TME_CORE_HEIGHT,
+# and the computed size is only reported. r09's outline (229.392 by
+# 152.820 um) held 54.5% with 5,706 hold buffers; with the derived hold
+# margin r12 placed 53.34% there, so the core is 4,218 sites wide instead
+# of 4,248 (53.7% of r12's cells and macros, 1.4905:1). The height stays
+# at 566 rows: the bucket and template macros stand on a 2.16 um step
+# from the core's origin, and 563 rows left a 0.39 um M5 channel above
+# them that the grid could not fill (PDN-0179).
 export TME_UTILIZATION     = 54
 export TME_ASPECT          = 1.5
 export TME_PLACED_GROWTH   = 1.12
 export CORE_MARGIN         = 2.16
-export TME_CORE_WIDTH      = 229.392
+export TME_CORE_WIDTH      = 227.772
 export TME_CORE_HEIGHT     = 152.820
 
 export PRE_FLOORPLAN_TCL   = $(TME_ROOT)/flow/floorplan.tcl
@@ -89,6 +95,13 @@ export TME_CHAIN_FILE        = $(RESULTS_DIR)/scan_chains.txt
 export SETUP_SLACK_MARGIN  = 40
 export HOLD_SLACK_MARGIN   = 12
 export TNS_END_PERCENT     = 100
+
+# Slew repair aims 30% under the limit. In r12, 49 pins passed the
+# estimate after global routing and exceeded 0.32 ns after extraction,
+# by up to 1.41 times their estimate (u_complete's scan-enable tree and
+# its neighbours); 1 - 1/1.41 = 29%. Derivation: doc/specification.rst,
+# section 16.
+export SLEW_MARGIN         = 30
 
 # ----------------------------------------------------------------------
 # Routing

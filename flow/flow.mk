@@ -74,25 +74,44 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(TME_ROOT)/flow/r
 # Setup, slew and hold repair on the routed database, in a stage of its
 # own so that 5_3_fillcell.odb stays the flow's route. The flow's run
 # target returns the status of its log pipe, so the files are the
-# verdict. The router's checker then reads the saved database afresh.
+# verdict. The repair (eco.tcl) leaves the changed nets unrouted; each
+# route session (eco_route.tcl) either writes 5_4_eco.odb or stops on a
+# pin without access point (DRT-1231), whose pin is added to the list
+# for the next session, at most TME_ECO_ROUTE_SESSIONS sessions. The
+# router's checker then reads the saved database afresh.
+TME_ECO_ROUTE_SESSIONS ?= 6
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tme/$(FLOW_VARIANT)
+
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb \
-		$(addprefix $(TME_ROOT)/flow/,eco_extract.tcl eco.tcl eco_check.tcl route_check.tcl \
-		  route_check_box.tcl route.mk)
-	rm -f $@ $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_4_eco_start.spef \
-		$(FLOW_REPORTS)/5_5_eco_check.txt
+		$(addprefix $(TME_ROOT)/flow/,eco_extract.tcl eco.tcl eco_route.tcl eco_check.tcl \
+		  route_check.tcl route_check_box.tcl route.mk)
+	rm -f $@ $(FLOW_RESULTS)/5_4_eco*.sdc $(FLOW_RESULTS)/5_4_eco_start.spef \
+		$(FLOW_RESULTS)/5_4_eco_repaired.odb $(FLOW_RESULTS)/5_4_eco_changed_nets.txt \
+		$(FLOW_RESULTS)/5_4_eco_access_pins.txt $(FLOW_REPORTS)/5_5_eco_check.txt
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	test -s $(FLOW_RESULTS)/5_4_eco_start.spef
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(FLOW_RESULTS)/5_4_eco_repaired.odb && test -s $(FLOW_RESULTS)/5_4_eco_repaired.sdc
+	touch $(FLOW_RESULTS)/5_4_eco_access_pins.txt
+	for session in $$(seq 1 $(TME_ECO_ROUTE_SESSIONS)); do \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$session; \
+	  test -s $@ && break; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' \
+	    $(FLOW_LOGS)/5_4_eco_route_$$session.log | head -1); \
+	  test -n "$$pin" || { echo "eco route: session $$session ended without a database or DRT-1231"; exit 1; }; \
+	  if grep -qxF "$$pin" $(FLOW_RESULTS)/5_4_eco_access_pins.txt; then \
+	    echo "eco route: $$pin has no access point again"; exit 1; fi; \
+	  echo "$$pin" >> $(FLOW_RESULTS)/5_4_eco_access_pins.txt; \
+	done
 	test -s $@ && test -s $(FLOW_RESULTS)/5_4_eco.sdc
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_5_eco_check
 	grep -qx "markers 0" $(FLOW_REPORTS)/5_5_eco_check.txt || { rm -f $@; exit 1; }
 
-# The ECO's route does not yet complete: with the kept wires the router
-# stops on a pin without access (DRT-1231), and a route of every wire
-# lost 44 ps of the repair (r12). Until it does, TME_ECO = 0 takes the
-# flow's own route, which r12 extracted at +2.93 ps of setup and
-# +6.25 ps of hold, with 49 pins over the slew limit.
-TME_ECO ?= 0
+# r12 took the flow's own route (TME_ECO = 0): the ECO's route of the
+# time stopped on DRT-1231 with the kept wires, and a route of every
+# wire lost 44 ps of the repair. The ECO now routes the changed nets and,
+# session by session, each net whose pin lost its access.
+TME_ECO ?= 1
 
 ifeq ($(TME_ECO),1)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb

@@ -77,6 +77,17 @@ proc new_cell {master name near} {
     return $inst
 }
 
+# Inside the core, at the point nearest a port
+proc port_point {bterm} {
+    set box  [$bterm getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+    list $x $y
+}
+
 # ----------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------
@@ -222,7 +233,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } else {
         drop_driver $out_net
     }
+    # The buffer stands at the port, so that the long wire from the last
+    # flop is an inner net, which repair_design buffers. Placed at the
+    # flop (r12), it drove up to 250 um to the port: 0.362 ns at
+    # scan_out_buf_13/Y, over the 0.32 ns limit.
     set out_buf [new_cell $buffer_master "scan_out_buf_$chain" $last]
+    $out_buf setLocation {*}[port_point $out_port]
     [$out_buf findITerm A] connect $source
     [$out_buf findITerm Y] connect $out_net
 
