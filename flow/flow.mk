@@ -107,11 +107,15 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb \
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_5_eco_check
 	grep -qx "markers 0" $(FLOW_REPORTS)/5_5_eco_check.txt || { rm -f $@; exit 1; }
 
-# r12 took the flow's own route (TME_ECO = 0): the ECO's route of the
-# time stopped on DRT-1231 with the kept wires, and a route of every
-# wire lost 44 ps of the repair. The ECO now routes the changed nets and,
-# session by session, each net whose pin lost its access.
-TME_ECO ?= 1
+# The ECO's route does not complete in time: on r12's routed database
+# (flow scripts of commit 883d63d), the first route session of the 204
+# changed nets ran its first two passes over the whole block in 28
+# minutes (2,516, then 1,255 violations) and stopped on DRT-1231 at
+# u_ingress.s1_desc[107]/D, a net that the repair had not touched; each
+# further session would cost as much again. A route of every wire lost
+# 44 ps of the repair (r12). So TME_ECO = 0 takes the flow's own route,
+# which the global route's margins (config.mk) must bring to sign-off.
+TME_ECO ?= 0
 
 ifeq ($(TME_ECO),1)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
