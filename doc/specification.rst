@@ -970,6 +970,7 @@ gaps measured so far are listed below.
    Setup, ECO repair to sign-off   r09     +22.1 ps        -1.98 ps        24 ps
    Hold, ECO repair to sign-off    r09     +13.1 ps        +11.3 ps        2 ps
    Slew, ECO repair to sign-off    r09     0.32 ns limit   0.3595 ns       12%
+   Slew, global route to routed    r12     0.2318 ns       0.3270 ns       1.41x
    ==============================  ======  ==============  ==============  ======
 
 The r09 hold gap was read from that run's logs, which were not kept,
@@ -978,14 +979,36 @@ setup margin of 40 ps, the largest gap, so that detailed routing starts
 at positive slack and the ECO only cleans up. Its hold margin is 12 ps,
 the 9 ps gap with 3 ps for the spread between runs, on top of the 8 ps
 hold uncertainty of the constraints. r11, the first run with these
-margins, routed at +21.35 ps of setup and +5.45 ps of hold. The ECO's margins are 30 ps for setup and 5 ps for hold.
-Its slew and capacitance margin is 25%, twice the 12% by which a pin
-behind an ECO buffer ended above the limit. The ECO routes its changed
-nets after repair and does not repair again, so its margins must cover
-that route's wires. A route of every wire moved setup by 44 ps in r12,
-more than any margin the repair reached, which is why the ECO must keep
-the unchanged wires. Its route of the changed nets does not yet
-complete, so r12 takes the flow's own route.
+margins, routed at +21.35 ps of setup and +5.45 ps of hold.
+
+The slew limit is 0.32 ns. In r12 the repair after global route left
+two pins over it by its own estimate, the scan-out buffers of chains 13
+and 14, which drove up to 250 um of wire from the last flop of the
+chain to the port. The repair found three such pins, inserted two
+buffers, and the report after global route still listed both (the
+cause inside repair_design was not traced). Those buffers now stand at
+their ports, so that the long wire is an inner net. The other 47 pins that r12 read over the limit after
+extraction had passed the estimate, by up to 1.41 times (pin
+``_93758_/A2``: 0.2318 ns estimated, 0.3270 ns extracted, in the
+scan-enable tree of the completion unit and its neighbours). The slew
+margin of every repair_design (SLEW_MARGIN) is therefore 30%, as
+1 - 1/1.41 = 29%; at global route it is a target of 0.224 ns, which
+800 pins of r12 exceeded by the estimate.
+
+The ECO's margins are 30 ps for setup and 5 ps for hold, and 25% for
+slew and capacitance, twice the 12% by which a pin behind an ECO buffer
+ended above the limit (r09). The ECO routes its changed nets after
+repair and does not repair again, so its margins must cover that
+route's wires. A route of every wire moved setup by 44 ps in r12, more
+than any margin the repair reached, so the ECO keeps the unchanged
+wires. Its route of the 204 changed nets on r12's database ran two
+passes over the whole block in 28 minutes (2,516, then 1,255
+violations) and stopped on a pin without access point on a net that
+the repair had not touched (DRT-1231, ``u_ingress.s1_desc[107]/D``).
+The flow can add each such net and route again (flow/eco_route.tcl),
+but each attempt costs as much again, so the sign-off route is the
+flow's own, and the global route's margins must carry it
+(TME_ECO = 0 in flow/flow.mk).
 
 17. Cell budget
 ===============

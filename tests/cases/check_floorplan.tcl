@@ -208,10 +208,13 @@ verdict [expr {!$crowded}] "no row within the macro halo ($crowded)"
 
 source $::env(TME_ROOT)/flow/scan_clock.tcl
 
-# The next scan input, lockup latch or scan_out port behind a net
+# The next scan input, lockup latch or scan_out port behind a net. The
+# wire from a chain's last flop to the scan_out buffer at its port gets
+# repeaters from repair_design (seven buffers on chain 13 in r13), so a
+# link may pass up to 16 buffers.
 proc next_link {net} {
     set front [list $net]
-    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
         set buffers {}
         foreach net $front {
             foreach bterm [$net getBTerms] {
