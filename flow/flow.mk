@@ -150,7 +150,7 @@ cts-report: $(FLOW_RESULTS)/4_cts.odb
 		REPORT_DB=$(FLOW_RESULTS)/4_cts.odb
 
 # The ECO's route check must find the patches that extraction drops
-route-check-fault: $(FLOW_RESULTS)/5_4_eco.odb
+route-check-fault: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/tests/cases/route_check_fault.tcl \
 		RUN_LOG_NAME_STEM=route_check_fault
 	grep -q "route_check_fault: .* markers confirmed, as expected" \

@@ -3,11 +3,12 @@
 # ======================================================================
 
 # Extraction drops the router's patches, so the check must then find
-# markers; the run fails when it finds none.
+# markers; the run fails when it finds none. It reads the routed
+# database that goes to the final stage, with or without the ECO.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TME_ROOT)/flow/route_check.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+load_design 5_route.odb 5_route.sdc
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set database $::env(RESULTS_DIR)/route_check_fault.odb
