@@ -104,8 +104,11 @@ run of r12 is listed in runs/r12_release_run.rst.
 3. Outline and pins
 ===================
 
-The die is 233.712 by 157.140 um (36,726 um2, run r09), a 3:2
-rectangle, with the core 2.16 um inside each edge. The pins are placed
+The die is 232.092 by 157.140 um (36,471 um2, runs r13 and r14), a
+3:2 rectangle (the core 227.772 by 152.820 um, 1.4905:1), with the core
+2.16 um inside each edge. r09 to r12 had a die 1.62 um wider; the core
+lost 30 sites of width in r13 for the 54% utilisation of the
+requirements. The pins are placed
 by side according to the data flow, spread evenly over a span of each
 edge on the routing tracks. They are listed below with the spans that
 the pin script gives on this outline, measured along the edge from the
@@ -117,9 +120,9 @@ south-west corner.
    Side   Ports                                                         Pins  Layer  Span (um)
    =====  ============================================================  ====  =====  ==============
    West   ``desc_*``                                                    130   M4     4.7 to 152.4
-   North  ``post_*``                                                    130   M5     6.6 to 118.6
+   North  ``post_*``                                                    130   M5     6.6 to 117.8
    East   ``cpl_*`` (lower part), ``dma_*`` (upper part)                196   M4     4.6 to 152.6
-   South  ``ring_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,   60    M5     6.9 to 117.4
+   South  ``ring_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,   60    M5     6.9 to 116.6
           ``scan_*``, then ``clk`` and ``rst_n`` at the centre
    =====  ============================================================  ====  =====  ==============
 

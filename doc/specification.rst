@@ -971,6 +971,8 @@ gaps measured so far are listed below.
    Hold, ECO repair to sign-off    r09     +13.1 ps        +11.3 ps        2 ps
    Slew, ECO repair to sign-off    r09     0.32 ns limit   0.3595 ns       12%
    Slew, global route to routed    r12     0.2318 ns       0.3270 ns       1.41x
+   Setup, global route to routed   r13     +40.1 ps        +15.9 ps        24 ps
+   Hold, global route to routed    r13     +12.0 ps        +3.3 ps         9 ps
    ==============================  ======  ==============  ==============  ======
 
 The r09 hold gap was read from that run's logs, which were not kept,
@@ -993,7 +995,10 @@ extraction had passed the estimate, by up to 1.41 times (pin
 scan-enable tree of the completion unit and its neighbours). The slew
 margin of every repair_design (SLEW_MARGIN) is therefore 30%, as
 1 - 1/1.41 = 29%; at global route it is a target of 0.224 ns, which
-800 pins of r12 exceeded by the estimate.
+800 pins of r12 exceeded by the estimate. In r13, the first run with
+this margin, the repairs of placement and global route inserted 215
+buffers for slew (15 in r12), and sign-off read no pin over the limit
+in any mode or corner.
 
 The ECO's margins are 30 ps for setup and 5 ps for hold, and 25% for
 slew and capacitance, twice the 12% by which a pin behind an ECO buffer
@@ -1002,7 +1007,7 @@ repair and does not repair again, so its margins must cover that
 route's wires. A route of every wire moved setup by 44 ps in r12, more
 than any margin the repair reached, so the ECO keeps the unchanged
 wires. Its route of the 204 changed nets on r12's database ran two
-passes over the whole block in 28 minutes (2,516, then 1,255
+passes over the whole block in 28 minutes (2,516, then 927
 violations) and stopped on a pin without access point on a net that
 the repair had not touched (DRT-1231, ``u_ingress.s1_desc[107]/D``).
 The flow can add each such net and route again (flow/eco_route.tcl),
@@ -1130,7 +1135,10 @@ The clock trees add about 1,800 buffers and dummy loads in both runs.
 The difference lies in the hold repair, whose margin fell from 20 to
 12 ps (section 16.1). An earlier placement of the r09 RTL with older
 settings (r04) gave 53,204 cells. r12's final count of 56,325 cells is 8,325 above
-the plan.
+the plan. In r13 the 30% slew margin (section 16.1) added 215 buffers
+in the repairs of placement and global route, and hold repair inserted
+1,768 after the tree and 104 at global route; the sign-off command
+counts 56,470 placed cells there, against 56,313 in r12.
 
 18. Throughput and latency
 ==========================

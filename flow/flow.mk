@@ -110,7 +110,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb \
 # The ECO's route does not complete in time: on r12's routed database
 # (flow scripts of commit 883d63d), the first route session of the 204
 # changed nets ran its first two passes over the whole block in 28
-# minutes (2,516, then 1,255 violations) and stopped on DRT-1231 at
+# minutes (2,516, then 927 violations) and stopped on DRT-1231 at
 # u_ingress.s1_desc[107]/D, a net that the repair had not touched; each
 # further session would cost as much again. A route of every wire lost
 # 44 ps of the repair (r12). So TME_ECO = 0 takes the flow's own route,

@@ -29,10 +29,11 @@ derate. A dash means the stage did not produce the figure.
    r10  4fbdcf4  r09 route   --        --          --         --        --      --          --
    r11  (tree)   ECO route   +21.35    0           +5.45      0         --      --          62,120
    r12  e60cbe7  GDS         +2.9      0           +6.2       0         0       18,531      56,313
+   r13  2601a14  GDS         +15.9     0           +3.8       0         0       18,558      56,470
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
-Area is the design area of the flow's report, macros included (for r08
-and r09, the cell and macro area of the sign-off command). Cells
+Area is the design area of the flow's report, macros included (from
+r08 on, the cell and macro area of the sign-off command). Cells
 are synthesized cells at synthesis and placed instances without taps
 at placement, except r03, whose count includes taps. Hold is the worst
 hold slack at the fast corner. Overflow is the global router's total
@@ -58,6 +59,9 @@ Records:
   route, and the ECO's route of only its changed nets, stopped
 * r12_release_run.rst: the release run, three ECO routes that failed,
   and sign-off of the flow's own route
+* r13_slew_and_outline.rst: slew at its cause, the 54% outline, the
+  ECO's route session measured on r12, and every check of the command
+  passing
 
 signoff.csv holds the main figures of r12, written by its
 ``--record`` run; the record check holds later runs to them.
