@@ -22,11 +22,13 @@ The last column names what covers each case: the bench runs of
 Murphi models of ``model/`` (``make model``, outside CI), the project's
 own checks in ``tests/cases/``, the sign-off checks and the run records
 in ``runs/``. Where the evidence is the sign-off of the final database,
-it is the release run r12 (runs/r12_release_run.rst). In r12 the bench
-runs, ``gatesim``, ``crossings``, ``ir`` (1.44%), ``size``, ``rtl``,
-``routing``, ``drc``, ``lvs`` and the scan shift simulation passed, and
-``slack`` passed in every mode and corner (setup +2.93 ps at SS, hold
-+6.2 ps at FF). ``electrical`` stayed open on slew (21 pins at SS).
+it is the release run r14 (runs/r14_release_run.rst), which gave
+``SIGNOFF PASS`` with every check of the command: among them the bench
+runs, ``gatesim``, ``crossings``, ``ir`` (1.57%), ``size``, ``rtl``,
+``routing``, ``drc``, ``lvs``, ``electrical`` (no pin over the slew
+limit) and ``slack`` in every mode and corner (setup +15.9 ps at SS,
+hold +3.3 ps at TT); the scan shift simulation through all sixteen
+chains passed on its final netlist.
 Earlier figures quoted in the rows are from r09. ``make bench`` at
 commit ``4fbdcf4`` passed all twelve bench runs, with the figures
 quoted below. Where no test or run covers a case, its row says so.
@@ -78,8 +80,8 @@ The findings are listed below.
        with ``ce_in`` low.
      - All twelve bench runs on the RTL with the project's models,
        ``bist`` and ``bist_fault`` (March C- on the counter banks),
-       sign-off ``gatesim`` on both netlists (r09), release run
-       (runs/r12_release_run.rst)
+       sign-off ``gatesim`` on both netlists (r09), release run r14
+       (runs/r14_release_run.rst)
    * - R4
      - A bind whose own partition had one fragment wrote that count as
        zero and set no bit. The pointer never passed the partition and
@@ -140,8 +142,8 @@ The findings are listed below.
        synchronized input while in reset.
      - ``resets`` (TAP reset after a finished run with the request high,
        ring reset and core reset each with a CONTROL write in flight),
-       sign-off ``crossings`` (r09), release run
-       (runs/r12_release_run.rst)
+       sign-off ``crossings`` (r09), release run r14
+       (runs/r14_release_run.rst)
    * - R10
      - The template read and the 8 by 11 bit multiply in one cycle came
        to 950 to 1,150 ps against 1,058 ps.
@@ -150,7 +152,7 @@ The findings are listed below.
        cycle 3 and added in cycle 4. ``dma_valid`` stays in cycle 5.
      - ``latency`` (``dma_latency_cycles`` 5), sign-off ``slack`` at the
        slow corner, whose three failing endpoints in r09 lie outside
-       these paths, release run (runs/r12_release_run.rst)
+       these paths, release run r14 (runs/r14_release_run.rst)
    * - R11
      - About 28 mW over 32,600 um2 with each bump as a point source
        came to about 2.7% overall and 3.2% over the bank cluster,
@@ -161,8 +163,8 @@ The findings are listed below.
        analysed with the macro power before placement.
      - No early IR run of the grid was made, and no script or record
        of one exists. Sign-off ``ir`` at the slow corner failed in r08
-       (3.34%) and passed in r09 (1.44%), release run
-       (runs/r12_release_run.rst)
+       (3.34%) and passed in r09 (1.44%), release run r14
+       (runs/r14_release_run.rst)
    * - R12
      - A BIST start during traffic, or an abort after the second
        element, left the macros out of step with the flops.
@@ -178,8 +180,8 @@ The findings are listed below.
        timed its paths to the collar muxes.
      - minor
      - The BIST select is left free in bist mode.
-     - Sign-off ``slack`` in bist mode (r09), release run
-       (runs/r12_release_run.rst). No report in ``runs/`` shows the
+     - Sign-off ``slack`` in bist mode (r09), release run r14
+       (runs/r14_release_run.rst). No report in ``runs/`` shows the
        collar paths themselves
    * - R14
      - With ``dma_ready`` low for ten cycles and ``cpl_ready`` high, a
@@ -203,8 +205,9 @@ The findings are listed below.
      - Cell counts in runs/r01_first_synthesis.rst (synthesis),
        runs/r04_placed_timing.rst (placement) and
        runs/r09_release_run.rst (routed), sign-off ``size`` (r09),
-       release run (runs/r12_release_run.rst). The planned 48,000
-       placed cells are missed (``cell_count`` in ``signoff/pending``)
+       release run r14 (runs/r14_release_run.rst). The planned 48,000
+       placed cells are missed; the planned size is corrected in the
+       specification, section 17
    * - R16
      - Two completions in succession for a template that was not
        cached, or a completion close behind its bind on a reused handle.
@@ -225,7 +228,7 @@ The findings are listed below.
      - Sign-off ``slack`` in shift mode at hold (r09), the scan shift
        simulation through all sixteen chains on the final netlist
        (``make scan-shift``, tests/cases/scan_shift_tb.sv, r09), release
-       run (runs/r12_release_run.rst)
+       run r14 (runs/r14_release_run.rst)
    * - R18
      - The asynchronous assertion of ``rst_n`` reached synchronous
        flops and the ready outputs without any timing check.
@@ -236,7 +239,7 @@ The findings are listed below.
      - ``resets`` (core reset in mid-traffic with accesses held through
        it), sign-off ``crossings`` (r09), the four-state run
        (``make four-state``, tests/cases/four_state_tb.sv, r09), release
-       run (runs/r12_release_run.rst)
+       run r14 (runs/r14_release_run.rst)
    * - R19
      - Descriptors in flight when a BIST run started read the macros
        after the collars had switched, and their DMA writes went to

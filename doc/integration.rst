@@ -17,8 +17,8 @@ registers is given in the Meizhou-TME interface specification. The
 design, floorplan and clocking are given in the Meizhou-TME
 specification.
 
-Every figure names the run that produced it. The release run is r12
-(runs/r12_release_run.rst).
+Every figure names the run that produced it. The release run is r14
+(runs/r14_release_run.rst), which built the same layout as r13.
 
 2. Hand-off views
 =================
@@ -99,7 +99,7 @@ The chain description and the TAP map are also kept in the repository
 (``handoff/``). ``make handoff`` fails when the committed chain
 description differs from the final database, and ``make
 handoff-chains`` renews it from a new run. The hand-off of the release
-run of r12 is listed in runs/r12_release_run.rst.
+run r14 is listed in runs/r14_release_run.rst.
 
 3. Outline and pins
 ===================
@@ -156,7 +156,8 @@ or generated clock.
 
 The insertion delay of each tree is given by the timing models. In run
 r09 the ``clk`` tree had a latency of 282.5 ps and a skew of 58.7 ps at
-SS, and in r12 (the release run) 278.4 ps and 59.0 ps. The port budgets
+SS, in r12 278.4 ps and 59.0 ps, and in r14 (the release run)
+281.1 ps and 61.3 ps. The port budgets
 are external delays counted from the mean arrival of the clock at the
 port registers, so the chip aligns its own registers with the model's
 clock tree path. The budgets that the chip must meet are listed below.
@@ -273,8 +274,11 @@ and ``ring_rst_n`` directly. A scan session follows the steps below.
 7. Leave by a TAP reset, which clears test mode.
 
 The sixteen chains have their own ``scan_in`` and ``scan_out`` ports.
-In run r09 they held 478 to 479 flops each and two lockup latches in
-all. Every scan flop has only an inverting output, so the chain
+In run r14 they hold 478 to 479 flops each (7,651 in all) and two
+lockup latches, both in chain 4, where it passes the ``ring_clk``
+flops. Each ``scan_out`` is driven by a buffer at
+its port, with the repeaters that the repair put on the wire from the
+chain's last flop. Every scan flop has only an inverting output, so the chain
 description gives the inversion parity of every cell and chain. In
 functional operation ``scan_en`` must be low.
 
@@ -318,12 +322,15 @@ the kit's abstract views, so these figures are estimates.
    Memory BIST (run r09)               61.17 mW    97.1 mA      121.4 mA
    Fragment workload (run r12)         62.33 mW    98.9 mA      123.7 mA
    Memory BIST (run r12)               61.06 mW    96.9 mA      121.1 mA
+   Fragment workload (run r14)         62.36 mW    99.0 mA      123.7 mA
+   Memory BIST (run r14)               61.12 mW    97.0 mA      121.3 mA
    ==================================  ==========  ===========  ========================
 
 The current is the power divided by the supply. The workload was the
 heavier load in r09, so the drop is judged at its power. Its static
 drop was 1.44% (9.1 mV) in r09, against the block's share of 2.4% at
-the load. In r12 the worse rail dropped 1.44% (9.1 mV) at the workload.
+the load. In r12 the worse rail dropped 1.44% (9.1 mV) at the workload,
+and in r14, on the core 30 sites narrower, 1.57% (9.9 mV).
 
 9.2 Bumps and feed points
 -------------------------
@@ -350,7 +357,9 @@ the coordinates of their centres from the die's south-west corner.
 
 The average current per bump at the r09 workload is 12.4 mA for VDD
 and 14.1 mA for VSS, and 15.4 and 17.7 mA at 1.25 times. The current of
-each bump in r12 is the same to 0.1 mA. Each instance must be
+each bump in r12 and in r14 (99.0 mA over eight and over seven bumps)
+is the same to 0.1 mA. The bump grid and the feed points are the same
+on r14's outline (``make bumps``). Each instance must be
 placed with its pads on the chip's bump grid. ``make bumps`` prints the
 feed points for the sign-off configuration from the floorplan.
 
@@ -402,14 +411,15 @@ macro's ``ce_in`` is high. They are listed below.
    ========================  ========  ========  ==============  ========
 
 With each macro's figure weighted by these rates, the workload run
-draws 50.40 mW and the BIST run 47.41 mW in r12, so the workload run remains
+draws 50.43 mW and the BIST run 47.47 mW in r14 (50.40 and 47.41 mW in
+r12), so the workload run remains
 the heavier of the two. Both are averages over the whole run, with
 reset, traffic, TAP access and idle cycles included (2.46 us and
 22.2 us). Inside its March sequences the BIST accesses every macro in
 every cycle. Over 400 such cycles (the BIST window of
-``make test-power``) the block draws 61.85 mW with a drop of 1.41% (r12),
+``make test-power``) the block draws 61.89 mW with a drop of 1.45% (r14),
 which is more than either run draws when weighted, but less than the
-drop of 1.44% computed for the workload with every macro at its full
+drop of 1.57% computed for the workload with every macro at its full
 figure.
 
 10.2 Scan test loads
@@ -428,7 +438,7 @@ grid and the bump feed points of the sign-off configuration, with the
 platform's layer resistances. Each macro adds its figure
 times its accesses in the window. The results are given below with the
 two power runs of the sign-off command. All figures come from the
-final database of r12.
+final database of r14; r12's are given where they differ.
 
 .. table:: Test loads against the mission loads (SS, 0.63 V)
 
@@ -436,11 +446,12 @@ final database of r12.
    Load            Clock     Window    Power     Weighted   Drop,
                                        (flat)    power      weighted
    ==============  ========  ========  ========  =========  ========
-   BIST run        850 MHz   22.2 us   61.06 mW  47.41 mW   1.12%
-   Workload run    850 MHz   2.46 us   62.33 mW  50.40 mW   1.28%
-   BIST window     850 MHz   470 ns    61.85 mW  61.85 mW   1.41%
-   Scan shift      100 MHz   1.0 us    27.36 mW  10.01 mW   0.21%
-   Scan capture    850 MHz   2.35 ns   65.73 mW  49.73 mW   1.18%
+   BIST run        850 MHz   22.2 us   61.12 mW  47.47 mW   1.34%
+   Workload run    850 MHz   2.46 us   62.36 mW  50.43 mW   1.48%
+   BIST window     850 MHz   470 ns    61.89 mW  61.89 mW   1.45%
+   Scan shift      100 MHz   1.0 us    27.39 mW  10.17 mW   0.24%
+   Scan capture    850 MHz   2.35 ns   64.54 mW  60.54 mW   1.61%
+   (r12) capture   850 MHz   2.35 ns   65.73 mW  49.73 mW   1.18%
    ==============  ========  ========  ========  =========  ========
 
 Flat power adds every macro's whole figure, as the sign-off command
@@ -448,37 +459,48 @@ does. Weighted power adds it in proportion to the accesses. The drop is
 the worse of VDD and VSS at the weighted power. The limit at the load
 is 2.4%.
 
-Neither scan load is heavier than the mission loads. Shift with random
-fill at 100 MHz draws 10.01 mW, of which about 2.4 mW is leakage. The rest
-scales with the shift clock and would reach the BIST window's load
-only near 766 MHz, so the tester may shift at the specification's
-100 MHz with random fill and needs no low-power fill. The launch and
-capture pulses draw 49.73 mW at a drop of 1.18%, below the BIST window
-and the workload run. The tester must keep to one launch and one
-capture pulse at 850 MHz after each load (launch on capture), with
-random fill or a fill that toggles fewer flops. A burst of at-speed
-pulses longer than two cycles was not measured.
+Scan shift is far below the mission loads. Shift with random fill at
+100 MHz draws 10.17 mW, of which about 2.4 mW is leakage. The rest
+scales with the shift clock and would reach the heaviest mission load
+only near 752 MHz, so the tester may shift at the specification's
+100 MHz with random fill and needs no low-power fill.
+
+The launch and capture pulses are the heaviest load for the drop in
+r14: 60.54 mW weighted with a drop of 1.61%, against 1.48% for the
+workload run weighted and 1.57% as the sign-off command counts it. The
+drop stays inside the block's share of 2.4% at the load. In r12 the
+same window drew 49.73 mW (1.18%). The fill and the window are the
+same in both runs; the chains, stitched again after r13's placement,
+hold other flops in other places, so the one random pattern loads a
+different set of values. A single pattern therefore gives no bound:
+the capture load varied by 11 mW between two layouts. The tester must
+keep to one launch and one capture pulse at 850 MHz after each load
+(launch on capture) and to the specification's 100 MHz shift. Where
+the chip's drop budget cannot take 1.6% for the block during capture,
+a fill that toggles fewer flops (repeated or zero fill) is needed; its
+load was not measured. A burst of at-speed pulses longer than two
+cycles was not measured either.
 
 11. Known limits
 ================
 
-The block is not signed off. The limits known at hand-off are listed
-below with their figures and the runs that gave them.
+The block is signed off by run r14 (``SIGNOFF PASS``, runs/r14_release_run.rst).
+The limits known at hand-off are listed below with their figures and
+the runs that gave them.
 
 .. table:: Known limits
 
    ================================  ==============================================  ==================
    Limit                             Figure                                          Run
    ================================  ==============================================  ==================
-   Setup at SS in func, capture      +2.93 ps, met with little margin                r12
-   and bist
-   Slew                              21 pins over 0.32 ns at SS (worst 0.3624 ns),   r12
-                                     4 at TT, 47 at FF, on scan-out and
-                                     scan-enable nets
-   Utilization                       53.34%, below the goal of 53.5%                 r12
+   Setup at SS in func, capture      +15.9 ps, through the typical-only SRAM views   r14
+   and bist                          (``u_counter3`` to ``u_counter2``)
+   Hold                              +3.3 ps at TT, on a scan input                  r14
+   Scan capture drop                 1.61% with random fill, above the workload's    r14, ``make
+                                     1.48% (section 10.2)                            test-power``
    Throughput with bursts of         1.318 cycles per fragment with 32 misses in a   bench ``workload``
    map-cache misses                  row, against 1.0
-   Placed cells                      56,313, against about 48,000 planned            r12
+   Placed cells                      56,470, against about 48,000 planned            r14
    Power-up order                    ``rst_n`` released before the ring reset has    four-state run
                                      acted leaves the configuration unknown
    SRAM views                        Typical timing and power only, empty GDS        every run

@@ -827,6 +827,51 @@ side are counted below.
 The densest edge, the east, has one pin every 0.75 um, which is about
 15 tracks of the 48 nm M4 pitch.
 
+14.1 As laid out
+----------------
+
+The release run r14 laid the block out as below (``make picture`` and
+``make picture-routed``, drawn from run r13's databases, which r14
+built again unchanged; runs/r14_release_run.rst).
+
+.. figure:: images/tme_placed.png
+   :width: 100%
+
+   Placed design coloured by unit, macros labelled, fillers left out.
+
+.. figure:: images/tme_routed.png
+   :width: 100%
+
+   Routed design with the three clock trees.
+
+.. table:: Outline and clocking as laid out (r14)
+
+   ==============================  ============================================
+   Item                            As laid out
+   ==============================  ============================================
+   Die                             232.092 x 157.140 um (36,471 um2)
+   Core                            227.772 x 152.820 um, 1.4905:1, 2.16 um in
+   Utilisation                     53.80% of the core (cells and macros)
+   Macros                          as planned: bucket pair north-west, bank
+                                   cluster south-east, template pair north
+                                   of the cluster, all in facing pairs
+   Placed cells                    56,470 (section 17)
+   ``clk`` tree, SS                latency 281.1 ps, skew 61.3 ps
+   ``ring_clk``, ``tck`` trees     latency 69.8 ps and 106.9 ps at SS
+   Scan                            16 chains of 478 to 479 flops, 2 lockups
+   ==============================  ============================================
+
+The core was sized at RTL freeze for 54% and frozen with r09's
+outline. After the hold margin was derived (section 16.1) about 3,800
+fewer hold buffers were placed, and r13 made the core 30 sites
+narrower, at the same 566 rows, to stay at 54%. In the placed picture
+the posting unit lies on the west, below and between the bucket pair,
+with the bind logic around the buckets; the arrival logic surrounds
+the arrival banks and the top of the cluster; the egress queues stand
+on the east edge and in the north-east; the completion unit lies south
+of the centre, west of the cluster, with the BIST and TAP logic just
+north of it and the ring node in the south-west.
+
 15. Power grid and IR drop
 ==========================
 

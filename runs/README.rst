@@ -30,6 +30,7 @@ derate. A dash means the stage did not produce the figure.
    r11  (tree)   ECO route   +21.35    0           +5.45      0         --      --          62,120
    r12  e60cbe7  GDS         +2.9      0           +6.2       0         0       18,531      56,313
    r13  2601a14  GDS         +15.9     0           +3.8       0         0       18,558      56,470
+   r14  a5dff86  GDS         +15.9     0           +3.8       0         0       18,558      56,470
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (from
@@ -62,8 +63,10 @@ Records:
 * r13_slew_and_outline.rst: slew at its cause, the 54% outline, the
   ECO's route session measured on r12, and every check of the command
   passing
+* r14_release_run.rst: the release run, make signoff from a clean
+  checkout of ``a5dff86``, the same layout as r13
 
-signoff.csv holds the main figures of r12, written by its
+signoff.csv holds the main figures of r14, written by its
 ``--record`` run; the record check holds later runs to them.
 
 The RTL was frozen at commit ``c2c68e2`` from r08 on. After it, an RTL

@@ -127,5 +127,12 @@ Sign-off
 
 Every check of the command passed; the run failed only because the
 pending list of its commit still named the two items that it closed.
-Commit ``a5dff86`` removed both rows, and the clean-checkout run r14
-(runs/r14_release_run.rst) judges that commit.
+Commit ``a5dff86`` removed both rows. r13's build, judged again at that
+commit, gave ``SIGNOFF PASS tme: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. The clean-checkout run r14
+(runs/r14_release_run.rst) built the same layout and passed too. r13's
+own checks all passed (scan shift through all sixteen chains, four-state,
+SLVT share, power pair, test power, each with its fault run), and
+``make route-check-fault`` on its routed database confirmed 526,319
+markers after extraction, the first run of that check at full size
+(8 minutes at four threads).

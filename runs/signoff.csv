@@ -8,16 +8,16 @@ tme,bench_cycles_per_fragment_one_bank,1.992
 tme,bench_dma_latency_cycles,5
 tme,bench_stream_end_ns,1556.2
 tme,bench_stream_start_ns,668.3
-tme,cell_area_um2,7633.87
-tme,core_area_um2,35055.7
-tme,die_area_um2,36725.5
+tme,cell_area_um2,7661.13
+tme,core_area_um2,34808.1
+tme,die_area_um2,36470.9
 tme,excepted_endpoints,15256
 tme,exceptions,19
-tme,hold_slack_ns,0.006248
+tme,hold_slack_ns,0.003295
 tme,max_delays_ns,1.176
 tme,period_ns,1.176
-tme,power_mw,62.3287
-tme,setup_slack_ns,0.002925
+tme,power_mw,62.3588
+tme,setup_slack_ns,0.0159
 tme,synth_cells,54241
 tme,timed_endpoints,69324
-tme,wire_length_um,450388
+tme,wire_length_um,453275
