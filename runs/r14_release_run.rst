@@ -129,4 +129,15 @@ description and documents were not yet committed. The
 committed chain description (``handoff/tme_scan_chains.txt``) was
 renewed from r13's final database by ``make handoff-chains``, and the
 hand-off held it equal to a new trace of r14's. ``make handoff-fault``
-was not run again on r14; its faults were seen to fail on r12.
+on the same views (07:51 to 07:56) ended with ``handoff-fault: every
+planted fault and every empty folder failed its check``.
+
+CI of the release commit
+------------------------
+
+``.ci/run`` on a clean clone of ``0335e08`` (tag ``v1.0``), with an
+empty home and ``SIGNOFF_JOBS=8``, from 07:45 to 08:01:
+
+.. code-block:: text
+
+   ci: 6 passed, 0 failed
