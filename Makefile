@@ -18,6 +18,7 @@ include tests/cases/scan_shift.mk
 include tests/cases/own_checks.mk
 include tests/cases/test_power.mk
 include flow/handoff.mk
+include flow/eco_patch.mk
 include flow/cells_by_unit.mk
 
 # ----------------------------------------------------------------------

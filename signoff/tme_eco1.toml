@@ -1,0 +1,51 @@
+# ------------------------------------------------------------------
+# tme.toml    Meizhou-TME sign-off configuration
+# ------------------------------------------------------------------
+
+include = ["signoff/tme.limits.toml", "signoff/implementation.toml"]
+design  = "$eco_design"
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ------------------------------------------------------------------
+# Stage of the database that layout checks read
+# ------------------------------------------------------------------
+# CI reads the placed database with -D stage=3_place.
+
+[vars]
+eco_design = "build/eco/design.json"
+stage     = "6_final"
+power_run = "test=workload"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# IR drop is judged at this run's power; make power-pair shows that the
+# BIST run (-D power_run=+test=bist) draws less.
+
+[power]
+workload = "$power_run"
+
+# ------------------------------------------------------------------
+# Floorplan target
+# ------------------------------------------------------------------
+# The specification's 54% utilization, read to the whole percent
+
+[[goal]]
+figure = "utilisation_pct"
+min    = 53.5
+max    = 54.5
