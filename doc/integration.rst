@@ -19,6 +19,7 @@ specification.
 
 Every figure names the run that produced it. The release run is r14
 (runs/r14_release_run.rst), which built the same layout as r13.
+Revision 1.1 differs from revision 1.0 only as section 13 states.
 
 2. Hand-off views
 =================
@@ -99,7 +100,9 @@ The chain description and the TAP map are also kept in the repository
 (``handoff/``). ``make handoff`` fails when the committed chain
 description differs from the final database, and ``make
 handoff-chains`` renews it from a new run. The hand-off of the release
-run r14 is listed in runs/r14_release_run.rst.
+run r14 is listed in runs/r14_release_run.rst. The views of revision
+1.1 are built by ``make eco-handoff`` into ``build/handoff_eco1/``, with
+the same checks (section 13).
 
 3. Outline and pins
 ===================
@@ -529,9 +532,9 @@ concern both are listed below.
    Clocks               Each takes the clock of its port. The two ``clk`` inputs may differ
                         in phase.
    Ring                 Both may sit on one ring, addressed by their positions.
-   TAP                  Both return the same IDCODE, ``0x1A7E0001``. They may be placed in
-                        series on the chip's JTAG chain, with one in BYPASS while the other
-                        is used.
+   TAP                  Both return the same IDCODE, ``0x2A7E0001`` in revision 1.1 and
+                        ``0x1A7E0001`` in revision 1.0. They may be placed in series on the
+                        chip's JTAG chain, with one in BYPASS while the other is used.
    Scan                 Sixteen chains each. The chip may route all 32 or join them, with
                         both instances clocked from one tester timing in shift.
    Power                Each instance is fed from the bumps over it and has its own share of
@@ -539,3 +542,54 @@ concern both are listed below.
    Placement            Each instance must have its pads on the bump grid. The parser side
                         is west, so a mirrored instance puts it on the east.
    ===================  =====================================================================
+
+13. Changes from 1.0 to 1.1
+===========================
+
+Revision 1.1 changes two behaviours of the block and nothing at its
+ports, ring registers, clocks, resets, macros or scan chains. It is
+built as an ECO on the final database of revision 1.0. It keeps the
+outline, the pins and the clock trees of 1.0 and moves none of its
+cells (the Meizhou-TME specification, section 20). The changes are
+listed below.
+
+.. table:: Changes from 1.0 to 1.1
+
+   ===========  ============  ============  ===========================
+   Change       Revision 1.0  Revision 1.1  Interface specification
+   ===========  ============  ============  ===========================
+   Cause order  2, 3, 5, 4    2, 5, 3, 4    Section 6
+   IDCODE       0x1A7E0001    0x2A7E0001    Section 12
+   ===========  ============  ============  ===========================
+
+The cause order decides which error a later fragment reports when it
+fails several checks. It matters when a template handle is freed and
+bound again and a late fragment of the old message then arrives. With
+the handle bound to a message of four partitions, a fragment of the old
+message with partition 9 and another source rank reports
+PARTITION_RANGE in revision 1.0, which points at the sender of the new
+message. Revision 1.1 reports SOURCE_MISMATCH. In both revisions such a
+fragment changes no state and produces no DMA write.
+
+What the chip team must do for revision 1.1 is listed below.
+
+.. table:: Actions for revision 1.1
+
+   ================  ================================================================
+   Area              Action
+   ================  ================================================================
+   Ports, timing     None. Pins, outline, clocks, resets, external budgets and the
+                     power feed are those of sections 3 to 5 and 9.
+   Views             Take every view from the hand-off of revision 1.1, built by
+                     ``make eco-handoff`` into ``build/handoff_eco1/``, and mix
+                     no view of revision 1.0 with them.
+   Tester            Expect IDCODE ``0x2A7E0001``. The chains are those of 1.0, and
+                     the chain description is the same file. Scan pattern
+                     responses must be computed on the netlist of 1.1, because the
+                     logic in front of two scanned flops changed.
+   Software          Read IDCODE to tell the revisions apart, and expect
+                     SOURCE_MISMATCH for a late fragment that fails both the
+                     source and the range check.
+   ================  ================================================================
+
+The figures of sections 3 to 11 are those of revision 1.0.

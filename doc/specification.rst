@@ -26,6 +26,10 @@ specification, which is binding where the two documents differ. This
 document gives the design behind it, the floorplan and clocking, and
 the sizes and margins that follow from them.
 
+Sections 1 to 19 describe revision 1.0. Revision 1.1 changes only the
+error order of later fragments and the IDCODE, and is built as an ECO
+on the 1.0 database (section 20).
+
 The data flow runs from west to east, as shown below. Every item that
 produces an event passes the completion queue, so the events leave in
 the order of that queue.
@@ -562,11 +566,12 @@ posting, with ``post_ready`` low while it waits.
 
 The checks of a later fragment are made in cycle 2 from the template
 read, the bound flags and the counter word, in the order of the
-Meizhou-TME interface specification, section 6. A fragment that fails
-one writes no counter and produces its ERROR event in place of the DMA
-write. A first fragment with zero fragments per partition is refused in
-cycle 2 and takes no handle. A first fragment that matches nothing
-produces UNEXPECTED and no DMA write. A first fragment that matches
+Meizhou-TME interface specification, section 6, which revision 1.1
+changes (section 20.1). A fragment that fails one writes no counter and
+produces its ERROR event in place of the DMA write. A first fragment
+with zero fragments per partition is refused in cycle 2 and takes no
+handle. A first fragment that matches nothing produces UNEXPECTED and
+no DMA write. A first fragment that matches
 when no handle is free produces ERROR NO_TEMPLATE, leaves the receive
 posted, and never stalls the descriptor stream, because only later
 descriptors could free a handle.
@@ -1058,7 +1063,8 @@ the repair had not touched (DRT-1231, ``u_ingress.s1_desc[107]/D``).
 The flow can add each such net and route again (flow/eco_route.tcl),
 but each attempt costs as much again, so the sign-off route is the
 flow's own, and the global route's margins must carry it
-(TME_ECO = 0 in flow/flow.mk).
+(TME_ECO = 0 in flow/flow.mk). The ECO of revision 1.1 routes its
+changed nets with every other net held as fixed metal (section 20.5).
 
 17. Cell budget
 ===============
@@ -1410,3 +1416,215 @@ four-state Icarus run in which no control output is unknown after
 reset, the SLVT share, and the floorplan and scan targets in CI. An
 early IR run of the grid with the macro power is made before
 placement. Every run that decides something is recorded in ``runs/``.
+
+20. Revision 1.1
+================
+
+Revision 1.1 changes two behaviours of the block, the error order of
+later fragments and the IDCODE. It changes nothing at the ports, the
+ring registers, the clocks, resets, macros or scan chains. It is built
+as an ECO on the signed-off final database of revision 1.0, so the
+outline, pins and clock trees are those of section 14.1, and no cell of
+revision 1.0 is moved.
+
+20.1 Changes
+------------
+
+The two changes are listed below with the RTL that holds them.
+
+.. table:: Changes in revision 1.1
+
+   ===========  ======================================  ============  ============
+   Change       RTL                                     Revision 1.0  Revision 1.1
+   ===========  ======================================  ============  ============
+   Cause order  ``check_cause`` in ``tme_template.sv``  2, 3, 5, 4    2, 5, 3, 4
+   IDCODE       ``IDCODE`` in ``tme_tap.sv``            0x1A7E0001    0x2A7E0001
+   ===========  ======================================  ============  ============
+
+The checks of cycle 2 (section 3.1) are the same in both revisions, and
+only their priority differs. Revision 1.1 tests the source of a later
+fragment before its partition range. The two orders differ when a
+handle is freed and bound again and a late fragment of the old message
+arrives. With the handle bound to a message of four partitions, a
+fragment of the old message with partition 9 and another source rank
+reports PARTITION_RANGE in revision 1.0, which blames the sender of
+the new message. A fragment of another message says nothing about the
+new template's partition count, so revision 1.1 reports
+SOURCE_MISMATCH. A fragment that fails any check still writes no
+counter, changes no state and produces no DMA write (section 8).
+
+The version field of IDCODE, bits 31:28, goes from 1 to 2. The
+protocol models of section 19.2 were not changed, and the message model
+keeps the order of revision 1.0.
+
+20.2 Sources
+------------
+
+The checkout's RTL, testbench and flow scripts stay at revision 1.0, so
+``make`` still rebuilds and signs off revision 1.0. Revision 1.1 is held
+as three patches in ``eco/``. ``make eco-source`` applies them to a copy
+of ``rtl/``, ``tb/``, ``doc/``, ``handoff/`` and ``tests/`` under
+``build/eco/src``, and writes ``build/eco/design.json``, which names the
+copy's files. The patches are listed below.
+
+.. table:: Patches of revision 1.1
+
+   ===================  ==============================================================
+   Patch                Content
+   ===================  ==============================================================
+   ``eco/rtl.patch``    Check order in ``tme_template.sv``, IDCODE in ``tme_tap.sv``
+   ``eco/bench.patch``  Check order of the reference model, expected IDCODE of the
+                        testbench, and a directed case in the errors run
+   ``eco/doc.patch``    IDCODE in the TAP map, ``handoff/tme_tap.txt``
+   ===================  ==============================================================
+
+The directed case completes a message of twelve partitions and binds
+its freed handle to a message of four partitions from another rank. It
+then offers a fragment of the old message with partition 9, which fails
+both checks, and requires one ERROR event with SOURCE_MISMATCH and no
+DMA write. IDCODE is read next, and the new template must then complete
+with seven DMA writes and its TEMPLATE_DONE. ``make eco-bench`` runs the
+lock, design and bench checks on the patched copy. ``make
+eco-bench-on-1.0`` runs the patched testbench on the RTL of revision
+1.0 and requires exactly the errors, resets and ring_tap runs to fail,
+the first on the directed case and the other two on the IDCODE value.
+
+20.3 Changed registers and their cones
+--------------------------------------
+
+``make eco-synth`` synthesizes the patched copy with the settings of
+revision 1.0. ``flow/eco_cones.py`` then compares the two synthesized
+netlists at every input of a register, a macro and an output port,
+27,181 in all. Registers are paired by name, without the cell suffix
+that synthesis appends. The function of each net is found by a
+bit-parallel simulation of 4,096 patterns of the register outputs,
+macro outputs and input ports. Half of the patterns draw each bus from a
+pool of four words, so that two buses are often equal and the compares
+of wide fields are seen true. An input whose values differ between the
+netlists has changed.
+
+A structural comparison was tried first and failed. The flat
+technology mapping restructures unchanged logic, so 6,106 of the 27,181
+inputs differed in structure while only 4 differed in function. The
+four changed registers are listed below.
+
+.. table:: Registers changed in revision 1.1
+
+   =============================  ==========================================================
+   Register                       Content
+   =============================  ==========================================================
+   ``u_counter.entry[57]``        Bit 1 of the error cause in the completion queue entry of
+                                  a later fragment
+   ``u_counter.entry[58]``        Bit 2 of the same cause
+   ``u_tap.idcode_shift_q[28]``   Bit 28 of the IDCODE register, loaded in Capture-DR
+   ``u_tap.idcode_shift_q[29]``   Bit 29 of the IDCODE register
+   =============================  ==========================================================
+
+The fan-in cone of each changed register is taken from the 1.1 netlist
+down to the first net whose function the 1.0 netlist already has, with
+a driver that is still in the 1.0 final database. That driver is
+reused, so the new logic starts from nets that the layout already
+holds. Gates of the old cones that are then left without loads are
+removed (section 20.4). The result is given below.
+
+.. table:: Result of the cone extraction
+
+   ======================================  ======
+   Item                                    Count
+   ======================================  ======
+   Inputs of registers, macros and ports   27,181
+   Inputs changed in function              4
+   Cells added                             6
+   Gates of the old cones removed          9
+   Changed nets, routed by the ECO         27
+   ======================================  ======
+
+An equal result over 4,096 patterns is not a proof. The equivalence
+check of the sign-off command proves the final netlist of revision 1.1
+against the resynthesized netlist, register by register (section 20.6).
+
+20.4 Patch and placement
+------------------------
+
+``flow/eco_patch.tcl`` works on a copy of the 1.0 final database. It
+adds the new cells, connects them to the reused nets and moves the D
+input of each changed register to its new net. A gate of an old cone
+whose outputs are left without loads is removed, and the drivers of its
+inputs are then examined in turn. Registers, macros and physical cells
+are never removed.
+
+Each new cell starts at the mean position of the pins that it connects
+to. Only the new cells are then legalized, with every other cell
+locked, so no cell of revision 1.0 moves. The filler cells near the new
+cells are taken out before legalization. Those that no new cell covers
+afterwards are put back under their own names and in their own places,
+so that only the covered ones are removed, and filler cells are placed
+in the remaining gaps. The nets that the patch touched lose their wires
+and are listed for the route.
+
+20.5 Route of the changed nets
+------------------------------
+
+OpenROAD's detailed router has no mode for a subset of nets. Given a
+routed block, it computes pin access for every instance and runs its
+passes over the whole die. It also stops on any pin that a new
+neighbour has left without an access point, even on a net that the ECO
+did not touch (DRT-1231). For these two reasons the timing ECO of
+revision 1.0 (``flow/eco.tcl`` and ``flow/eco_route.tcl``) did not
+converge on r12's database and stays off (section 16.1).
+
+``flow/eco_route_changed.py`` removes both causes. It reads the patched
+DEF into a session of its own and turns every other net into a special
+net, whose wires and vias become special shapes. The router treats
+them as fixed metal, so it sees only the changed nets, and the pins of
+untouched nets need no access point. Global and detailed routing then
+run on M2 to M7 with eight threads. The session fails unless the
+detailed router ends with no violations and every changed net has
+wires. Every wire of revision 1.0 outside the changed nets is kept, as
+section 16.1 requires of an ECO.
+
+``flow/eco_splice.py`` puts the routed entries of the changed nets into
+the patched DEF in place of the unrouted ones and keeps every other
+line. ``flow/eco_read_def.tcl`` reads the result into the ECO's routed
+database and fails on any net of two or more pins without wires. The
+flow's own final stage and GDS stream follow (``make eco-final`` and
+``make eco-gds``).
+
+20.6 Sign-off
+-------------
+
+Revision 1.1 is signed off with its own configuration,
+``signoff/tme_eco1.toml`` (``make eco-signoff``). It includes the same
+locked limits file and the same implementation settings as revision
+1.0, and differs in the items below.
+
+.. table:: Sign-off configuration of revision 1.1
+
+   ====================  ================================================================
+   Item                  Revision 1.1
+   ====================  ================================================================
+   Design                ``build/eco/design.json``, the patched copy
+   Synthesized netlist   The patched copy synthesized by ``make eco-synth``, against
+                         which the equivalence check proves the final netlist
+   Database              Final database of the ECO (flow variant ``eco1``)
+   ``[frozen]`` start    Final database of revision 1.0
+   ``[frozen]`` keep     Ports, pin shapes, pin order, outline, clock tree and placement
+   ====================  ================================================================
+
+The placement keep allows no cell of the start database to move or to
+be removed. The ``[frozen]`` table therefore names its exceptions in
+``signoff/tme_eco1.toml``, each with its reason. They are the gates of
+the old cones that the patch removed and the filler cells that the new
+cells cover. The project's own checks run again on the ECO's final
+netlist and database.
+
+20.7 Hand-off
+-------------
+
+``make eco-handoff`` builds the views of revision 1.1 from the ECO's
+final database into ``build/handoff_eco1/``, with the checks of the
+Meizhou-TME integration notes, section 2. The TAP map is the patched
+copy's and carries IDCODE 0x2A7E0001. It is held to the copy's RTL and
+to the interface specification. The scan chain description must equal
+the committed one of revision 1.0 (``handoff/tme_scan_chains.txt``),
+because the ECO changes no chain.

@@ -13,17 +13,18 @@ ECO_PATCHES  = $(wildcard eco/*.patch)
 # ----------------------------------------------------------------------
 # Patched copy
 # ----------------------------------------------------------------------
-# rtl/, tb/, doc/ and design.json are copied and patched under
-# build/eco/src; the checkout keeps revision 1.0. The copy's design.json
-# is rewritten to name its own files, since sign-off reads paths from
-# the project's root.
+# rtl/, tb/, doc/, handoff/, tests/ and design.json are copied and
+# patched under build/eco/src; the checkout keeps revision 1.0. The
+# copy's design.json is rewritten to name its own files, since sign-off
+# reads paths from the project's root.
 
-ECO_COPY_INPUTS = design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv doc/*.rst) $(ECO_PATCHES)
+ECO_COPY_INPUTS = design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv doc/*.rst handoff/*.txt tests/cases/*) \
+                  $(ECO_PATCHES)
 
 $(ECO_BUILD)/design.json: $(ECO_COPY_INPUTS)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb doc design.json $(ECO_SOURCE)/
+	cp -r rtl tb doc handoff tests design.json $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCE) < $$patch || exit 1; \
 	done
@@ -39,9 +40,17 @@ eco-bench: $(ECO_BUILD)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
 		--out build/signoff/eco_bench
 
-# The patched bench on the 1.0 RTL must fail its errors run, which holds
-# the revision's directed case.
-ECO_ON_BASE = $(ECO_BUILD)/design_rtl_1.0.json
+# The patched bench on the 1.0 RTL must fail its errors run on the
+# directed case of the cause order, a late fragment at partition 9 of a
+# rebound handle. The resets and ring_tap runs read IDCODE and must fail
+# on its 1.0 value alone.
+ECO_ON_BASE        = $(ECO_BUILD)/design_rtl_1.0.json
+ECO_ON_BASE_REPORT = build/signoff/eco_bench_on_1.0/report.json
+ECO_ON_BASE_FAILS  = run/test=errors run/test=resets run/test=ring_tap
+ECO_ON_BASE_CAUSE  = .checks.bench.items[] | select(.name == "run/test=errors") | .text \
+                     | test("unexpected ERROR cause 3 handle [0-9]+ partition 9 .*ERROR cause 5 handle [0-9]+ partition 9 ")
+ECO_ON_BASE_IDCODE = [.checks.bench.items[] | select(.name == "run/test=resets" or .name == "run/test=ring_tap") \
+                     | .text | test("IDCODE .*reads 1a7e0001, expected 2a7e0001")] | all
 
 eco-bench-on-1.0: $(ECO_BUILD)/design.json
 	sed -E 's#"$(ECO_SOURCE)/(rtl/[^"]*)"#"\1"#g' $< > $(ECO_ON_BASE)
@@ -50,6 +59,120 @@ eco-bench-on-1.0: $(ECO_BUILD)/design.json
 		--out build/signoff/eco_bench_on_1.0 > $(ECO_BUILD)/bench_on_1.0.log 2>&1
 	tail -4 $(ECO_BUILD)/bench_on_1.0.log
 	grep -q '^FAIL  bench' $(ECO_BUILD)/bench_on_1.0.log
-	jq -r '.checks.bench.items[] | select(.status != "pass") | .name' \
-		build/signoff/eco_bench_on_1.0/report.json | tee $(ECO_BUILD)/bench_on_1.0.failed
-	test "$$(cat $(ECO_BUILD)/bench_on_1.0.failed)" = "test=errors"
+	jq -r '.checks.bench.items[] | select(.status != "pass") | .name' $(ECO_ON_BASE_REPORT) \
+		| sort | tee $(ECO_BUILD)/bench_on_1.0.failed
+	test "$$(echo $$(cat $(ECO_BUILD)/bench_on_1.0.failed))" = "$(ECO_ON_BASE_FAILS)"
+	jq -e '$(ECO_ON_BASE_CAUSE)' $(ECO_ON_BASE_REPORT)
+	jq -e '$(ECO_ON_BASE_IDCODE)' $(ECO_ON_BASE_REPORT)
+
+# ----------------------------------------------------------------------
+# ECO stage on the 1.0 final database
+# ----------------------------------------------------------------------
+# Every step reads the base level's results of the same build folder
+# and writes the ECO's own flow variant.
+
+BASE_RESULTS = $(FLOW_WORK)/results/asap7/tme/base
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/tme/$(ECO_VARIANT)
+ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/tme/$(ECO_VARIANT)
+ECO_LOGS     = $(FLOW_WORK)/logs/asap7/tme/$(ECO_VARIANT)
+ECO_RTL      = $(addprefix $(TME_ROOT)/$(ECO_SOURCE)/rtl/,$(sort $(notdir $(wildcard rtl/*.sv))))
+ECO_THREADS  = 8
+
+ORFS_ECO       = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES='$(ECO_RTL)'
+ORFS_ECO_ROUTE = $(ORFS_ROUTE) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES='$(ECO_RTL)'
+
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+ECO_LEFS     = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,fakeram7_64x256 fakeram7_128x64 fakeram_256x128,$(PLATFORM_LEF)/$(macro).lef)
+ECO_LIBERTY  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib.gz)
+
+.PHONY: eco-synth eco-patch eco-route eco-final eco-gds
+
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+eco-patch: $(ECO_RESULTS)/5_4_patched.odb
+eco-route: $(ECO_RESULTS)/5_route.odb
+eco-final: $(ECO_RESULTS)/6_final.odb
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+# Synthesis of the patched copy with the base level's settings. The copy
+# is written afresh by every patch change, so synthesis follows the
+# checksum of its RTL, not the files' dates.
+$(ECO_BUILD)/rtl.md5: $(ECO_BUILD)/design.json
+	cat $(ECO_RTL) | md5sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_BUILD)/rtl.md5 $(TME_ROOT)/flow/config.mk
+	$(ORFS_ECO) do-yosys-canonicalize do-yosys
+
+# Changed registers and their cones
+$(ECO_RESULTS)/eco_patch_commands.tcl: $(ECO_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.v \
+		$(BASE_RESULTS)/6_final.odb $(TME_ROOT)/flow/eco_cones.py $(TME_ROOT)/flow/eco_cells.tcl
+	ECO_DB=$(BASE_RESULTS)/6_final.odb ECO_CELLS=$(ECO_RESULTS)/base_cells.txt \
+		openroad -exit -no_splash $(TME_ROOT)/flow/eco_cells.tcl > $(ECO_RESULTS)/base_cells.log 2>&1
+	python3 $(TME_ROOT)/flow/eco_cones.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+		$(ECO_RESULTS)/base_cells.txt --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+		-o $@ -r $(ECO_REPORTS)/eco_cones.txt
+	cat $(ECO_REPORTS)/eco_cones.txt
+
+# The cones into the database, dead gates out, new cells placed
+$(ECO_RESULTS)/5_4_patched.odb: $(ECO_RESULTS)/eco_patch_commands.tcl $(TME_ROOT)/flow/eco_patch.tcl
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc
+	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	rm -f $@
+	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_patch
+	test -s $@ && test -s $(ECO_RESULTS)/5_4_patched.def
+
+# Only the changed nets are routed; their wiring goes into the patched
+# DEF, from which the routed database is read.
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_patched.odb $(TME_ROOT)/flow/eco_route_changed.py \
+		$(TME_ROOT)/flow/eco_splice.py $(TME_ROOT)/flow/eco_read_def.tcl
+	rm -f $@ $(ECO_RESULTS)/5_4_changed_routed.def
+	( time openroad -python -no_splash -exit -threads $(ECO_THREADS) $(TME_ROOT)/flow/eco_route_changed.py \
+		$(ECO_RESULTS)/5_4_patched.def $(ECO_RESULTS)/eco_changed_nets.txt \
+		$(ECO_RESULTS)/5_4_changed_routed.def $(ECO_REPORTS)/5_4_route_drc.rpt $(ECO_THREADS) $(ECO_LEFS) ) \
+		> $(ECO_LOGS)/5_4_route_changed.log 2>&1 || { tail -30 $(ECO_LOGS)/5_4_route_changed.log; exit 1; }
+	tail -4 $(ECO_LOGS)/5_4_route_changed.log
+	python3 $(TME_ROOT)/flow/eco_splice.py $(ECO_RESULTS)/5_4_patched.def $(ECO_RESULTS)/5_4_changed_routed.def \
+		$(ECO_RESULTS)/eco_changed_nets.txt $(ECO_RESULTS)/5_4_routed.def
+	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_read_def.tcl RUN_LOG_NAME_STEM=5_5_read_def
+	cp $(ECO_RESULTS)/6_base.sdc $(ECO_RESULTS)/5_route.sdc
+	test -s $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO_ROUTE) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS_ECO_ROUTE) do-gds
+
+# ----------------------------------------------------------------------
+# Sign-off, own checks and hand-off of revision 1.1
+# ----------------------------------------------------------------------
+# The own checks run on the ECO's final netlist and database, each in a
+# build folder of its own, so that the 1.0 results stay beside them.
+
+ECO_SIGNOFF = build/signoff/tme_eco1
+ECO_OWN     = CONFIG=$(ECO_CONFIG) OWN_BUILD=build/checks_eco1 SCAN_BUILD=build/scan_eco1 \
+              FOUR_STATE_BENCH=$(ECO_SOURCE)/tests/cases/four_state_tb.sv \
+              SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+              SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt FOUR_STATE_NETLIST=$(ECO_RESULTS)/6_final.v \
+              SLVT_DB=$(ECO_RESULTS)/6_final.odb TEST_POWER_RESULTS=$(ECO_RESULTS) \
+              TEST_POWER_WORKLOAD=$(ECO_SIGNOFF) TEST_POWER_BIST=build/checks_eco1/power_pair/other \
+              TEST_POWER_BUILD=build/test_power_eco1
+
+.PHONY: eco-signoff eco-own-checks eco-handoff
+
+eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF)
+
+eco-own-checks: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory -k own-checks $(ECO_OWN)
+
+# The TAP map of revision 1.1 is the patched copy's, held to the copy's
+# RTL. The chain description must equal the committed one of 1.0.
+ECO_HANDOFF = HANDOFF_SOURCE=$(ECO_RESULTS) HANDOFF_DIR=build/handoff_eco1 \
+              HANDOFF_WORK=build/handoff_eco1_work HANDOFF_TAP_ROOT=$(TME_ROOT)/$(ECO_SOURCE)
+
+eco-handoff: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)

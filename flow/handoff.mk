@@ -70,14 +70,17 @@ $(HANDOFF_DIR)/tme.def: $(HANDOFF_SOURCE)/6_final.odb
 
 # The committed TAP map, once it agrees with the RTL and the interface
 # specification and its BIST procedure has run in simulation
+# HANDOFF_TAP_ROOT names another tree with rtl/, doc/, handoff/ and
+# tests/, such as the patched copy of a revision.
+HANDOFF_TAP_ROOT  ?= $(TME_ROOT)
 HANDOFF_TAP        = handoff/tme_tap.txt
 HANDOFF_TAP_CHECK  = $(PYTHON_EXE) $(TME_ROOT)/flow/handoff_check_tap.py
-HANDOFF_TAP_INPUTS = $(addprefix $(TME_ROOT)/,rtl/tme.sv rtl/tme_tap.sv rtl/tme_mbist.sv rtl/tme_sync.sv \
-                       doc/interface.rst tests/cases/tap_bist_tb.sv flow/handoff_check_tap.py)
+HANDOFF_TAP_INPUTS = $(addprefix $(HANDOFF_TAP_ROOT)/,rtl/tme.sv rtl/tme_tap.sv rtl/tme_mbist.sv rtl/tme_sync.sv \
+                       doc/interface.rst tests/cases/tap_bist_tb.sv) $(TME_ROOT)/flow/handoff_check_tap.py
 
-$(HANDOFF_DIR)/tme_tap.txt: $(TME_ROOT)/$(HANDOFF_TAP) $(HANDOFF_TAP_INPUTS)
+$(HANDOFF_DIR)/tme_tap.txt: $(HANDOFF_TAP_ROOT)/$(HANDOFF_TAP) $(HANDOFF_TAP_INPUTS)
 	mkdir -p $(@D)
-	$(HANDOFF_TAP_CHECK) $< $(TME_ROOT) $(abspath $(HANDOFF_WORK))/tap
+	$(HANDOFF_TAP_CHECK) $< $(HANDOFF_TAP_ROOT) $(abspath $(HANDOFF_WORK))/tap
 	cp $< $@
 
 # ----------------------------------------------------------------------
@@ -181,7 +184,7 @@ define handoff_checks
 		$(HANDOFF_RUN) RUN_SCRIPT=$(TME_ROOT)/flow/handoff_check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_$$mode \
 			HANDOFF_MODE=$$mode || exit 1; \
 	done
-	$(HANDOFF_TAP_CHECK) $(HANDOFF_DIR)/tme_tap.txt $(TME_ROOT) $(abspath $(HANDOFF_WORK))/tap
+	$(HANDOFF_TAP_CHECK) $(HANDOFF_DIR)/tme_tap.txt $(HANDOFF_TAP_ROOT) $(abspath $(HANDOFF_WORK))/tap
 endef
 
 # The checksums of the manifest, as sha256sum reads them, cover every view
@@ -288,7 +291,7 @@ handoff-fault: $(HANDOFF_DIR)/MANIFEST $(HANDOFF_TRACE)
 		HANDOFF_CHAIN_OUT=$(abspath $(HANDOFF_FAULT))/stitch_trace.txt > /dev/null
 	grep '^FAIL  traced chains equal those of' $(HANDOFF_WORK)/fault_stitch.log
 	! test -e $(HANDOFF_FAULT)/stitch_trace.txt
-	! $(HANDOFF_TAP_CHECK) $(HANDOFF_FAULT)/tap_map.txt $(TME_ROOT) $(abspath $(HANDOFF_FAULT))/tap \
+	! $(HANDOFF_TAP_CHECK) $(HANDOFF_FAULT)/tap_map.txt $(HANDOFF_TAP_ROOT) $(abspath $(HANDOFF_FAULT))/tap \
 		> $(HANDOFF_WORK)/fault_tap.log
 	grep '^FAIL  codes and lengths of .* (differ: SCAN 0011 1)' $(HANDOFF_WORK)/fault_tap.log
 	grep '^FAIL  the read shows done in 0 of 12 fields' $(HANDOFF_WORK)/fault_tap.log
@@ -306,7 +309,7 @@ handoff-fault: $(HANDOFF_DIR)/MANIFEST $(HANDOFF_TRACE)
 		HANDOFF_CHAIN_DB=$(abspath $(HANDOFF_EMPTY))/tme.odb \
 		HANDOFF_CHAIN_FILE=$(abspath $(HANDOFF_EMPTY))/scan_chains.txt \
 		HANDOFF_CHAIN_OUT=$(abspath $(HANDOFF_EMPTY))/trace.txt > /dev/null
-	! $(HANDOFF_TAP_CHECK) $(HANDOFF_EMPTY)/tme_tap.txt $(TME_ROOT) $(abspath $(HANDOFF_EMPTY))/tap \
+	! $(HANDOFF_TAP_CHECK) $(HANDOFF_EMPTY)/tme_tap.txt $(HANDOFF_TAP_ROOT) $(abspath $(HANDOFF_EMPTY))/tap \
 		> $(HANDOFF_WORK)/empty_tap.log 2>&1
 	! ( cd $(HANDOFF_EMPTY) && grep -E '^[0-9a-f]{64}  ' MANIFEST | sha256sum --check --strict --quiet ) \
 		> $(HANDOFF_WORK)/empty_manifest.log 2>&1

@@ -5,9 +5,9 @@
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/tme/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/tme/base/$stage.odb"
-gds   = "build/flow/results/asap7/tme/base/6_final.gds"
+synth = "build/flow/results/asap7/tme/$flow_variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/tme/$flow_variant/$stage.odb"
+gds   = "build/flow/results/asap7/tme/$flow_variant/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes

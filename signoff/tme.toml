@@ -27,8 +27,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 # CI reads the placed database with -D stage=3_place.
 
 [vars]
-stage     = "6_final"
-power_run = "test=workload"
+flow_variant = "base"
+stage        = "6_final"
+power_run    = "test=workload"
 
 # ------------------------------------------------------------------
 # Power
