@@ -1497,11 +1497,14 @@ revision 1.0. ``flow/eco_cones.py`` then compares the two synthesized
 netlists at every input of a register, a macro and an output port,
 27,181 in all. Registers are paired by name, without the cell suffix
 that synthesis appends. The function of each net is found by a
-bit-parallel simulation of 4,096 patterns of the register outputs,
-macro outputs and input ports. Half of the patterns draw each bus from a
-pool of four words, so that two buses are often equal and the compares
-of wide fields are seen true. An input whose values differ between the
-netlists has changed.
+bit-parallel simulation of 24,576 patterns of the register outputs,
+macro outputs and input ports, in three families of 8,192. In the
+first, every bit is drawn alone. In the second, every bit of a bus
+takes the value of one of four pool words, the bus choosing its word
+anew in each pattern, so that whole buses are often equal whatever
+their bit offsets and the compares of wide fields are seen true. In the
+third, those values have one bit in eight flipped. An input whose
+values differ between the netlists has changed.
 
 A structural comparison was tried first and failed. The flat
 technology mapping restructures unchanged logic, so 6,106 of the 27,181
@@ -1534,14 +1537,20 @@ removed (section 20.4). The result is given below.
    ======================================  ======
    Inputs of registers, macros and ports   27,181
    Inputs changed in function              4
-   Cells added                             6
+   Cells added                             11
    Gates of the old cones removed          9
-   Changed nets, routed by the ECO         27
+   Nets changed by the patch               36
    ======================================  ======
 
-An equal result over 4,096 patterns is not a proof. The equivalence
-check of the sign-off command proves the final netlist of revision 1.1
-against the resynthesized netlist, register by register (section 20.6).
+Agreement over the patterns is not a proof. The first search drew the
+second family with a fixed word for each bus, and two buses that share
+a word were then never unequal. It reused a net that differs from the
+new function only where the source of a later fragment matches and its
+partition is out of range, and the equivalence check found
+``u_counter.entry[57]`` and ``[58]`` different (run r15). The ECO
+stage therefore proves the patched netlist against the resynthesized
+one with the equivalence check of the sign-off command (``make
+eco-patch-equiv``) before any routing, and stops when it fails.
 
 20.4 Patch and placement
 ------------------------
@@ -1576,19 +1585,34 @@ converge on r12's database and stays off (section 16.1).
 ``flow/eco_route_changed.py`` removes both causes. It reads the patched
 DEF into a session of its own and turns every other net into a special
 net, whose wires and vias become special shapes. The router treats
-them as fixed metal, so it sees only the changed nets, and the pins of
-untouched nets need no access point. Global and detailed routing then
-run on M2 to M7 with eight threads. The session fails unless the
-detailed router ends with no violations and every changed net has
-wires. Every wire of revision 1.0 outside the changed nets is kept, as
-section 16.1 requires of an ECO.
+them as fixed metal, so it sees only the routed nets, and the pins of
+untouched nets need no access point. A held net with a wire on M1 or
+M2, or a V1 or V2 via, over a pin of a new cell would leave the router
+no way into that pin but a short, so such nets are routed again with
+the changed ones. Global and detailed routing then run on M2 to M7 with
+eight threads. The session fails unless the detailed router ends with
+no violations and every routed net has wires. Every other wire of
+revision 1.0 is kept, as section 16.1 requires of an ECO.
 
-``flow/eco_splice.py`` puts the routed entries of the changed nets into
-the patched DEF in place of the unrouted ones and keeps every other
-line. ``flow/eco_read_def.tcl`` reads the result into the ECO's routed
-database and fails on any net of two or more pins without wires. The
-flow's own final stage and GDS stream follow (``make eco-final`` and
-``make eco-gds``).
+``flow/eco_splice.py`` puts the routed entries into the patched DEF in
+place of the unrouted ones and keeps every other line.
+``flow/eco_read_def.tcl`` reads the result into the ECO's routed
+database and fails on any net of two or more pins without wires.
+
+The router does not hold the corner spacing of M2 and M3 (20 nm
+between convex corners) against special shapes, so a route that it
+reports clean can break that rule against a held wire. In run r15 the
+first layout left 14 markers of the sign-off routing check and 8 of the
+DRC deck, all of that rule. ``flow/eco_route_check.tcl`` runs the
+router's checker on the routed database around the routed nets and
+lists every marker on one of them. Two remedies were tried and
+dropped. Obstructions at the markers kept the router from converging
+(10 violations from its 5th to its 32nd iteration), and routing the held
+nets of the markers again made new markers along those nets (27
+markers, then 39). The stage therefore keeps its first route, and the
+markers stand open in the sign-off of revision 1.1
+(``signoff/pending``). The flow's own final stage and GDS stream follow
+(``make eco-final`` and ``make eco-gds``).
 
 20.6 Sign-off
 -------------
@@ -1613,10 +1637,12 @@ locked limits file and the same implementation settings as revision
 
 The placement keep allows no cell of the start database to move or to
 be removed. The ``[frozen]`` table therefore names its exceptions in
-``signoff/tme_eco1.toml``, each with its reason. They are the gates of
-the old cones that the patch removed and the filler cells that the new
-cells cover. The project's own checks run again on the ECO's final
-netlist and database.
+``signoff/tme_eco1.toml`` with their reason: the nine gates of the old
+cones that the patch removed. The check does not count filler cells.
+The configuration's own targets bound the check's figures by the size
+of the patch, as the ECO stage reported it before sign-off. The
+project's own checks run again on the ECO's final netlist and database
+(``make eco-own-checks``).
 
 20.7 Hand-off
 -------------

@@ -156,11 +156,16 @@ def pair_anonymous(netlist):
 # Signatures
 # ----------------------------------------------------------------------
 # A signature is the net's value over PATTERNS random patterns of the
-# leaves. Half the patterns draw each bus from a pool of four words, so
-# that two buses are often equal: otherwise a compare of two wide
-# fields is never true and its logic goes unseen.
+# leaves, in three families. In the first every bit is drawn alone. In
+# the second, in each pattern, every bit of a bus takes the value of one
+# of four pool words, the bus choosing its word anew in each pattern, so
+# that whole buses are all zeros or all ones and two buses are often
+# equal, whatever their bit offsets; in the third those values have one
+# bit in eight flipped. Without the last two, a compare of two wide
+# fields is never true and the logic behind it goes unseen.
 
-PATTERNS = 4096
+FAMILY = 8192
+PATTERNS = 3 * FAMILY
 MASK = (1 << PATTERNS) - 1
 
 
@@ -187,15 +192,19 @@ def read_functions(paths):
     return functions
 
 
+POOL = [random.Random(f"pool word {index}").getrandbits(FAMILY) for index in range(4)]
+
+
 def leaf_value(leaf):
     bus = re.sub(r"\[(\d+)\]", "", leaf)
-    index = re.search(r"\[(\d+)\]", leaf)
-    index = int(index.group(1)) if index else 0
-    half = PATTERNS // 2
-    uniform = random.Random("uniform:" + leaf).getrandbits(half)
-    pool = random.Random("pool:" + bus).randrange(4)
-    pooled = random.Random(f"word:{pool}:{index}").getrandbits(half)
-    return uniform | (pooled << half)
+    uniform = random.Random("uniform:" + leaf).getrandbits(FAMILY)
+    select = random.Random("select:" + bus)
+    low, high = select.getrandbits(FAMILY), select.getrandbits(FAMILY)
+    constant = ((POOL[0] & ~high & ~low) | (POOL[1] & ~high & low) | (POOL[2] & high & ~low)
+                | (POOL[3] & high & low)) & ((1 << FAMILY) - 1)
+    flips = random.Random("flip:" + leaf)
+    near = constant ^ (flips.getrandbits(FAMILY) & flips.getrandbits(FAMILY) & flips.getrandbits(FAMILY))
+    return uniform | (constant << FAMILY) | (near << (2 * FAMILY))
 
 
 class Signatures:

@@ -87,7 +87,7 @@ ECO_LEFS     = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
                $(foreach macro,fakeram7_64x256 fakeram7_128x64 fakeram_256x128,$(PLATFORM_LEF)/$(macro).lef)
 ECO_LIBERTY  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib.gz)
 
-.PHONY: eco-synth eco-patch eco-route eco-final eco-gds
+.PHONY: eco-synth eco-patch eco-patch-equiv eco-route eco-final eco-gds
 
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 eco-patch: $(ECO_RESULTS)/5_4_patched.odb
@@ -122,21 +122,36 @@ $(ECO_RESULTS)/5_4_patched.odb: $(ECO_RESULTS)/eco_patch_commands.tcl $(TME_ROOT
 	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	rm -f $@
 	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_patch
-	test -s $@ && test -s $(ECO_RESULTS)/5_4_patched.def
+	test -s $(ECO_RESULTS)/5_4_patched.odb && test -s $(ECO_RESULTS)/5_4_patched.def
+	$(MAKE) --no-print-directory eco-patch-equiv || { rm -f $@; exit 1; }
+
+# The cone search rests on simulation, so the patched netlist is proved
+# equal to the resynthesized one before any routing.
+eco-patch-equiv: $(ECO_BUILD)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) -j 2 --only equiv -D stage=5_4_patched --out build/signoff/eco_patch_equiv
 
 # Only the changed nets are routed; their wiring goes into the patched
-# DEF, from which the routed database is read.
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_patched.odb $(TME_ROOT)/flow/eco_route_changed.py \
-		$(TME_ROOT)/flow/eco_splice.py $(TME_ROOT)/flow/eco_read_def.tcl
-	rm -f $@ $(ECO_RESULTS)/5_4_changed_routed.def
+# DEF, from which the routed database is read. The router does not hold
+# corner spacing against the held nets, so its checker then lists every
+# marker on a routed net (reports/.../eco_route_markers.txt). Neither
+# obstructions at the markers nor routing the held nets of the markers
+# again cleared them (runs/r15_eco_revision_1_1.rst), so the stage keeps
+# this route and the sign-off judges it.
+ECO_ROUTE_SCRIPTS = $(addprefix $(TME_ROOT)/flow/,eco_route_changed.py eco_splice.py eco_read_def.tcl eco_route_check.tcl)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_patched.odb $(ECO_ROUTE_SCRIPTS)
+	rm -f $@ $(ECO_RESULTS)/5_4_changed_routed.def $(ECO_RESULTS)/5_4_routed.def \
+		$(ECO_RESULTS)/eco_routed_nets.txt $(ECO_RESULTS)/eco_route_markers.txt
 	( time openroad -python -no_splash -exit -threads $(ECO_THREADS) $(TME_ROOT)/flow/eco_route_changed.py \
-		$(ECO_RESULTS)/5_4_patched.def $(ECO_RESULTS)/eco_changed_nets.txt \
-		$(ECO_RESULTS)/5_4_changed_routed.def $(ECO_REPORTS)/5_4_route_drc.rpt $(ECO_THREADS) $(ECO_LEFS) ) \
-		> $(ECO_LOGS)/5_4_route_changed.log 2>&1 || { tail -30 $(ECO_LOGS)/5_4_route_changed.log; exit 1; }
-	tail -4 $(ECO_LOGS)/5_4_route_changed.log
+	    $(ECO_RESULTS)/5_4_patched.def $(ECO_RESULTS)/eco_changed_nets.txt $(ECO_RESULTS)/eco_routed_nets.txt \
+	    $(ECO_RESULTS)/5_4_changed_routed.def $(ECO_REPORTS)/5_4_route_drc.rpt $(ECO_THREADS) eco1_cell $(ECO_LEFS) ) \
+	    > $(ECO_LOGS)/5_4_route_changed.log 2>&1 || { tail -30 $(ECO_LOGS)/5_4_route_changed.log; exit 1; }
+	grep -E '^(eco route|real)' $(ECO_LOGS)/5_4_route_changed.log
 	python3 $(TME_ROOT)/flow/eco_splice.py $(ECO_RESULTS)/5_4_patched.def $(ECO_RESULTS)/5_4_changed_routed.def \
-		$(ECO_RESULTS)/eco_changed_nets.txt $(ECO_RESULTS)/5_4_routed.def
+	    $(ECO_RESULTS)/eco_routed_nets.txt $(ECO_RESULTS)/5_4_routed.def
 	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_read_def.tcl RUN_LOG_NAME_STEM=5_5_read_def
+	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_5_route_check
+	grep '^eco route check' $(ECO_LOGS)/5_5_route_check.log
 	cp $(ECO_RESULTS)/6_base.sdc $(ECO_RESULTS)/5_route.sdc
 	test -s $@
 

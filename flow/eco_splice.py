@@ -1,11 +1,12 @@
 # ======================================================================
 # eco_splice.py    Routed changed nets into the patched DEF
 # ======================================================================
-# Usage: eco_splice.py PATCHED.def CHANGED_ROUTED.def CHANGED_NETS.txt OUT.def
+# Usage: eco_splice.py PATCHED.def CHANGED_ROUTED.def ROUTED_NETS.txt OUT.def
 #
-# The NETS section of the changed-net route holds only the changed nets,
-# since every other net was special there. Their entries replace the
-# unrouted ones of the patched DEF; every other line is kept as it is.
+# The NETS section of the changed-net route holds only the routed nets,
+# since every other net was special there. Their entries replace those
+# of the patched DEF, unrouted for the changed nets and with their old
+# wires for nets in the way of new pins; every other line is kept.
 
 import sys
 
@@ -55,8 +56,6 @@ if set(routed_order) != changed:
 for name in routed_order:
     if name not in entries:
         sys.exit(f"eco_splice: {name} is not in {patched_path}")
-    if any("+ ROUTED" in line for line in entries[name]):
-        sys.exit(f"eco_splice: {name} is already routed in {patched_path}")
     if not any("+ ROUTED" in line for line in routed[name]):
         sys.exit(f"eco_splice: {name} has no routing in {routed_path}")
     entries[name] = routed[name]

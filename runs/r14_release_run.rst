@@ -121,8 +121,9 @@ Release check and hand-off
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make handoff HANDOFF_SOURCE=/var/cache/tme-r14/flow/results/asap7/tme/base``
-rebuilt the 15 views from r14's final database in 14 minutes at four
+``make handoff HANDOFF_SOURCE=<r14 build>/flow/results/asap7/tme/base``,
+with ``<r14 build>`` the build folder of r14's clone, rebuilt the 15
+views from r14's final database in 14 minutes at four
 threads (07:01 to 07:15); 119 checks passed and none failed. Its
 manifest names revision ``8203756-dirty``: the renewed chain
 description and documents were not yet committed. The

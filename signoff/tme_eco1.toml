@@ -60,13 +60,14 @@ figure = "utilisation_pct"
 min    = 53.5
 max    = 54.5
 
-# Patch size, from flow/eco_cones.py and the patch step before sign-off:
-# six new gates, nine dead gates, 27 changed nets routed and the nine
-# nets of the dead gates removed. No other cell moves or changes size.
+# Patch size, from the ECO stage before sign-off: eleven new gates, nine
+# dead gates, the 36 nets that the patch changed and the 22 held nets
+# over new pins routed, and the nine nets of the dead gates removed. No
+# other cell moves or changes size.
 
 [[goal]]
 figure = "cells_added"
-max    = 6
+max    = 11
 
 [[goal]]
 figure = "cells_removed"
@@ -82,4 +83,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 36
+max    = 67
