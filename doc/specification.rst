@@ -1462,7 +1462,7 @@ keeps the order of revision 1.0.
 
 The checkout's RTL, testbench and flow scripts stay at revision 1.0, so
 ``make`` still rebuilds and signs off revision 1.0. Revision 1.1 is held
-as three patches in ``eco/``. ``make eco-source`` applies them to a copy
+as four patches in ``eco/``. ``make eco-source`` applies them to a copy
 of ``rtl/``, ``tb/``, ``doc/``, ``handoff/`` and ``tests/`` under
 ``build/eco/src``, and writes ``build/eco/design.json``, which names the
 copy's files. The patches are listed below.
@@ -1476,6 +1476,8 @@ copy's files. The patches are listed below.
    ``eco/bench.patch``  Check order of the reference model, expected IDCODE of the
                         testbench, and a directed case in the errors run
    ``eco/doc.patch``    IDCODE in the TAP map, ``handoff/tme_tap.txt``
+   ``eco/tests.patch``  Expected IDCODE of the four-state and unit tests in
+                        ``tests/cases``
    ===================  ==============================================================
 
 The directed case completes a message of twelve partitions and binds
@@ -1654,3 +1656,37 @@ copy's and carries IDCODE 0x2A7E0001. It is held to the copy's RTL and
 to the interface specification. The scan chain description must equal
 the committed one of revision 1.0 (``handoff/tme_scan_chains.txt``),
 because the ECO changes no chain.
+
+20.8 Results
+------------
+
+The figures of revision 1.1 from run r16 are listed below beside those
+of revision 1.0, at the slow corner in func mode unless stated.
+
+.. table:: Revision 1.1 against revision 1.0 (run r16)
+
+   =================================  =====================  =====================
+   Figure                             Revision 1.0           Revision 1.1
+   =================================  =====================  =====================
+   Cells added, removed, moved        (start)                11, 9, 0
+   Nets rerouted                      (start)                67
+   Setup, SS / TT / FF                +15.9 / +180.6 /       +12.0 / +181.5 /
+                                      +236.7 ps              +236.9 ps
+   Hold, SS / TT / FF                 +6.8 / +3.3 / +3.8 ps  +6.5 / +4.2 / +3.9 ps
+   Slew and capacitance               no pin over            no pin over
+   Router's checker, deck             0, 0                   28, 10 (open)
+   LVS                                pass                   pass
+   IR drop at the workload            1.57%                  1.57%
+   Wall time at eight threads         84 min, clone to GDS   15 min, ECO stage
+   =================================  =====================  =====================
+
+The worst setup path is the same in both revisions, from
+``u_counter3.u_macro`` to ``u_counter2.u_macro``. It loses 3.9 ps in
+revision 1.1, because the cone search reused the output of ``_57486_``
+on that path and the new gate adds a load there (1.47 fF to 2.64 fF).
+Leaving gates of less than 50 ps of slack out of reuse was tried: the
+search then copied the counter's compare logic back to the SRAM
+outputs (142 cells instead of 11) and loaded the path's first pin, so it
+was not taken. The corner-spacing markers stand open in the sign-off of
+revision 1.1 (section 20.5).
+

@@ -31,6 +31,9 @@ derate. A dash means the stage did not produce the figure.
    r12  e60cbe7  GDS         +2.9      0           +6.2       0         0       18,531      56,313
    r13  2601a14  GDS         +15.9     0           +3.8       0         0       18,558      56,470
    r14  a5dff86  GDS         +15.9     0           +3.8       0         0       18,558      56,470
+   r15  (tree)   ECO 1.1     +12.0     0           +3.9       --        10      18,558      56,472
+   r16  a355935  GDS         +15.9     0           +3.8       0         0       18,558      56,470
+   r16  a355935  ECO 1.1     +12.0     0           +3.9       --        10      18,558      56,472
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (from
@@ -65,9 +68,17 @@ Records:
   passing
 * r14_release_run.rst: the release run, make signoff from a clean
   checkout of ``a5dff86``, the same layout as r13
+* r15_eco_revision_1_1.rst: the ECO stage of revision 1.1 on r14's
+  final database, with the cone searches, routes and remedies that
+  failed
+* r16_release_1_1.rst: the release run of 1.0 and 1.1, make signoff in
+  a clone whose 1.0 stages were built from a clean checkout
 
-signoff.csv holds the main figures of r14, written by its
-``--record`` run; the record check holds later runs to them.
+signoff.csv holds the main figures of r16 for both configurations
+(``tme`` and ``tme_eco1``), written by its ``--record`` run; the record
+check holds later runs to them. The ECO rows give no overflow, since
+the ECO stage has no global route of the whole block; r15 ran in a
+development build with the scripts of ``a355935`` as they were written.
 
 The RTL was frozen at commit ``c2c68e2`` from r08 on. After it, an RTL
 change needs a reason from a report, a review or a failing test, named

@@ -14,94 +14,104 @@ SRAM macros, sixteen scan chains, March C- memory BIST and an IEEE
 *Final database of run r13, made by `make picture-routed`
 (flow/picture_shapes.py, flow/picture.py): standard cells in grey,
 macros outlined, the three clock trees by root. The placed design by
-unit is in doc/images/tme_placed.png.*
+unit is in doc/images/tme_placed.png. Revision 1.1 differs from this
+layout by 11 cells and the wires of 58 nets.*
 
-**Release 1.0 is signed off.** Run r14 (runs/r14_release_run.rst)
-cloned commit `a5dff86` into an empty build folder and ran `make
-signoff SIGNOFF_RECORD=--record` once, with nothing changed during the
-run: `SIGNOFF PASS tme: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, and every own check passed. On the
-same build, `signoff run signoff/tme.toml --release` gave
-`SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Setup, hold and slew pass in every mode and corner,
-and the router, the deck, LVS and the RTL comparison are clean. The
-pending list holds only the project's own rows (the throughput
-condition for bursts of misses, two surviving mutants). r14 built the
-same layout as r13, whose databases gave the pictures above.
+**Release 1.0 is signed off; release 1.1 is not.** Run r16
+(runs/r16_release_1_1.rst) ran one `make signoff SIGNOFF_RECORD=--record`
+in a clone of commit `a355935`, whose 1.0 stages had been built in the
+same clone from a clean checkout of `b2ab891`; the commits between them
+change no input of those stages, and the databases have r14's
+checksums. Revision 1.0 gave `SIGNOFF PASS tme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check
+passed. Revision 1.1, built by the ECO stage on the 1.0 final database
+(doc/specification.rst, section 20), gave `SIGNOFF OPEN tme_eco1 (not signed off): 27 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, faults, record`: its
+equivalence with the resynthesized patched RTL, the bench and the
+gate-level runs, the RTL comparison, timing, slew, power, IR drop, LVS
+and the frozen table pass, while the routing check and the deck find 28
+corner-spacing markers (10 deck errors) between nets that the ECO routed
+and held wires of 1.0. These stand in `signoff/pending` under
+`tme_eco1`.
 
 ## Targets and results
 
-Each figure is from run r14 (runs/r14_release_run.rst) unless another
-run is named. Timing is from the sign-off command, flat on the whole
-block, with extracted parasitics and 5% OCV. Paths through the SRAMs
-rest on their typical-only timing views with a derate, and the SRAM
-power on their Liberty, so those figures are estimates.
+Each figure is from run r16 (runs/r16_release_1_1.rst). The 1.0
+column holds the signed-off layout of r14, which r16 built again with
+the same checksums and the same figures. Timing is from the sign-off
+command, flat on the whole block, with extracted parasitics and 5% OCV.
+Paths through the SRAMs rest on their typical-only timing views with a
+derate, and the SRAM power on their Liberty, so those figures are
+estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 (ECO) | Release 1.0 |
 |---|---|---|---|
-| Setup at SS, func, capture, bist | >= 0 at 1.176 ns | +15.9 ps, `u_counter3.u_macro` to `u_counter2.u_macro` (through typical-only SRAM views) | r14 |
-| Setup at TT and FF, func | >= 0 | +180.6 ps, +236.7 ps | r14 |
-| Setup, shift (SS, FF) | >= 0 | +286.2 ps, +651.2 ps | r14 |
-| Hold, every mode (SS, TT, FF) | >= 0 | +6.8, +3.3, +3.8 ps, `scan_in[9]` to `u_bind.event_held[26]` | r14 |
-| Clock skew, latency (clk, SS) | (command's limits) | 61.3 ps, 281.1 ps | r14 |
-| Slew and capacitance | <= 0.32 ns | no pin over, every mode and corner | r14 |
-| Static IR drop at the heavier load | <= 2.4% | 1.57% (9.9 mV) at the workload | r14 |
-| Power, workload / BIST | heavier named | 62.36 mW / 61.12 mW, workload heavier | r14, `make power-pair` |
-| Test loads (shift 100 MHz, capture 850 MHz) | against the heavier mission load, tester limits where heavier | shift 10.2 mW, 0.24%; capture 60.5 mW, 1.61% weighted, a larger drop than the workload's 1.48% but inside the 2.4% share (doc/integration.rst, section 10.2) | r14, `make test-power` |
-| DRC (flow's KLayout deck) | no violation beyond stock classes | 0 (74,384 markers of stock classes) | r14 |
-| LVS (GDS traced to the database) | clean | pass | r14 |
-| Router violations on the database | 0 | 0 | r14 |
-| Antenna | no violation | N/A, the kit has no antenna rules | r14 |
-| Final netlist against the RTL | equal | pass (8 of 25,320 points on 20,000 random cycles) | r14, `rtl` |
-| Final netlist against the synthesized one | equal | pass | r14, `equiv` |
-| Placed cells | about 48,000 | 56,470 (specification, section 17) | r14 |
-| Synthesized cells | at most 144,000 | 54,241 | r14 |
-| Utilization | 54% | 53.80% (goal 53.5 to 54.5) | r14 |
-| Outline | 3:2, die at most 37,100 um2 | die 232.09 x 157.14 um (36,471 um2), core 1.4905:1 | r14 |
-| Hold buffers | (none) | 1,872, 1,592 on scan paths (1,935 in r12, 5,706 with r09's margin) | r14, `make hold-report` |
-| Scan shift, 16 chains | every chain shifts | pass, 16 chains of up to 479 flops, 990 shift cycles; the cut chain fails alone | r14, `make scan-shift` |
-| BIST on all twelve macros, planted fault | pass, right macro and address | pass on the synthesized and the final netlist | r14, `gatesim` |
-| Gate-level bench | all runs pass | pass on both netlists | r14, `gatesim` |
-| Four-state run | no control output unknown after reset | pass | r14, `make four-state` |
-| Crossings | every crossing listed | pass | r14 |
-| Coverage, mutants | 90%; 85% and 70% | pass; survivors 29 and 96 listed | r14 |
-| cycles_per_fragment, eight templates | <= 1.0 | 1.000, 1.000 | bench `workload` |
-| cycles_per_fragment_one_bank, cycles_per_bind | <= 2.0 | 1.992, 1.968 | bench |
-| dma_latency_cycles, completion_latency_cycles | <= 5, <= 7 | 5, 7 | bench `latency` |
-| Fragments with bursts of 32 misses | (1.0 for any stream) | 1.318; 1.0 holds up to 9 misses in a row | bench `workload` |
-
-Setup and hold of r14 in ps, the same in func, capture and bist:
-
-| Mode | Corner | Setup WNS | Hold WNS |
-|---|---|---|---|
-| func, capture, bist | SS | +15.9 | +6.8 |
-| func, capture, bist | TT | +180.6 | +3.3 |
-| func, capture, bist | FF | +236.7 | +3.8 |
-| shift | SS | +286.2 | +6.8 |
-| shift | TT | +521.0 | +3.3 |
-| shift | FF | +651.2 | +3.8 |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: routing and drc | `SIGNOFF PASS` |
+| Setup at SS, func, capture, bist | >= 0 at 1.176 ns | +12.0 ps, `u_counter3.u_macro` to `u_counter2.u_macro` (through typical-only SRAM views) | +15.9 ps, same path |
+| Setup at TT and FF, func | >= 0 | +181.5 ps, +236.9 ps | +180.6 ps, +236.7 ps |
+| Setup, shift (SS, FF) | >= 0 | +286.2 ps, +651.2 ps | +286.2 ps, +651.2 ps |
+| Hold, every mode (SS, TT, FF) | >= 0 | +6.5, +4.2, +3.9 ps, `scan_in[9]` to `u_bind.event_held[26]` | +6.8, +3.3, +3.8 ps, same path |
+| Clock skew, latency (clk, SS) | (command's limits) | 61.4 ps, 281.2 ps | 61.3 ps, 281.1 ps |
+| Slew and capacitance | <= 0.32 ns | no pin over, every mode and corner | no pin over |
+| Static IR drop at the heavier load | <= 2.4% | 1.57% (9.9 mV) at the workload | 1.57% (9.9 mV) |
+| Power, workload / BIST | heavier named | 62.36 mW / 61.12 mW, workload heavier | 62.36 mW / 61.12 mW |
+| Test loads (shift 100 MHz, capture 850 MHz) | against the heavier mission load, tester limits where heavier | shift 10.2 mW, 0.24%; capture 60.5 mW, 1.61%, as in 1.0 | shift 10.2 mW, 0.24%; capture 60.5 mW, 1.61% (doc/integration.rst, section 10.2) |
+| DRC (flow's KLayout deck) | no violation beyond stock classes | 10 corner-to-corner errors (4 M2.S.6, 6 M3.S.6), open | 0 (74,384 markers of stock classes) |
+| Router's checker on the database | 0 | 28 corner-spacing markers (12 M2, 16 M3), open | 0 |
+| LVS (GDS traced to the database) | clean | pass | pass |
+| Antenna | no violation | N/A, the kit has no antenna rules | N/A |
+| Final netlist against the RTL | equal | pass, against the 1.1 RTL | pass |
+| Final netlist against the synthesized one | equal | pass, against the resynthesized 1.1 netlist | pass |
+| Frozen from the 1.0 database | ports, pins, pin order, outline, clock tree, placement | pass; 11 cells added, 9 removed (the listed gates of the old cones), 0 moved or resized, 67 nets rerouted, each within its goal | (start) |
+| ECO stage, `make eco-gds` | (none) | 15 minutes at eight threads, synthesis to GDS | (none) |
+| Placed cells | about 48,000 | 56,472 | 56,470 |
+| Synthesized cells | at most 144,000 | 54,354 | 54,241 |
+| Utilization | 54% | 53.80% (goal 53.5 to 54.5) | 53.80% |
+| Outline | 3:2, die at most 37,100 um2 | die 232.09 x 157.14 um (36,471 um2), core 1.4905:1 | the same |
+| Scan shift, 16 chains | every chain shifts | pass, 16 chains of up to 479 flops; the cut chain fails alone | pass, 16 chains of up to 479 flops; the cut chain fails alone |
+| BIST on all twelve macros, planted fault | pass, right macro and address | pass on both netlists | pass |
+| Gate-level bench | all runs pass | pass on both netlists | pass |
+| Four-state run | no control output unknown after reset | pass | pass |
+| Crossings | every crossing listed | pass | pass |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7% and 95.0%, survivors 29 and 96 | the same |
+| cycles_per_fragment, eight templates | <= 1.0 | 1.000, 1.000 | 1.000, 1.000 |
+| cycles_per_fragment_one_bank, cycles_per_bind | <= 2.0 | 1.992, 1.968 | 1.992, 1.968 |
+| dma_latency_cycles, completion_latency_cycles | <= 5, <= 7 | 5, 7 | 5, 7 |
+| Fragments with bursts of 32 misses | (1.0 for any stream) | 1.318; 1.0 holds up to 9 misses in a row | 1.318 |
+| IDCODE | 0x2A7E0001 in 1.1 | 0x2A7E0001 (bench, TAP map check) | 0x1A7E0001 |
 
 ## What is closed and what is open
 
-Closed in r13 and r14, against r12: slew, at its cause (the scan-out
-buffers stand at their ports, and every repair_design aims 30% under
-the limit, from the 1.41 times that r12's extracted slew reached over
-its estimate), and utilisation (the core 30 sites narrower, 53.80%).
-Closed in r12, against r09: the route integrity failures (the ECO had
-written its database after an extraction, which drops the router's
-patches, runs/r10_route_integrity.rst), setup at SS (the posting unit's
-paths and margins derived from the measured estimate gaps, runs/r11),
-the RTL comparison (reserved DMA bits and constant bind fields as
-constants, no FSM recoding), and the hold-buffer count.
+Closed for release 1.1: the ECO stage. 1.0's timing ECO ran the router
+over the whole block and stopped on pins without access point on nets
+it had not touched (DRT-1231). The stage of 1.1 holds every untouched
+net as special metal, so the router sees only the 36 changed nets and
+22 held nets over new pins, and routes them in five minutes; the cones
+come from a simulation of both synthesized netlists, proved by the
+equivalence check before routing (doc/specification.rst, section 20;
+runs/r15_eco_revision_1_1.rst).
+
+Closed for release 1.0 in r13 and r14: slew, at its cause, and
+utilisation; in r12, the route integrity failures, setup at SS, the
+RTL comparison and the hold-buffer count (runs/).
 
 Open or not done:
 
-- The ECO stage is off (`TME_ECO = 0` in flow/flow.mk). Its route of
-  the changed nets ran 28 minutes on r12's database and stopped on a
-  pin without access point on an untouched net (DRT-1231); the flow
-  can add such nets session by session, but each session costs as much
-  again (runs/r13_slew_and_outline.rst). The sign-off route is the
-  flow's own, carried by the global route's margins.
-- Hold is met with little margin: +3.3 ps at TT, on a scan input path.
+- Release 1.1 is not signed off. The router does not hold corner
+  spacing against the held nets, and 28 markers of the routing check
+  (10 errors of the deck) remain between ECO-routed nets and 1.0 wires.
+  Obstructions at the markers kept the router from converging, and
+  routing the markers' held nets again made new markers along them
+  (39), so the first route stands (`signoff/pending`, run r15).
+- The ECO reused the output of `_57486_`, which lies on the worst setup
+  path of 1.0; the new load costs that path 3.9 ps (+15.9 to +12.0 ps
+  at SS). Keeping near-critical gates out of reuse copied the counter's
+  compare logic back to the SRAM outputs (142 cells, loading
+  `u_counter3.u_macro/rd_out[60]` itself), so it was not taken. A
+  buffer at the reused output, placed beside its driver, is the next
+  step.
+- 1.0's timing ECO stays off (`TME_ECO = 0`); its sign-off route is the
+  flow's own.
+- Hold is met with little margin: +3.3 ps at TT in 1.0, +3.9 ps at FF
+  in 1.1, on a scan input path.
 - Mutants 29 and 96 survive: neither changes an output that the
   specification defines (`signoff/pending`).
 - The design keeps one fragment per cycle only while no W consecutive
@@ -115,35 +125,36 @@ The SRAMs are the kit's fakeram abstracts: their GDS cells are empty,
 and their timing and power views are typical only, so paths through
 them, the power and the drop are estimates.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is that of commit
-`a5dff86`, which run r14 built and judged; the commits after it change
-only documents, records, comments, the chain description renewed from
-the same layout, and runs/signoff.csv written by r14. Its figures are
-those above.
+Releases are named by commit. Release 1.0 is commit `0335e08`, whose
+layout is that of commit `a5dff86` (run r14). Release 1.1 is the layout
+of commit `a355935`, built and judged by run r16; the commits after it
+change only documents, records and runs/signoff.csv, which r16 wrote. `make` from `a355935` on rebuilds both: the checkout
+keeps the 1.0 RTL and flow, and the 1.1 changes are the patches in
+eco/ (rtl, bench, tests and the TAP map), which `make eco-source`
+applies to a copy under build/eco.
 
 | Step | Command | Result |
 |---|---|---|
-| Layout and sign-off, clean checkout of `a5dff86` | `make signoff SIGNOFF_RECORD=--record` | `SIGNOFF PASS tme: 28 passed`; own checks passed; runs/signoff.csv written; 84 minutes to GDS, 16.5 minutes of sign-off, 30 minutes of own checks |
-| Release bars | `signoff run signoff/tme.toml --release` | `SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| Scan shift through all sixteen chains of the final netlist | `make scan-shift` (in `make signoff`) | pass; 16 chains of up to 479 flops, 990 shift cycles; the cut chain fails alone |
-| BIST on all twelve macros, planted fault | `gatesim` in `signoff run` | pass on the synthesized and the final netlist |
-| Hand-off views | `make handoff HANDOFF_SOURCE=<r14 results>` | all 15 views checked (119 checks), 14 minutes at four threads |
-| Route check on extracted data | `make route-check-fault` (r13, same layout) | 526,319 markers confirmed, as it must |
+| 1.0 and 1.1 layout and sign-off | `make signoff SIGNOFF_RECORD=--record` (r16) | 1.0: `SIGNOFF PASS tme: 28 passed`; 1.1: `SIGNOFF OPEN tme_eco1: 27 passed; open: routing, drc`; own checks passed on both final netlists (make status 0); runs/signoff.csv written for both; 97 minutes from the ECO stage to the last own check |
+| 1.0 release bars | `signoff run signoff/tme.toml --release` | `SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
+| 1.1 release bars | `signoff run signoff/tme_eco1.toml --release` | `SIGNOFF FAIL tme_eco1 (not signed off): 28 passed; failed: routing, drc`, the open rows |
+| 1.1 hand-off views | `make eco-handoff` | 15 views, 119 checks, none failed; TAP map with IDCODE 0x2A7E0001 held to the patched RTL; chain description equal to 1.0's; 15 minutes at four threads |
+| 1.1 bench on the 1.0 RTL | `make eco-bench-on-1.0` | fails the errors run on the directed case (cause 3 given, 5 expected) and the resets and ring_tap runs on IDCODE only, as it must |
+| 1.0 release run | `make signoff` at `a5dff86` (r14) | `SIGNOFF PASS tme: 28 passed`; `--release`: `SIGNOFF PASS tme: 29 passed` |
 
-CI (`.ci/run`) passed on a clean clone of commit `8203756` with an
-empty home, in 24 minutes, with `SIGNOFF_JOBS=4` while r14 shared the
-machine. The commits after it change only documents, records, the
-chain description and runs/signoff.csv; the CI run of the release
-commit is recorded in runs/r14_release_run.rst.
+CI (`.ci/run`) passed on a clean clone of commit `a355935` with an
+empty home, in 22 minutes, with `SIGNOFF_JOBS=4` while r16 shared the
+machine (`ci: 6 passed, 0 failed`). It now also runs the lock, design
+and bench checks of revision 1.1 on the patched copy (`make
+eco-bench`).
 
 To repeat the release run:
 
     git clone <repository> tme && cd tme
     mkdir -p /var/cache/tme-build && ln -s /var/cache/tme-build build
     make signoff
-
 
 ## Tools
 
@@ -160,8 +171,11 @@ cells but no fill shapes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: unit tests, bench, coverage and mutants, flow through placement, `signoff run --early`, the placed-database checks, floorplan and scan check. CI runs it through `.ci/run`. |
-| `make signoff` | Rebuilds the level to GDS (synthesis, floorplan, placement, trees, global and detailed route, final, GDS; the ECO stage with its route check only with `TME_ECO=1`), runs `signoff run signoff/tme.toml`, then the own checks; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make ci` | The test command: unit tests, bench, coverage and mutants, the bench of revision 1.1, flow through placement, `signoff run --early`, the placed-database checks, floorplan and scan check. CI runs it through `.ci/run`. |
+| `make signoff` | Rebuilds the 1.0 level to GDS (synthesis, floorplan, placement, trees, global and detailed route, final, GDS) and revision 1.1 by the ECO stage, runs `signoff run` with signoff/tme.toml and signoff/tme_eco1.toml, each followed by the own checks on its final netlist; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make eco-source`, `make eco-bench`, `make eco-bench-on-1.0` | Patched copy of revision 1.1 under build/eco; its lock, design and bench checks (in CI); its bench on the 1.0 RTL, which must fail |
+| `make eco-synth eco-patch eco-route eco-final eco-gds` | ECO stage of revision 1.1 on the 1.0 final database, into the flow variant `eco1`; `make eco-patch-equiv` proves the patched netlist |
+| `make eco-signoff`, `make eco-own-checks`, `make eco-handoff` | Sign-off, own checks and hand-off views (build/handoff_eco1) of revision 1.1 |
 | `make own-checks` | Scan shift, four-state, SLVT share, power pair and test power, each with its fault run |
 | `make test-power`, `make test-power-fault` | Power and static drop of scan shift, capture and a BIST window on the final netlist (doc/integration.rst, section 10) |
 | `make handoff`, `make handoff-fault`, `make handoff-chains`, `make handoff-chains-check` | Hand-off views into build/handoff/ with their checks (doc/integration.rst, section 2); `HANDOFF_SOURCE` names another run's results |
@@ -182,9 +196,10 @@ cells but no fill shapes.
 | tb/ | Bench, reference model, macro models |
 | constraints/ | SDC for func, shift, capture and bist, and the flow's SDC |
 | flow/ | ORFS settings, the project's Tcl hooks, ECO and hand-off scripts |
+| eco/ | Patches of revision 1.1: RTL, bench, own tests, TAP map |
 | handoff/ | Scan chain description of the final database and the TAP map |
 | model/ | Murphi models |
-| signoff/ | Sign-off configuration, locked limits, open items |
+| signoff/ | Sign-off configurations of 1.0 (tme) and 1.1 (tme_eco1), locked limits, open items |
 | doc/ | Specification, interface, integration notes, review table |
 | runs/ | Run table, records and the recorded sign-off figures |
 | tests/cases/ | The project's own tests |
