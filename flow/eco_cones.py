@@ -1,7 +1,8 @@
 # ======================================================================
 # eco_cones.py    Changed register cones between two synthesized netlists
 # ======================================================================
-"""usage: eco_cones.py BASE.v ECO.v DB_CELLS.txt --lef LEF... --liberty LIB... -o PATCH.tcl -r REPORT.txt
+"""usage: eco_cones.py BASE.v ECO.v DB_CELLS.txt --lef LEF... --liberty LIB... [--slack SLACK.txt
+       [--margin PS]] -o PATCH.tcl -r REPORT.txt
 
 Registers, macros and ports of the two synthesized netlists are paired
 by name, without Yosys's cell suffix ($_SDFFE_PP0P_ and the like). Every
@@ -12,8 +13,11 @@ cone in the new netlist is taken down to the first net whose value the
 base netlist also has, at a register, a port, or a gate that still
 stands in the database (DB_CELLS.txt); that net is reused. Pairing by
 structure does not serve, since the flat technology mapping restructures
-unchanged logic. Simulation can only show a difference; the sign-off
-equivalence check proves the patched netlist."""
+unchanged logic. With --slack, a net whose driver's setup slack in the
+database lies within the margin of the worst slack is never reused, so
+that the patch puts no load on the worst paths; of several nets with
+one value, the one with most slack is taken. Simulation can only show a
+difference; the sign-off equivalence check proves the patched netlist."""
 
 import argparse
 import gzip
@@ -24,6 +28,7 @@ import sys
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC|fakeram)")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 TIE = re.compile(r"^TIE(HI|LO)")
+MACRO = re.compile(r"^fakeram")
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 ANONYMOUS = re.compile(r"^_(\d+)_$")
 
@@ -312,6 +317,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("-o", dest="patch", required=True)
     parser.add_argument("-r", dest="report", required=True)
+    parser.add_argument("--slack", help="eco_slack.tcl's setup slack of each driver pin (ps)")
+    parser.add_argument("--margin", type=float, default=20.0,
+                        help="nets whose driver is within this many ps of the worst slack are not reused")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -323,6 +331,46 @@ def main():
 
     db_cells = set(open(args.db_cells).read().split())
     report = open(args.report, "w")
+
+    # Setup slack of the database's driver pins. A net whose driver lies
+    # within the margin of the worst slack is on or beside a worst path:
+    # a new load there would slow it, so such nets are not reused.
+    slack = {}
+    threshold = None
+    if args.slack:
+        with open(args.slack) as slack_file:
+            for number, line in enumerate(slack_file, 1):
+                words = line.split()
+                if len(words) != 3:
+                    sys.exit(f"eco_cones: {args.slack}:{number}: unparsed line {line.strip()!r}")
+                inst, pin, value = words
+                slack[(inst.replace("\\", ""), pin)] = float(value)
+        finite = [value for value in slack.values() if value != float("inf")]
+        if not finite:
+            sys.exit(f"eco_cones: no timed pin in {args.slack}")
+        threshold = min(finite) + args.margin
+        print(f"eco_cones: worst setup slack {min(finite):.2f} ps; nets whose driver has less than "
+              f"{threshold:.2f} ps are not reused", file=report)
+
+    def slack_of(anchor):
+        kind, name, pin = anchor
+        if threshold is None or kind == "port":
+            return float("inf")
+        if (name, pin) not in slack:
+            sys.exit(f"eco_cones: no slack for {name}/{pin} in {args.slack}")
+        return slack[(name, pin)]
+
+    # A memory's output is the exception: its Liberty delay does not
+    # depend on its load (0.218 ns at every load in the fakeram views),
+    # and a gate input adds about 0.3 ps to its slew (0.44 ps/fF), so a
+    # cone may read the memory pin at the head of a worst path.
+    def usable(anchor):
+        kind, name, _ = anchor
+        if threshold is None or kind == "port":
+            return True
+        if name in base.cells and MACRO.match(base.cells[name][0]):
+            return True
+        return slack_of(anchor) >= threshold
 
     # Same registers, macros and ports
     base_points = endpoints(base, base_sig)
@@ -343,19 +391,29 @@ def main():
     for key in changed:
         print(f"  changed {key[0]}/{key[1]}", file=report)
 
-    # Base nets by function, with a gate driver that the database still holds
+    # Base nets by function, with a gate driver that the database still
+    # holds; of several nets with one function, the one with most slack
     reusable = {}
+    skipped = {}
+
+    def offer(value, anchor):
+        if not usable(anchor):
+            skipped.setdefault(value, anchor)
+            return
+        if value not in reusable or slack_of(anchor) > slack_of(reusable[value]):
+            reusable[value] = anchor
+
     for bit in base.inputs:
-        reusable.setdefault(base_sig.of(bit), ("port", bit, ""))
+        offer(base_sig.of(bit), ("port", bit, ""))
     for bit, (name, pin) in base_sig.driver.items():
         value = base_sig.of(bit)
         if value in (0, MASK):
             continue
         if base_sig.kind[bit].startswith("seq:"):
             key, leaf_pin = base_sig.kind[bit][4:].rsplit("/", 1)
-            reusable.setdefault(value, ("inst", base_points[(key, leaf_pin)][0], leaf_pin))
+            offer(value, ("inst", base_points[(key, leaf_pin)][0], leaf_pin))
         elif name in db_cells:
-            reusable.setdefault(value, ("inst", name, pin))
+            offer(value, ("inst", name, pin))
 
     # Cone of each changed endpoint in the new netlist
     new_cells = []
@@ -370,7 +428,15 @@ def main():
             return
         if kind.startswith("seq:"):
             key, pin = kind[4:].rsplit("/", 1)
-            anchors[bit] = ("inst", base_points[(key, pin)][0], pin)
+            anchor = ("inst", base_points[(key, pin)][0], pin)
+            if not usable(anchor):
+                # A register or macro output on a worst path: another net
+                # with its value, or no patch
+                if value not in reusable:
+                    sys.exit(f"eco_cones: {' '.join(anchor)} ({slack_of(anchor):.2f} ps) is on a worst path "
+                             "and no other net carries its value")
+                anchor = reusable[value]
+            anchors[bit] = anchor
             return
         if kind == "const":
             sys.exit(f"eco_cones: constant net {bit} in the cone")
@@ -394,7 +460,13 @@ def main():
     for name in new_cells:
         print(f"  new {eco.cells[name][0]} {name}", file=report)
     for bit, anchor in sorted(anchors.items()):
-        print(f"  reuse {bit} <- {' '.join(anchor)}", file=report)
+        shown = "" if threshold is None else f" ({slack_of(anchor):.2f} ps)"
+        print(f"  reuse {bit} <- {' '.join(anchor)}{shown}", file=report)
+    passed = sorted({" ".join(skipped[eco_sig.of(bit)]) for bit in eco_sig.memo
+                     if eco_sig.of(bit) in skipped and eco_sig.of(bit) not in reusable
+                     and eco_sig.kind.get(bit) == "gate" and eco_sig.driver[bit][0] in visited})
+    for anchor in passed:
+        print(f"  not reused (worst path) {anchor}", file=report)
 
     # Tcl patch: anchors, cells, then the changed endpoints
     with open(args.patch, "w") as tcl:

@@ -77,6 +77,10 @@ ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/tme/$(ECO_VARIANT)
 ECO_LOGS     = $(FLOW_WORK)/logs/asap7/tme/$(ECO_VARIANT)
 ECO_RTL      = $(addprefix $(TME_ROOT)/$(ECO_SOURCE)/rtl/,$(sort $(notdir $(wildcard rtl/*.sv))))
 ECO_THREADS  = 8
+# Nets whose driver has less setup slack than the worst path's plus this
+# margin (ps) take no new load; a gate input adds up to about 4 ps on
+# the nets that the cones reach (run r16: 1.2 fF cost 3.9 ps).
+ECO_SLACK_MARGIN = 10
 
 ORFS_ECO       = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES='$(ECO_RTL)'
 ORFS_ECO_ROUTE = $(ORFS_ROUTE) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES='$(ECO_RTL)'
@@ -105,21 +109,35 @@ $(ECO_BUILD)/rtl.md5: $(ECO_BUILD)/design.json
 $(ECO_RESULTS)/1_2_yosys.v: $(ECO_BUILD)/rtl.md5 $(TME_ROOT)/flow/config.mk
 	$(ORFS_ECO) do-yosys-canonicalize do-yosys
 
+# The 1.0 final database, the stage's starting point
+$(ECO_RESULTS)/6_base.odb: $(BASE_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc
+	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+
+# Setup slack of every 1.0 driver pin, so that the cone search keeps off
+# the nets of the worst paths
+$(ECO_RESULTS)/eco_slack.txt: $(ECO_RESULTS)/6_base.odb $(TME_ROOT)/flow/eco_slack.tcl
+	rm -f $@
+	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_slack.tcl RUN_LOG_NAME_STEM=5_4_slack \
+		ECO_SLACK=$@ ECO_BASE_SPEF=$(BASE_RESULTS)/6_final.spef
+	grep '^eco slack' $(ECO_LOGS)/5_4_slack.log
+	test -s $@
+
 # Changed registers and their cones
 $(ECO_RESULTS)/eco_patch_commands.tcl: $(ECO_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.v \
-		$(BASE_RESULTS)/6_final.odb $(TME_ROOT)/flow/eco_cones.py $(TME_ROOT)/flow/eco_cells.tcl
+		$(ECO_RESULTS)/6_base.odb $(ECO_RESULTS)/eco_slack.txt $(TME_ROOT)/flow/eco_cones.py $(TME_ROOT)/flow/eco_cells.tcl
 	ECO_DB=$(BASE_RESULTS)/6_final.odb ECO_CELLS=$(ECO_RESULTS)/base_cells.txt \
 		openroad -exit -no_splash $(TME_ROOT)/flow/eco_cells.tcl > $(ECO_RESULTS)/base_cells.log 2>&1
 	python3 $(TME_ROOT)/flow/eco_cones.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 		$(ECO_RESULTS)/base_cells.txt --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+		--slack $(ECO_RESULTS)/eco_slack.txt --margin $(ECO_SLACK_MARGIN) \
 		-o $@ -r $(ECO_REPORTS)/eco_cones.txt
 	cat $(ECO_REPORTS)/eco_cones.txt
 
 # The cones into the database, dead gates out, new cells placed
-$(ECO_RESULTS)/5_4_patched.odb: $(ECO_RESULTS)/eco_patch_commands.tcl $(TME_ROOT)/flow/eco_patch.tcl
-	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc
-	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+$(ECO_RESULTS)/5_4_patched.odb: $(ECO_RESULTS)/eco_patch_commands.tcl $(ECO_RESULTS)/6_base.odb $(TME_ROOT)/flow/eco_patch.tcl
 	rm -f $@
 	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_patch
 	test -s $(ECO_RESULTS)/5_4_patched.odb && test -s $(ECO_RESULTS)/5_4_patched.def
@@ -130,28 +148,61 @@ $(ECO_RESULTS)/5_4_patched.odb: $(ECO_RESULTS)/eco_patch_commands.tcl $(TME_ROOT
 eco-patch-equiv: $(ECO_BUILD)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) -j 2 --only equiv -D stage=5_4_patched --out build/signoff/eco_patch_equiv
 
-# Only the changed nets are routed; their wiring goes into the patched
-# DEF, from which the routed database is read. The router does not hold
-# corner spacing against the held nets, so its checker then lists every
-# marker on a routed net (reports/.../eco_route_markers.txt). Neither
-# obstructions at the markers nor routing the held nets of the markers
-# again cleared them (runs/r15_eco_revision_1_1.rst), so the stage keeps
-# this route and the sign-off judges it.
-ECO_ROUTE_SCRIPTS = $(addprefix $(TME_ROOT)/flow/,eco_route_changed.py eco_splice.py eco_read_def.tcl eco_route_check.tcl)
+# Only the changed nets are routed, every other net held as special
+# metal with its patch rectangles; their wiring goes into the patched
+# DEF. The router does not hold corner spacing against the held metal,
+# so the router's checker lists the markers on routed nets of the
+# spliced DEF (reports/.../eco_route_markers.txt), flow/eco_corner_fix.py
+# lengthens each routed shape concerned to run alongside the held one
+# (reports/.../eco_corner_fixes.txt), and the checker runs again on the
+# routed database, where any marker left on a routed net stops the
+# stage (r17; r15 and r16 kept the markers).
+ECO_ROUTE_ARGS = $(ECO_RESULTS)/5_4_patched.def $(ECO_RESULTS)/eco_changed_nets.txt $(ECO_RESULTS)/eco_routed_nets.txt \
+                 $(ECO_RESULTS)/5_4_changed_routed.def $(ECO_REPORTS)/5_4_route_drc.rpt $(ECO_THREADS) eco1_cell $(ECO_LEFS)
+# The first route stops at this iteration: a clean route of the changed
+# nets took at most 5 (r15 to r17), and one that stalls keeps its count
+# from the 4th on (r17).
+ECO_ROUTE_FIRST_ITER = 16
+ECO_ROUTE_SCRIPTS = $(addprefix $(TME_ROOT)/flow/,eco_route_changed.py eco_splice.py eco_corner_fix.py \
+                      eco_read_def.tcl eco_route_check.tcl)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_patched.odb $(ECO_ROUTE_SCRIPTS)
-	rm -f $@ $(ECO_RESULTS)/5_4_changed_routed.def $(ECO_RESULTS)/5_4_routed.def \
-		$(ECO_RESULTS)/eco_routed_nets.txt $(ECO_RESULTS)/eco_route_markers.txt
-	( time openroad -python -no_splash -exit -threads $(ECO_THREADS) $(TME_ROOT)/flow/eco_route_changed.py \
-	    $(ECO_RESULTS)/5_4_patched.def $(ECO_RESULTS)/eco_changed_nets.txt $(ECO_RESULTS)/eco_routed_nets.txt \
-	    $(ECO_RESULTS)/5_4_changed_routed.def $(ECO_REPORTS)/5_4_route_drc.rpt $(ECO_THREADS) eco1_cell $(ECO_LEFS) ) \
-	    > $(ECO_LOGS)/5_4_route_changed.log 2>&1 || { tail -30 $(ECO_LOGS)/5_4_route_changed.log; exit 1; }
+	rm -f $@ $(ECO_RESULTS)/5_4_changed_routed.def $(ECO_RESULTS)/5_4_spliced.def $(ECO_RESULTS)/5_4_routed.def \
+		$(ECO_RESULTS)/eco_routed_nets.txt $(ECO_REPORTS)/eco_route_markers.txt $(ECO_REPORTS)/eco_corner_fixes.txt \
+		$(ECO_REPORTS)/eco_route_markers_final.txt
+	rm -f $(ECO_REPORTS)/5_4_route_drc.rpt.hold $(ECO_LOGS)/5_4_route_changed_first.log
+	status=0; ( time ECO_ROUTE_END_ITER=$(ECO_ROUTE_FIRST_ITER) openroad -python -no_splash -exit -threads $(ECO_THREADS) \
+	    $(TME_ROOT)/flow/eco_route_changed.py $(ECO_ROUTE_ARGS) ) > $(ECO_LOGS)/5_4_route_changed.log 2>&1 || status=$$?; \
+	if [ $$status = 3 ]; then \
+	  grep -E '^(eco route|real)' $(ECO_LOGS)/5_4_route_changed.log; \
+	  mv $(ECO_LOGS)/5_4_route_changed.log $(ECO_LOGS)/5_4_route_changed_first.log; \
+	  echo "eco route: routed again with the nets of the violations held"; \
+	  ( time ECO_ROUTE_HOLD=$(ECO_REPORTS)/5_4_route_drc.rpt.hold openroad -python -no_splash -exit -threads $(ECO_THREADS) \
+	      $(TME_ROOT)/flow/eco_route_changed.py $(ECO_ROUTE_ARGS) ) > $(ECO_LOGS)/5_4_route_changed.log 2>&1 || status=$$?; \
+	  [ $$status = 3 ] && status=1; \
+	  grep -q '^eco route: 0 violations' $(ECO_LOGS)/5_4_route_changed.log && status=0; \
+	fi; \
+	if [ $$status != 0 ]; then tail -30 $(ECO_LOGS)/5_4_route_changed.log; exit 1; fi
 	grep -E '^(eco route|real)' $(ECO_LOGS)/5_4_route_changed.log
 	python3 $(TME_ROOT)/flow/eco_splice.py $(ECO_RESULTS)/5_4_patched.def $(ECO_RESULTS)/5_4_changed_routed.def \
-	    $(ECO_RESULTS)/eco_routed_nets.txt $(ECO_RESULTS)/5_4_routed.def
+	    $(ECO_RESULTS)/eco_routed_nets.txt $(ECO_RESULTS)/5_4_spliced.def
+	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_5_route_check_spliced \
+	    ECO_CHECK_DEF=$(ECO_RESULTS)/5_4_spliced.def ECO_CHECK_REPORT=$(ECO_REPORTS)/5_5_eco_route_check_spliced.rpt \
+	    ECO_CHECK_MARKERS=$(ECO_REPORTS)/eco_route_markers.txt
+	grep '^eco route check' $(ECO_LOGS)/5_5_route_check_spliced.log
+	openroad -python -no_splash -exit $(TME_ROOT)/flow/eco_corner_fix.py $(ECO_RESULTS)/5_4_spliced.def \
+	    $(ECO_REPORTS)/eco_route_markers.txt $(ECO_RESULTS)/eco_routed_nets.txt $(ECO_RESULTS)/5_4_routed.def \
+	    $(ECO_REPORTS)/eco_corner_fixes.txt $(ECO_LEFS) > $(ECO_LOGS)/5_5_corner_fix.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/5_5_corner_fix.log; exit 1; }
+	tail -1 $(ECO_REPORTS)/eco_corner_fixes.txt
 	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_read_def.tcl RUN_LOG_NAME_STEM=5_5_read_def
-	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_5_route_check
+	$(ORFS_ECO_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_5_route_check \
+	    ECO_CHECK_DEF= ECO_CHECK_REPORT=$(ECO_REPORTS)/5_5_eco_route_check.rpt \
+	    ECO_CHECK_MARKERS=$(ECO_REPORTS)/eco_route_markers_final.txt
 	grep '^eco route check' $(ECO_LOGS)/5_5_route_check.log
+	@if [ -s $(ECO_REPORTS)/eco_route_markers_final.txt ]; then \
+	  echo "eco route: markers left on routed nets:"; cat $(ECO_REPORTS)/eco_route_markers_final.txt; \
+	  rm -f $@; exit 1; fi
 	cp $(ECO_RESULTS)/6_base.sdc $(ECO_RESULTS)/5_route.sdc
 	test -s $@
 

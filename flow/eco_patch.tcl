@@ -181,6 +181,39 @@ foreach round {1 2 3 4} {
     }
 }
 
+# A cell that reads a memory pin can start inside the memory, where no
+# row is and no filler makes room (DPL-0036 in r17's development): it
+# starts instead just outside the memory's edge nearest to that pin.
+set clearance [expr {2 * [$db getDbuPerMicron]}]
+foreach inst $::new_cells {
+    lassign [$inst getLocation] x y
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        # The memory pin that the cell reads decides the edge
+        set px $x
+        set py $y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $macro} { lassign [pin_center $other] px py }
+            }
+        }
+        set moves [list \
+            [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $clearance - [[$inst getMaster] getWidth]}] $py] \
+            [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $clearance}] $py] \
+            [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $clearance - [[$inst getMaster] getHeight]}]] \
+            [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $clearance}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        $inst setLocation $x $y
+        puts "eco patch: [$inst getName] started inside [$macro getName], moved beside its pin"
+        break
+    }
+    puts "eco patch: start [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+
 # Fillers near the start points are taken out for legalization, and the
 # gaps are filled again after it. A new filler of the same cell at the
 # same place as an old one takes the old name, so that only fillers

@@ -1,12 +1,24 @@
 # ======================================================================
-# eco_route_check.tcl    Router's checker around the ECO's changed nets
+# eco_route_check.tcl    Router's checker around the ECO's routed nets
 # ======================================================================
 # The changed-net route sees the held nets as special metal, and the
-# router does not hold corner spacing against special shapes (run r15).
-# The routed database is therefore checked around the routed nets, and
-# every marker that involves one of them is written out with its nets.
+# router does not hold corner spacing against special shapes (r15, r16).
+# The routed layout is therefore checked around the routed nets, and
+# every marker that involves one of them is written out with its nets:
+# once on the spliced DEF, for flow/eco_corner_fix.py, and once on the
+# routed database, where any marker left stops the stage.
+#
+# Environment: ECO_CHECK_DEF (a DEF to read with the flow's LEFs; else
+# RESULTS_DIR/5_route.odb), ECO_CHECK_REPORT, ECO_CHECK_MARKERS.
 
-read_db $::env(RESULTS_DIR)/5_route.odb
+if {[info exists ::env(ECO_CHECK_DEF)] && $::env(ECO_CHECK_DEF) ne ""} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+    read_def $::env(ECO_CHECK_DEF)
+} else {
+    read_db $::env(RESULTS_DIR)/5_route.odb
+}
 set block [ord::get_db_block]
 
 set list [open $::env(RESULTS_DIR)/eco_routed_nets.txt]
@@ -28,16 +40,16 @@ foreach name $changed {
 }
 set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
               [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-set report $::env(REPORTS_DIR)/5_5_eco_route_check.rpt
+set report $::env(ECO_CHECK_REPORT)
 drt::check_drc -box $area -output_file $report -marker_name eco
 
-# Markers with a changed net among their sources
+# Markers with a routed net among their sources
 set changed_set [dict create]
 foreach name $changed { dict set changed_set $name 1 }
 set f [open $report]
 set text [read $f]
 close $f
-set out [open $::env(REPORTS_DIR)/eco_route_markers.txt w]
+set out [open $::env(ECO_CHECK_MARKERS) w]
 set count 0
 set total 0
 foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline \
@@ -53,4 +65,7 @@ foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline \
     incr count
 }
 close $out
-puts "eco route check: $count of $total markers in the area involve a changed net"
+# Every marker of the report must have been read
+set listed [regexp -all {violation type:} $text]
+if {$listed != $total} { error "eco route check: $total of $listed markers parsed" }
+puts "eco route check: $count of $total markers in the area involve a routed net"
