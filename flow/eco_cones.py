@@ -318,8 +318,9 @@ def main():
     parser.add_argument("-o", dest="patch", required=True)
     parser.add_argument("-r", dest="report", required=True)
     parser.add_argument("--slack", help="eco_slack.tcl's setup slack of each driver pin (ps)")
-    parser.add_argument("--margin", type=float, default=20.0,
-                        help="nets whose driver is within this many ps of the worst slack are not reused")
+    parser.add_argument("--margin", type=float, default=None,
+                        help="nets whose driver is within this many ps of the worst slack are not reused; "
+                             "without it the slack of each reused net is only reported")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -348,13 +349,16 @@ def main():
         finite = [value for value in slack.values() if value != float("inf")]
         if not finite:
             sys.exit(f"eco_cones: no timed pin in {args.slack}")
-        threshold = min(finite) + args.margin
-        print(f"eco_cones: worst setup slack {min(finite):.2f} ps; nets whose driver has less than "
-              f"{threshold:.2f} ps are not reused", file=report)
+        if args.margin is None:
+            print(f"eco_cones: worst setup slack {min(finite):.2f} ps; every net may be reused", file=report)
+        else:
+            threshold = min(finite) + args.margin
+            print(f"eco_cones: worst setup slack {min(finite):.2f} ps; nets whose driver has less than "
+                  f"{threshold:.2f} ps are not reused", file=report)
 
     def slack_of(anchor):
         kind, name, pin = anchor
-        if threshold is None or kind == "port":
+        if not slack or kind == "port":
             return float("inf")
         if (name, pin) not in slack:
             sys.exit(f"eco_cones: no slack for {name}/{pin} in {args.slack}")
@@ -460,7 +464,7 @@ def main():
     for name in new_cells:
         print(f"  new {eco.cells[name][0]} {name}", file=report)
     for bit, anchor in sorted(anchors.items()):
-        shown = "" if threshold is None else f" ({slack_of(anchor):.2f} ps)"
+        shown = "" if not slack else f" ({slack_of(anchor):.2f} ps)"
         print(f"  reuse {bit} <- {' '.join(anchor)}{shown}", file=report)
     passed = sorted({" ".join(skipped[eco_sig.of(bit)]) for bit in eco_sig.memo
                      if eco_sig.of(bit) in skipped and eco_sig.of(bit) not in reusable

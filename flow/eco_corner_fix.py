@@ -17,8 +17,9 @@
 #
 # MARKERS.txt holds the router checker's markers on routed nets
 # (flow/eco_route_check.tcl: LAYER X1 Y1 X2 Y2 TYPE NET,NET). Each
-# Corner_Spacing marker gets one patch or a line saying why not; any
-# other marker type stops the script. The patched DEF is checked again
+# Corner_Spacing marker gets one patch or a line saying why not, a
+# spacing marker of a routed net with itself gets its gap filled, and
+# any other marker stops the script. The patched DEF is checked again
 # by the stage, and the sign-off judges it; a patch is never taken as a
 # pass by itself.
 
@@ -110,16 +111,32 @@ def gaps(a, b):
     return max(b[0] - a[2], a[0] - b[2]), max(b[1] - a[3], a[1] - b[3])
 
 
+# A patch can end a few nm short of another shape of the same net on its
+# track, which the checker then flags as the net's own spacing (r17: 28
+# nm, with end-of-line markers inside the same gap). Such a gap is
+# filled with the net's metal in the next round.
 markers = []
+fills = []
+covered = []
 for number, line in enumerate(open(markers_path), 1):
     words = line.split()
     if len(words) != 7:
         sys.exit(f"eco corner fix: {markers_path}:{number}: unparsed line {line.strip()!r}")
     layer, x1, y1, x2, y2, kind, nets = words
-    if kind != "Corner_Spacing":
-        sys.exit(f"eco corner fix: marker of type {kind} on routed nets: {line.strip()}")
     box = tuple(int(round(float(value) * dbu)) for value in (x1, y1, x2, y2))
-    markers.append((layer, box, nets.split(",")))
+    names = nets.split(",")
+    if kind == "Corner_Spacing" and len(names) == 2:
+        markers.append((layer, box, names))
+    elif kind == "Metal_Spacing" and len(names) == 1 and names[0] in routed and box[0] < box[2] and box[1] < box[3]:
+        fills.append((layer, box, names[0]))
+    elif kind in ("Lef58EolKeepOut", "Lef58SpacingEndOfLine") and len(names) == 1 and names[0] in routed:
+        covered.append((layer, box, names[0], line.strip()))
+    else:
+        sys.exit(f"eco corner fix: marker that no patch mends: {line.strip()}")
+for layer, box, name, text in covered:
+    if not any(layer == f_layer and name == f_name and f_box[0] <= box[0] and box[2] <= f_box[2]
+               and f_box[1] <= box[1] and box[3] <= f_box[3] for f_layer, f_box, f_name in fills):
+        sys.exit(f"eco corner fix: end-of-line marker outside every gap of its net: {text}")
 
 wanted = {name for _, _, nets in markers for name in nets}
 wanted |= {name.replace("[", "\\[").replace("]", "\\]") for name in wanted}
@@ -175,6 +192,11 @@ for layer, box, nets in markers:
     print(f"patch {label}: {mine} {layer} ({x1} {y1}) ({x2} {y2}), "
           f"{gap} nm along the track to {other}", file=report)
 
+for layer, box, name in fills:
+    patches.setdefault(find_net(name).getName(), []).append((layer, box))
+    print(f"fill {layer} {' '.join(f'{v / dbu:.4f}' for v in box)} {name}: gap of the net's own shapes",
+          file=report)
+
 # The patches go into the routed nets' entries of the DEF
 out = open(out_def, "w")
 net = None
@@ -200,6 +222,6 @@ with open(routed_def) as def_file:
 out.close()
 if patches:
     sys.exit(f"eco corner fix: nets not found in the DEF: {sorted(patches)}")
-print(f"eco corner fix: {added} patches, {unfixed} markers without one", file=report)
+print(f"eco corner fix: {added} patches ({len(fills)} gap fills), {unfixed} markers without one", file=report)
 report.close()
 print(open(fixes_path).read().splitlines()[-1])
