@@ -60,15 +60,14 @@ figure = "utilisation_pct"
 min    = 53.5
 max    = 54.5
 
-# Patch size, from the ECO stage before sign-off (run r17's development
-# build, make eco-route): 24 new gates, nine dead gates, the 68 nets that
-# the patch changed and the 41 held nets over new pins routed (42 less
-# net7596, held again after the first route), and the nine nets of the
+# Patch size, from the ECO stage before sign-off (runs r16 and r17):
+# eleven new gates, nine dead gates, the 36 nets that the patch changed
+# and the 22 held nets over new pins routed, and the nine nets of the
 # dead gates removed. No other cell moves or changes size.
 
 [[goal]]
 figure = "cells_added"
-max    = 24
+max    = 11
 
 [[goal]]
 figure = "cells_removed"
@@ -84,4 +83,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 118
+max    = 67
