@@ -25,8 +25,9 @@ set list [open $::env(RESULTS_DIR)/eco_routed_nets.txt]
 set changed [split [string trim [read $list]] "\n"]
 close $list
 
-# Area around the routed nets' cells
-set margin [expr {[$block getDbUnitsPerMicron] * 2}]
+# Area around the routed nets' cells; wires can reach past the cells,
+# so the margin is 10 um
+set margin [expr {[$block getDbUnitsPerMicron] * 10}]
 set xs {}
 set ys {}
 foreach name $changed {
@@ -36,14 +37,6 @@ foreach name $changed {
         set box [[$iterm getInst] getBBox]
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "" && $box ne "NULL"} {
-            lappend xs [$box xMin] [$box xMax]
-            lappend ys [$box yMin] [$box yMax]
-        }
     }
 }
 set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
