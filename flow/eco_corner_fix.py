@@ -17,9 +17,10 @@
 #
 # MARKERS.txt holds the router checker's markers on routed nets
 # (flow/eco_route_check.tcl: LAYER X1 Y1 X2 Y2 TYPE NET,NET). Each
-# Corner_Spacing marker gets one patch or a line saying why not, a
-# spacing marker of a routed net with itself gets its gap filled, and
-# any other marker stops the script. The patched DEF is checked again
+# Corner_Spacing marker gets one patch, a spacing marker of a routed
+# net with itself gets its gap filled, and any other marker gets a line
+# saying that it stays: the stage's last check lists what is left, and
+# the sign-off judges it. The patched DEF is checked again
 # by the stage, and the sign-off judges it; a patch is never taken as a
 # pass by itself.
 
@@ -118,6 +119,7 @@ def gaps(a, b):
 markers = []
 fills = []
 covered = []
+others = []
 for number, line in enumerate(open(markers_path), 1):
     words = line.split()
     if len(words) != 7:
@@ -132,11 +134,11 @@ for number, line in enumerate(open(markers_path), 1):
     elif kind in ("Lef58EolKeepOut", "Lef58SpacingEndOfLine") and len(names) == 1 and names[0] in routed:
         covered.append((layer, box, names[0], line.strip()))
     else:
-        sys.exit(f"eco corner fix: marker that no patch mends: {line.strip()}")
+        others.append(line.strip())
 for layer, box, name, text in covered:
     if not any(layer == f_layer and name == f_name and f_box[0] <= box[0] and box[2] <= f_box[2]
                and f_box[1] <= box[1] and box[3] <= f_box[3] for f_layer, f_box, f_name in fills):
-        sys.exit(f"eco corner fix: end-of-line marker outside every gap of its net: {text}")
+        others.append(text)
 
 wanted = {name for _, _, nets in markers for name in nets}
 wanted |= {name.replace("[", "\\[").replace("]", "\\]") for name in wanted}
@@ -145,6 +147,9 @@ rects = def_rects(routed_def, wanted)
 patches = {}
 report = open(fixes_path, "w")
 unfixed = 0
+for text in others:
+    print(f"unfixed {text}: no patch of this script mends this kind of marker", file=report)
+    unfixed += 1
 for layer, box, nets in markers:
     direction = block.getDb().getTech().findLayer(layer).getDirection()
     along = 0 if direction == "HORIZONTAL" else 1
