@@ -35,11 +35,11 @@ tme_eco1,core_area_um2,34808.1
 tme_eco1,die_area_um2,36470.9
 tme_eco1,excepted_endpoints,15256
 tme_eco1,exceptions,19
-tme_eco1,hold_slack_ns,0.003875
+tme_eco1,hold_slack_ns,0.003848
 tme_eco1,max_delays_ns,1.176
 tme_eco1,period_ns,1.176
 tme_eco1,power_mw,62.3592
-tme_eco1,setup_slack_ns,0.011992
+tme_eco1,setup_slack_ns,0.01195
 tme_eco1,synth_cells,54354
 tme_eco1,timed_endpoints,69324
-tme_eco1,wire_length_um,453764
+tme_eco1,wire_length_um,453766
