@@ -594,7 +594,5 @@ What the chip team must do for revision 1.1 is listed below.
 
 The figures of sections 3 to 11 are those of revision 1.0. Those of
 revision 1.1 are given in the Meizhou-TME specification, section 20.8.
-Its worst setup slack at SS is 3.9 ps smaller (+12.0 ps), and revision
-1.1 is not signed off: 28 corner-spacing markers of the router's checker
-(10 errors of the deck) remain between wires that the ECO routed and
-wires of revision 1.0.
+Its worst setup slack at SS is 4.0 ps smaller (+11.95 ps), and both
+revisions are signed off (run r17).

@@ -1530,7 +1530,29 @@ down to the first net whose function the 1.0 netlist already has, with
 a driver that is still in the 1.0 final database. That driver is
 reused, so the new logic starts from nets that the layout already
 holds. Gates of the old cones that are then left without loads are
-removed (section 20.4). The result is given below.
+removed (section 20.4).
+
+A reused net takes a new load, and a net on a worst path slows with
+it: in run r16 the search reused the output of ``_57486_`` on the worst
+setup path of revision 1.0, whose slack at SS fell from +15.9 ps to
++12.0 ps. ``flow/eco_slack.tcl`` writes the setup slack of every driver
+pin of the 1.0 final database over the flow's corners, with the flow's
+extracted parasitics (worst +15.90 ps, the sign-off figure), and the
+cone report gives each reused net's slack; of several nets with one
+function the search takes the one with most slack. With a margin
+(``ECO_SLACK_MARGIN``), no net whose driver lies within it of the worst
+slack is reused. In run r17 a margin of 10 ps was tried, with the SRAM
+outputs excepted, since the memories' Liberty views give their read
+delay as 0.218 ns at every load. No other net carried the function at
+``_57486_``: the whole compare behind it lies within 10 ps of the worst
+slack, back to ``u_counter3.u_macro/rd_out[60]``. The search therefore
+copied that compare from the SRAM outputs, 24 cells in place of 11, and
+the copies, of the synthesized sizes and placed at their pins' mean,
+missed setup by 302 ps on their own paths (121 endpoints) and the slew
+limit on three pins. Timing repair of new cells is not part of the
+stage, so the margin stays empty and the patch of 11 cells stands; its
+cost on the worst path is given in section 20.8. The result is given
+below.
 
 .. table:: Result of the cone extraction
 
@@ -1565,8 +1587,12 @@ inputs are then examined in turn. Registers, macros and physical cells
 are never removed.
 
 Each new cell starts at the mean position of the pins that it connects
-to. Only the new cells are then legalized, with every other cell
-locked, so no cell of revision 1.0 moves. The filler cells near the new
+to. A cell that reads an SRAM pin can start inside the SRAM, where no
+row lies and no filler cell can make room (the legalizer failed with
+DPL-0036 on two such cells of the 24-cell trial in run r17), so such a
+cell starts just outside the SRAM's edge nearest to that pin. Only the new cells are
+then legalized, with every other cell locked, so no cell of revision
+1.0 moves. The filler cells near the new
 cells are taken out before legalization. Those that no new cell covers
 afterwards are put back under their own names and in their own places,
 so that only the covered ones are removed, and filler cells are placed
@@ -1586,35 +1612,67 @@ converge on r12's database and stays off (section 16.1).
 
 ``flow/eco_route_changed.py`` removes both causes. It reads the patched
 DEF into a session of its own and turns every other net into a special
-net, whose wires and vias become special shapes. The router treats
-them as fixed metal, so it sees only the routed nets, and the pins of
-untouched nets need no access point. A held net with a wire on M1 or
-M2, or a V1 or V2 via, over a pin of a new cell would leave the router
-no way into that pin but a short, so such nets are routed again with
-the changed ones. Global and detailed routing then run on M2 to M7 with
-eight threads. The session fails unless the detailed router ends with
-no violations and every routed net has wires. Every other wire of
-revision 1.0 is kept, as section 16.1 requires of an ECO.
+net, whose wires, vias and patch rectangles become special shapes. The
+wire path iterator of the database does not return the routing's patch
+rectangles (DEF ``RECT``, 97,502 in the 1.0 database), so the script
+reads them from the DEF and fails on a ``RECT`` line that it cannot
+parse. The router treats the special shapes as fixed metal, so it sees
+only the routed nets, and the pins of untouched nets need no access
+point. A held net with a wire or patch on M1 or M2, or a V1 or V2 via,
+over a pin of a new cell would leave the router no way into that pin
+but a short, so such nets are routed again with the changed ones.
+Global and detailed routing then run on M2 to M7 with eight threads.
+
+The first route stops at the router's 16th iteration. If violations
+remain and the router's report names nets over new pins among them,
+those nets are held after all and the route runs once more. In the
+24-cell trial of run r17 one such net, ``net7596`` with 30 pins, could
+not reach its own pin at ``_92792_/B1`` once routed again (5 violations
+from the 4th iteration on); held, it left the new pin under it
+reachable, and the second route ended with no violations. The session fails unless the detailed router
+ends with no violations and every routed net has wires. Every other
+wire of revision 1.0 is kept, as section 16.1 requires of an ECO.
 
 ``flow/eco_splice.py`` puts the routed entries into the patched DEF in
 place of the unrouted ones and keeps every other line.
-``flow/eco_read_def.tcl`` reads the result into the ECO's routed
-database and fails on any net of two or more pins without wires.
 
-The router does not hold the corner spacing of M2 and M3 (20 nm
-between convex corners) against special shapes, so a route that it
-reports clean can break that rule against a held wire. In run r15 the
-first layout left 14 markers of the sign-off routing check and 8 of the
-DRC deck, all of that rule. ``flow/eco_route_check.tcl`` runs the
-router's checker on the routed database around the routed nets and
-lists every marker on one of them. Two remedies were tried and
-dropped. Obstructions at the markers kept the router from converging
-(10 violations from its 5th to its 32nd iteration), and routing the held
-nets of the markers again made new markers along those nets (27
-markers, then 39). The stage therefore keeps its first route, and the
-markers stand open in the sign-off of revision 1.1
-(``signoff/pending``). The flow's own final stage and GDS stream follow
-(``make eco-final`` and ``make eco-gds``).
+The router does not hold the corner spacing of M2 and M3 (20 nm from a
+convex corner) against special shapes, so a route that it reports clean
+can break that rule against a held wire: the sign-off of 1.1 in run r16 found 28
+such markers of the sign-off routing check and 10 errors of the DRC
+deck. ``flow/eco_route_check.tcl`` runs the router's checker around
+the routed nets and lists every marker on one of them. The checker
+works in gcell tiles, and a marker on a tile's edge can be missed in one
+tiling while a shape cut by a tile's edge can show a marker that is not
+there, so the check runs in tiles of 13.1/7, 17/7 and 21/7 um from the
+die's corner, as the sign-off's routing check does, and a marker counts
+when two of the three tilings find it. Each corner-spacing marker lies
+between a corner of a routed net's wire or via pad and a held net's
+shape on the next track, the two apart by 0 to 8 nm along the track.
+``flow/eco_corner_fix.py`` lengthens the routed shape along the track
+by a patch rectangle until it runs 1 nm beside the held shape, so that
+the pair meets the ordinary spacing of neighbouring tracks. A patch
+that ends a few nm short of another shape of its own net shows as that
+net's own spacing marker, and the next round fills the gap with the
+net's metal. Held metal is never changed, and a marker of any other
+kind stops the script. Up to three rounds of check and patch run on the
+DEF. ``flow/eco_read_def.tcl`` reads the result into the ECO's routed
+database and fails on any net of two or more pins without wires, and
+the checker runs once more on that database and lists whatever is left
+for the sign-off to judge.
+
+Four other remedies were tried and dropped (runs r15 and r17):
+obstructions at the markers (the router did not converge), routing the
+held nets of the markers again (new markers along them), a non-default
+rule of 21 nm spacing on M2 and M3 for the routed nets (130 violations
+at the 12th iteration), and a session copy of the technology LEF whose
+M2 and M3 spacing table asks 20 nm at zero parallel run (7 markers of
+27 left, and with the patch rectangles held one violation that did not
+clear). Keeping the held nets regular near the routed ones does not
+serve either: the router rips up and routes again every regular net in
+its first iteration, or, without guides, fails on them. The flow's own
+final stage and GDS stream follow (``make eco-final`` and ``make
+eco-gds``).
 
 20.6 Sign-off
 -------------
@@ -1660,33 +1718,31 @@ because the ECO changes no chain.
 20.8 Results
 ------------
 
-The figures of revision 1.1 from run r16 are listed below beside those
+The figures of revision 1.1 from run r17 are listed below beside those
 of revision 1.0, at the slow corner in func mode unless stated.
 
-.. table:: Revision 1.1 against revision 1.0 (run r16)
+.. table:: Revision 1.1 against revision 1.0 (run r17)
 
    =================================  =====================  =====================
    Figure                             Revision 1.0           Revision 1.1
    =================================  =====================  =====================
+   Sign-off                           SIGNOFF PASS, 28       SIGNOFF PASS, 29
    Cells added, removed, moved        (start)                11, 9, 0
    Nets rerouted                      (start)                67
-   Setup, SS / TT / FF                +15.9 / +180.6 /       +12.0 / +181.5 /
+   Setup, SS / TT / FF                +15.9 / +180.6 /       +11.95 / +181.1 /
                                       +236.7 ps              +236.9 ps
-   Hold, SS / TT / FF                 +6.8 / +3.3 / +3.8 ps  +6.5 / +4.2 / +3.9 ps
+   Hold, SS / TT / FF                 +6.8 / +3.3 / +3.8 ps  +6.6 / +3.8 / +3.9 ps
    Slew and capacitance               no pin over            no pin over
-   Router's checker, deck             0, 0                   28, 10 (open)
+   Router's checker, deck             0, 0                   0, 0
    LVS                                pass                   pass
    IR drop at the workload            1.57%                  1.57%
-   Wall time at eight threads         84 min, clone to GDS   15 min, ECO stage
+   Wall time at eight threads         84 min, clone to GDS   about 23 min, ECO stage
    =================================  =====================  =====================
 
 The worst setup path is the same in both revisions, from
-``u_counter3.u_macro`` to ``u_counter2.u_macro``. It loses 3.9 ps in
-revision 1.1, because the cone search reused the output of ``_57486_``
-on that path and the new gate adds a load there (1.47 fF to 2.64 fF).
-Leaving gates of less than 50 ps of slack out of reuse was tried: the
-search then copied the counter's compare logic back to the SRAM
-outputs (142 cells instead of 11) and loaded the path's first pin, so it
-was not taken. The corner-spacing markers stand open in the sign-off of
-revision 1.1 (section 20.5).
-
+``u_counter3.u_macro`` to ``u_counter2.u_macro``. It loses 4.0 ps in
+revision 1.1, because the cone search reuses the output of ``_57486_``
+on that path and the new gate adds a load there (1.47 fF to 2.64 fF in
+r16). Keeping the path out of reuse copied the compare logic back to the
+SRAM outputs, and the copies missed setup by 302 ps (section 20.3), so
+the ECO does not leave that path as it is; this stands open.

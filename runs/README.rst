@@ -34,6 +34,9 @@ derate. A dash means the stage did not produce the figure.
    r15  (tree)   ECO 1.1     +12.0     0           +3.9       --        10      18,558      56,472
    r16  a355935  GDS         +15.9     0           +3.8       0         0       18,558      56,470
    r16  a355935  ECO 1.1     +12.0     0           +3.9       --        10      18,558      56,472
+   r17  (tree)   ECO trial   -302.4    --          --         --        0       --          --
+   r17  96498bf  GDS         +15.9     0           +3.8       0         0       18,558      56,470
+   r17  96498bf  ECO 1.1     +11.95    0           +3.9       --        0       18,558      56,472
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (from
@@ -73,8 +76,11 @@ Records:
   failed
 * r16_release_1_1.rst: the release run of 1.0 and 1.1, make signoff in
   a clone whose 1.0 stages were built from a clean checkout
+* r17_release_1_1_mended.rst: the corner-spacing markers of the ECO
+  route at their cause, the slack-aware cone trial that was dropped,
+  and the release run of 1.0 and 1.1 in r16's clone
 
-signoff.csv holds the main figures of r16 for both configurations
+signoff.csv holds the main figures of r17 for both configurations
 (``tme`` and ``tme_eco1``), written by its ``--record`` run; the record
 check holds later runs to them. The ECO rows give no overflow, since
 the ECO stage has no global route of the whole block; r15 ran in a

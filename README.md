@@ -17,26 +17,25 @@ macros outlined, the three clock trees by root. The placed design by
 unit is in doc/images/tme_placed.png. Revision 1.1 differs from this
 layout by 11 cells and the wires of 58 nets.*
 
-**Release 1.0 is signed off; release 1.1 is not.** Run r16
-(runs/r16_release_1_1.rst) ran one `make signoff SIGNOFF_RECORD=--record`
-in a clone of commit `a355935`, whose 1.0 stages had been built in the
-same clone from a clean checkout of `b2ab891`; the commits between them
-change no input of those stages, and the databases have r14's
-checksums. Revision 1.0 gave `SIGNOFF PASS tme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check
-passed. Revision 1.1, built by the ECO stage on the 1.0 final database
-(doc/specification.rst, section 20), gave `SIGNOFF OPEN tme_eco1 (not signed off): 27 passed; open: routing, drc; not applicable: antenna, rebuilt, levels, faults, record`: its
-equivalence with the resynthesized patched RTL, the bench and the
-gate-level runs, the RTL comparison, timing, slew, power, IR drop, LVS
-and the frozen table pass, while the routing check and the deck find 28
-corner-spacing markers (10 deck errors) between nets that the ECO routed
-and held wires of 1.0. These stand in `signoff/pending` under
-`tme_eco1`.
+**Releases 1.0 and 1.1 are signed off.** Run r17
+(runs/r17_release_1_1_mended.rst) ran one `make signoff SIGNOFF_RECORD=--record`
+in the clone of r16, whose 1.0 stages had been built there from a clean
+checkout of `b2ab891` (the commits since change no input of those
+stages, and the databases have r14's checksums), at commit `96498bf`.
+Revision 1.0 gave `SIGNOFF PASS tme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+Revision 1.1, built by the ECO stage on the 1.0 final database
+(doc/specification.rst, section 20), gave `SIGNOFF PASS tme_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`.
+Every own check passed on both final netlists, and `signoff run
+--release` gave `SIGNOFF PASS tme: 29 passed` (see the run record for
+`tme_eco1`). The corner-spacing markers that left 1.1 open in r16 are
+mended by the ECO stage (26 markers to 0, section 20.5 of the
+specification).
 
 ## Targets and results
 
-Each figure is from run r16 (runs/r16_release_1_1.rst). The 1.0
+Each figure is from run r17 (runs/r17_release_1_1_mended.rst). The 1.0
 column holds the signed-off layout of r14, which r16 built again with
-the same checksums and the same figures. Timing is from the sign-off
+the same checksums and r17 signed off again with the same figures. Timing is from the sign-off
 command, flat on the whole block, with extracted parasitics and 5% OCV.
 Paths through the SRAMs rest on their typical-only timing views with a
 derate, and the SRAM power on their Liberty, so those figures are
@@ -44,24 +43,24 @@ estimates.
 
 | Target | Specification | Release 1.1 (ECO) | Release 1.0 |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: routing and drc | `SIGNOFF PASS` |
-| Setup at SS, func, capture, bist | >= 0 at 1.176 ns | +12.0 ps, `u_counter3.u_macro` to `u_counter2.u_macro` (through typical-only SRAM views) | +15.9 ps, same path |
-| Setup at TT and FF, func | >= 0 | +181.5 ps, +236.9 ps | +180.6 ps, +236.7 ps |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| Setup at SS, func, capture, bist | >= 0 at 1.176 ns | +11.95 ps, `u_counter3.u_macro` to `u_counter2.u_macro` (through typical-only SRAM views) | +15.9 ps, same path |
+| Setup at TT and FF, func | >= 0 | +181.1 ps, +236.9 ps | +180.6 ps, +236.7 ps |
 | Setup, shift (SS, FF) | >= 0 | +286.2 ps, +651.2 ps | +286.2 ps, +651.2 ps |
-| Hold, every mode (SS, TT, FF) | >= 0 | +6.5, +4.2, +3.9 ps, `scan_in[9]` to `u_bind.event_held[26]` | +6.8, +3.3, +3.8 ps, same path |
+| Hold, every mode (SS, TT, FF) | >= 0 | +6.6, +3.8, +3.9 ps, `scan_in[9]` to `u_bind.event_held[26]` | +6.8, +3.3, +3.8 ps, same path |
 | Clock skew, latency (clk, SS) | (command's limits) | 61.4 ps, 281.2 ps | 61.3 ps, 281.1 ps |
 | Slew and capacitance | <= 0.32 ns | no pin over, every mode and corner | no pin over |
 | Static IR drop at the heavier load | <= 2.4% | 1.57% (9.9 mV) at the workload | 1.57% (9.9 mV) |
 | Power, workload / BIST | heavier named | 62.36 mW / 61.12 mW, workload heavier | 62.36 mW / 61.12 mW |
 | Test loads (shift 100 MHz, capture 850 MHz) | against the heavier mission load, tester limits where heavier | shift 10.2 mW, 0.24%; capture 60.5 mW, 1.61%, as in 1.0 | shift 10.2 mW, 0.24%; capture 60.5 mW, 1.61% (doc/integration.rst, section 10.2) |
-| DRC (flow's KLayout deck) | no violation beyond stock classes | 10 corner-to-corner errors (4 M2.S.6, 6 M3.S.6), open | 0 (74,384 markers of stock classes) |
-| Router's checker on the database | 0 | 28 corner-spacing markers (12 M2, 16 M3), open | 0 |
+| DRC (flow's KLayout deck) | no violation beyond stock classes | 0 (74,395 markers of stock classes) | 0 (74,384 markers of stock classes) |
+| Router's checker on the database | 0 | 0 | 0 |
 | LVS (GDS traced to the database) | clean | pass | pass |
 | Antenna | no violation | N/A, the kit has no antenna rules | N/A |
 | Final netlist against the RTL | equal | pass, against the 1.1 RTL | pass |
 | Final netlist against the synthesized one | equal | pass, against the resynthesized 1.1 netlist | pass |
 | Frozen from the 1.0 database | ports, pins, pin order, outline, clock tree, placement | pass; 11 cells added, 9 removed (the listed gates of the old cones), 0 moved or resized, 67 nets rerouted, each within its goal | (start) |
-| ECO stage, `make eco-gds` | (none) | 15 minutes at eight threads, synthesis to GDS | (none) |
+| ECO stage, `make eco-gds` | (none) | about 23 minutes at eight threads from the 1.0 database to GDS (synthesis, 1.5 min, from r16) | (none) |
 | Placed cells | about 48,000 | 56,472 | 56,470 |
 | Synthesized cells | at most 144,000 | 54,354 | 54,241 |
 | Utilization | 54% | 53.80% (goal 53.5 to 54.5) | 53.80% |
@@ -80,14 +79,15 @@ estimates.
 
 ## What is closed and what is open
 
-Closed for release 1.1: the ECO stage. 1.0's timing ECO ran the router
-over the whole block and stopped on pins without access point on nets
-it had not touched (DRT-1231). The stage of 1.1 holds every untouched
-net as special metal, so the router sees only the 36 changed nets and
-22 held nets over new pins, and routes them in five minutes; the cones
-come from a simulation of both synthesized netlists, proved by the
-equivalence check before routing (doc/specification.rst, section 20;
-runs/r15_eco_revision_1_1.rst).
+Closed for release 1.1: the ECO stage and its sign-off. 1.0's timing
+ECO ran the router over the whole block and stopped on pins without
+access point on nets it had not touched (DRT-1231). The stage of 1.1
+holds every untouched net as special metal, with its patch rectangles,
+so the router sees only the 36 changed nets and 22 held nets over new
+pins (6 minutes). The router does not hold corner spacing against
+special metal; the stage's checker finds those markers in the sign-off's
+tilings and `flow/eco_corner_fix.py` lengthens each routed shape to run
+beside the held one (r17: 26 patches, then 0 markers; runs r15 to r17).
 
 Closed for release 1.0 in r13 and r14: slew, at its cause, and
 utilisation; in r12, the route integrity failures, setup at SS, the
@@ -95,23 +95,18 @@ RTL comparison and the hold-buffer count (runs/).
 
 Open or not done:
 
-- Release 1.1 is not signed off. The router does not hold corner
-  spacing against the held nets, and 28 markers of the routing check
-  (10 errors of the deck) remain between ECO-routed nets and 1.0 wires.
-  Obstructions at the markers kept the router from converging, and
-  routing the markers' held nets again made new markers along them
-  (39), so the first route stands (`signoff/pending`, run r15).
-- The ECO reused the output of `_57486_`, which lies on the worst setup
-  path of 1.0; the new load costs that path 3.9 ps (+15.9 to +12.0 ps
-  at SS). Keeping near-critical gates out of reuse copied the counter's
-  compare logic back to the SRAM outputs (142 cells, loading
-  `u_counter3.u_macro/rd_out[60]` itself), so it was not taken. A
-  buffer at the reused output, placed beside its driver, is the next
-  step.
+- The ECO reuses the output of `_57486_`, which lies on the worst setup
+  path of 1.0; the new load costs that path 4.0 ps (+15.9 to +11.95 ps
+  at SS), so the issue's demand that the ECO leave that path as it is
+  is not met. Keeping the path's nets out of reuse (r17, 10 ps margin)
+  copied the compare back to the SRAM outputs (24 cells), whose own
+  paths then missed setup by 302 ps: the stage has no timing repair of
+  new cells. That repair, or a buffer at the reused output beside its
+  driver, is the next step.
 - 1.0's timing ECO stays off (`TME_ECO = 0`); its sign-off route is the
   flow's own.
 - Hold is met with little margin: +3.3 ps at TT in 1.0, +3.9 ps at FF
-  in 1.1, on a scan input path.
+  in 1.1 (+3.8 ps at TT), on a scan input path.
 - Mutants 29 and 96 survive: neither changes an output that the
   specification defines (`signoff/pending`).
 - The design keeps one fragment per cycle only while no W consecutive
@@ -129,18 +124,19 @@ them, the power and the drop are estimates.
 
 Releases are named by commit. Release 1.0 is commit `0335e08`, whose
 layout is that of commit `a5dff86` (run r14). Release 1.1 is the layout
-of commit `a355935`, built and judged by run r16; the commits after it
-change only documents, records and runs/signoff.csv, which r16 wrote. `make` from `a355935` on rebuilds both: the checkout
+of commit `96498bf`, built and judged by run r17; the commits after it
+change only documents, records and runs/signoff.csv, which r17 wrote.
+`make` from `96498bf` on rebuilds both: the checkout
 keeps the 1.0 RTL and flow, and the 1.1 changes are the patches in
 eco/ (rtl, bench, tests and the TAP map), which `make eco-source`
 applies to a copy under build/eco.
 
 | Step | Command | Result |
 |---|---|---|
-| 1.0 and 1.1 layout and sign-off | `make signoff SIGNOFF_RECORD=--record` (r16) | 1.0: `SIGNOFF PASS tme: 28 passed`; 1.1: `SIGNOFF OPEN tme_eco1: 27 passed; open: routing, drc`; own checks passed on both final netlists (make status 0); runs/signoff.csv written for both; 97 minutes from the ECO stage to the last own check |
+| 1.0 and 1.1 layout and sign-off | `make signoff SIGNOFF_RECORD=--record` (r17) | 1.0: `SIGNOFF PASS tme: 28 passed`; 1.1: `SIGNOFF PASS tme_eco1: 29 passed`; own checks passed on both final netlists, each fault run failing as it must; runs/signoff.csv written for both; 101 minutes from the ECO route to the last own check |
 | 1.0 release bars | `signoff run signoff/tme.toml --release` | `SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| 1.1 release bars | `signoff run signoff/tme_eco1.toml --release` | `SIGNOFF FAIL tme_eco1 (not signed off): 28 passed; failed: routing, drc`, the open rows |
-| 1.1 hand-off views | `make eco-handoff` | 15 views, 119 checks, none failed; TAP map with IDCODE 0x2A7E0001 held to the patched RTL; chain description equal to 1.0's; 15 minutes at four threads |
+| 1.1 release bars | `signoff run signoff/tme_eco1.toml --release` | see runs/r17_release_1_1_mended.rst |
+| 1.1 hand-off views | `make eco-handoff` (r17) | 15 views, 119 checks, none failed; TAP map with IDCODE 0x2A7E0001 held to the patched RTL; chain description equal to 1.0's; 14 minutes at four threads |
 | 1.1 bench on the 1.0 RTL | `make eco-bench-on-1.0` | fails the errors run on the directed case (cause 3 given, 5 expected) and the resets and ring_tap runs on IDCODE only, as it must |
 | 1.0 release run | `make signoff` at `a5dff86` (r14) | `SIGNOFF PASS tme: 28 passed`; `--release`: `SIGNOFF PASS tme: 29 passed` |
 
