@@ -132,6 +132,8 @@ stopped, and the run of record emptied its folder.
          shift 10.165 mW 0.240%, capture 60.536 mW 1.613%; each fault run failed as it must
    signoff run signoff/tme.toml --release (four jobs, beside the own checks):
    SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/tme_eco1.toml --release (eight jobs, after make signoff):
+   SIGNOFF PASS tme_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The first check round on the spliced DEF found the 26 markers, which is
 the check seen to fail on a bad layout; after the patches it found none,

@@ -26,8 +26,7 @@ Revision 1.0 gave `SIGNOFF PASS tme: 28 passed; not applicable: frozen, antenna,
 Revision 1.1, built by the ECO stage on the 1.0 final database
 (doc/specification.rst, section 20), gave `SIGNOFF PASS tme_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`.
 Every own check passed on both final netlists, and `signoff run
---release` gave `SIGNOFF PASS tme: 29 passed` (see the run record for
-`tme_eco1`). The corner-spacing markers that left 1.1 open in r16 are
+--release` gave `SIGNOFF PASS tme: 29 passed` and `SIGNOFF PASS tme_eco1: 30 passed`. The corner-spacing markers that left 1.1 open in r16 are
 mended by the ECO stage (26 markers to 0, section 20.5 of the
 specification).
 
@@ -135,7 +134,7 @@ applies to a copy under build/eco.
 |---|---|---|
 | 1.0 and 1.1 layout and sign-off | `make signoff SIGNOFF_RECORD=--record` (r17) | 1.0: `SIGNOFF PASS tme: 28 passed`; 1.1: `SIGNOFF PASS tme_eco1: 29 passed`; own checks passed on both final netlists, each fault run failing as it must; runs/signoff.csv written for both; 101 minutes from the ECO route to the last own check |
 | 1.0 release bars | `signoff run signoff/tme.toml --release` | `SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| 1.1 release bars | `signoff run signoff/tme_eco1.toml --release` | see runs/r17_release_1_1_mended.rst |
+| 1.1 release bars | `signoff run signoff/tme_eco1.toml --release` (r17) | `SIGNOFF PASS tme_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` |
 | 1.1 hand-off views | `make eco-handoff` (r17) | 15 views, 119 checks, none failed; TAP map with IDCODE 0x2A7E0001 held to the patched RTL; chain description equal to 1.0's; 14 minutes at four threads |
 | 1.1 bench on the 1.0 RTL | `make eco-bench-on-1.0` | fails the errors run on the directed case (cause 3 given, 5 expected) and the resets and ring_tap runs on IDCODE only, as it must |
 | 1.0 release run | `make signoff` at `a5dff86` (r14) | `SIGNOFF PASS tme: 28 passed`; `--release`: `SIGNOFF PASS tme: 29 passed` |
