@@ -139,10 +139,11 @@ applies to a copy under build/eco.
 | 1.1 bench on the 1.0 RTL | `make eco-bench-on-1.0` | fails the errors run on the directed case (cause 3 given, 5 expected) and the resets and ring_tap runs on IDCODE only, as it must |
 | 1.0 release run | `make signoff` at `a5dff86` (r14) | `SIGNOFF PASS tme: 28 passed`; `--release`: `SIGNOFF PASS tme: 29 passed` |
 
-CI (`.ci/run`) passed on a clean clone of commit `a355935` with an
-empty home, in 22 minutes, with `SIGNOFF_JOBS=4` while r16 shared the
-machine (`ci: 6 passed, 0 failed`). It now also runs the lock, design
-and bench checks of revision 1.1 on the patched copy (`make
+CI (`.ci/run`) passed on a clean clone of commit `72c3b79` (the code
+of r17; later commits change documents and records) with an empty home,
+in 21 minutes with `SIGNOFF_JOBS=4` while r17's `--release` run shared
+the machine (`ci: 6 passed, 0 failed`). It runs the lock, design and
+bench checks of revision 1.1 on the patched copy too (`make
 eco-bench`).
 
 To repeat the release run:
