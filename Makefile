@@ -51,23 +51,20 @@ placed-checks: $(FLOW_RESULTS)/3_place.odb
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
-# The 1.0 level is rebuilt to GDS and revision 1.1 from it by the ECO
-# stage. Every check of the command then runs on each, followed by the
-# project's own checks. A failure of any part fails the target, but
-# every part always runs.
+# The block is rebuilt to GDS. Every check of the command then runs,
+# followed by the project's own checks. A failure of any part fails the
+# target, but every part always runs.
 
 OWN_CHECKS = scan-shift scan-shift-fault four-state four-state-fault slvt-share slvt-share-fault \
-             power-pair power-pair-fault test-power test-power-fault
+             power-pair power-pair-fault test-power test-power-fault hold-buffers hold-buffers-fault
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run
 SIGNOFF_RECORD ?=
 
-signoff: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tme || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -76,7 +73,7 @@ own-checks: $(OWN_CHECKS)
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: infra-test mutants eco-bench place early placed-checks check-floorplan
+ci: infra-test mutants place early placed-checks check-floorplan
 
 clean:
 	rm -rf build/*

@@ -17,9 +17,10 @@ registers is given in the Meizhou-TME interface specification. The
 design, floorplan and clocking are given in the Meizhou-TME
 specification.
 
-Every figure names the run that produced it. The release run is r14
-(runs/r14_release_run.rst), which built the same layout as r13.
-Revision 1.1 differs from revision 1.0 only as section 13 states.
+The block is at revision 1.1, which differs from revision 1.0 only as
+section 13 states. Every figure names the run that produced it. Figures
+of runs up to r14 are those of the layout of release 1.0, which the
+release run r14 (runs/r14_release_run.rst) built the same as r13.
 
 2. Hand-off views
 =================
@@ -100,9 +101,9 @@ The chain description and the TAP map are also kept in the repository
 (``handoff/``). ``make handoff`` fails when the committed chain
 description differs from the final database, and ``make
 handoff-chains`` renews it from a new run. The hand-off of the release
-run r14 is listed in runs/r14_release_run.rst. The views of revision
-1.1 are built by ``make eco-handoff`` into ``build/handoff_eco1/``, with
-the same checks (section 13).
+run r14 is listed in runs/r14_release_run.rst. The views of release
+1.1 were built from its ECO database by ``make eco-handoff`` into
+``build/handoff_eco1/``, with the same checks (section 13).
 
 3. Outline and pins
 ===================
@@ -487,9 +488,12 @@ cycles was not measured either.
 11. Known limits
 ================
 
-The block is signed off by run r14 (``SIGNOFF PASS``, runs/r14_release_run.rst).
-The limits known at hand-off are listed below with their figures and
-the runs that gave them.
+Release 1.0 was signed off by run r14 (``SIGNOFF PASS``,
+runs/r14_release_run.rst) and release 1.1 by run r17
+(runs/r17_release_1_1_mended.rst). The limits known at the hand-off of
+release 1.0 are listed below with their figures and the runs that gave
+them. Those of release 1.1 are given in the Meizhou-TME specification,
+section 20.8.
 
 .. table:: Known limits
 
@@ -532,9 +536,9 @@ concern both are listed below.
    Clocks               Each takes the clock of its port. The two ``clk`` inputs may differ
                         in phase.
    Ring                 Both may sit on one ring, addressed by their positions.
-   TAP                  Both return the same IDCODE, ``0x2A7E0001`` in revision 1.1 and
-                        ``0x1A7E0001`` in revision 1.0. They may be placed in series on the
-                        chip's JTAG chain, with one in BYPASS while the other is used.
+   TAP                  Both return the same IDCODE, ``0x2A7E0001``. They may be placed in
+                        series on the chip's JTAG chain, with one in BYPASS while the other
+                        is used.
    Scan                 Sixteen chains each. The chip may route all 32 or join them, with
                         both instances clocked from one tester timing in shift.
    Power                Each instance is fed from the bumps over it and has its own share of
@@ -546,12 +550,13 @@ concern both are listed below.
 13. Changes from 1.0 to 1.1
 ===========================
 
-Revision 1.1 changes two behaviours of the block and nothing at its
-ports, ring registers, clocks, resets, macros or scan chains. It is
-built as an ECO on the final database of revision 1.0. It keeps the
-outline, the pins and the clock trees of 1.0 and moves none of its
-cells (the Meizhou-TME specification, section 20). The changes are
-listed below.
+Revision 1.1 changed two behaviours of the block and nothing at its
+ports, ring registers, clocks, resets or macros. Release 1.1 built it
+as an ECO on the final database of release 1.0, which kept the outline,
+the pins, the clock trees and the scan chains of 1.0 and moved none of
+its cells (the Meizhou-TME specification, section 20). Release 1.2
+builds revision 1.1 on a new layout of the same outline. The changes
+are listed below.
 
 .. table:: Changes from 1.0 to 1.1
 
@@ -566,12 +571,13 @@ The cause order decides which error a later fragment reports when it
 fails several checks. It matters when a template handle is freed and
 bound again and a late fragment of the old message then arrives. With
 the handle bound to a message of four partitions, a fragment of the old
-message with partition 9 and another source rank reports
+message with partition 9 and another source rank reported
 PARTITION_RANGE in revision 1.0, which points at the sender of the new
 message. Revision 1.1 reports SOURCE_MISMATCH. In both revisions such a
 fragment changes no state and produces no DMA write.
 
-What the chip team must do for revision 1.1 is listed below.
+What the chip team must do when it moves from revision 1.0 to 1.1 is
+listed below.
 
 .. table:: Actions for revision 1.1
 
@@ -580,19 +586,20 @@ What the chip team must do for revision 1.1 is listed below.
    ================  ================================================================
    Ports, timing     None. Pins, outline, clocks, resets, external budgets and the
                      power feed are those of sections 3 to 5 and 9.
-   Views             Take every view from the hand-off of revision 1.1, built by
-                     ``make eco-handoff`` into ``build/handoff_eco1/``, and mix
-                     no view of revision 1.0 with them.
-   Tester            Expect IDCODE ``0x2A7E0001``. The chains are those of 1.0, and
-                     the chain description is the same file. Scan pattern
-                     responses must be computed on the netlist of 1.1, because the
-                     logic in front of two scanned flops changed.
+   Views             Take every view from one hand-off of revision 1.1, and mix no
+                     view of revision 1.0 with them. The views of release 1.1 are
+                     those of ``make eco-handoff`` (section 2).
+   Tester            Expect IDCODE ``0x2A7E0001``. Scan pattern responses must be
+                     computed on the netlist of 1.1, because the logic in front of
+                     two scanned flops changed. Release 1.1 kept the chains and the
+                     chain description of 1.0. Release 1.2 stitches its chains
+                     again after the clock tree, so its own chain description
+                     applies.
    Software          Read IDCODE to tell the revisions apart, and expect
                      SOURCE_MISMATCH for a late fragment that fails both the
                      source and the range check.
    ================  ================================================================
 
-The figures of sections 3 to 11 are those of revision 1.0. Those of
-revision 1.1 are given in the Meizhou-TME specification, section 20.8.
-Its worst setup slack at SS is 4.0 ps smaller (+11.95 ps), and both
-revisions are signed off (run r17).
+The figures of release 1.1 are given in the Meizhou-TME specification,
+section 20.8. Its worst setup slack at SS was 4.0 ps smaller than that
+of release 1.0 (+11.95 ps), and run r17 signed off both releases.

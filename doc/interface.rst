@@ -11,12 +11,11 @@ This document specifies what is seen at the ports and registers of the
 alone. Bit fields are given most significant bit first, and reserved
 fields are driven as zero and ignored on input.
 
-The document covers revisions 1.0 and 1.1 of the block. Every statement
-applies to both, except the two differences listed below. The ports,
-the ring registers, the TAP instructions and their register lengths,
-the clocks and the resets are the same in both revisions.
+The document specifies revision 1.1 of the block. Revision 1.0 had the
+same ports, ring registers, TAP instructions and register lengths,
+clocks and resets, and differed only in the two items listed below.
 
-.. table:: Differences between revisions
+.. table:: Differences from revision 1.0
 
    ===============================  ============  ============  =======
    Item                             Revision 1.0  Revision 1.1  Section
@@ -255,8 +254,8 @@ The fields of each event are given below. Fields not listed are zero.
    ================  =========  ===========  ===================================
 
 The causes of an ERROR event are listed below. A later fragment that
-fails several checks reports the first of them. Revision 1.1 checks in
-the order 2, 5, 3, 4, and revision 1.0 in the order 2, 3, 5, 4.
+fails several checks reports the first of them in the order 2, 5, 3, 4
+(BAD_HANDLE, SOURCE_MISMATCH, PARTITION_RANGE, EXTRA_FRAGMENT).
 
 .. table:: Error causes
 
@@ -272,16 +271,15 @@ the order 2, 5, 3, 4, and revision 1.0 in the order 2, 3, 5, 4.
    7      BAD_OPCODE          A posting's opcode is ``00`` or ``11``
    =====  ==================  ===================================================
 
-The two orders differ only for a fragment of a bound template that
-fails both the partition range and the source check. For example, a
-handle is freed and bound again to a message of four partitions, and a
-late fragment of the old message then arrives with partition 9 and
-another source rank.
-Revision 1.1 reports SOURCE_MISMATCH for it, and revision 1.0 reports
+The order matters when a handle is freed and bound again to a message
+of four partitions, and a late fragment of the old message then arrives
+with partition 9 and another source rank. That fragment fails both the
+source check and the partition range, and reports SOURCE_MISMATCH.
+Revision 1.0 tested the partition range first and reported
 PARTITION_RANGE.
 
 A descriptor or posting that produces an ERROR event changes no state
-and produces no DMA write, in either revision. The one exception is
+and produces no DMA write. The one exception is
 PARTITION_RANGE on a first fragment, described in section 7.3.
 
 7. Matching and binding
@@ -365,7 +363,7 @@ DMA write, and the template stays bound.
 ------------
 
 Each later fragment is checked against its template in the order of
-the error causes that section 6 gives for the revision. A fragment that
+the error causes that section 6 gives. A fragment that
 passes decrements its partition's outstanding count and produces its
 DMA write. When the count reaches zero, the partition has arrived.
 
@@ -692,16 +690,15 @@ instructions are listed below.
    ======  ===========  ===========  ================================================
    Code    Instruction  Register     Function
    ======  ===========  ===========  ================================================
-   0001    IDCODE       32 bits      Selected at reset. Captures 0x2A7E0001 in
-                                     revision 1.1, 0x1A7E0001 in revision 1.0
+   0001    IDCODE       32 bits      Selected at reset. Captures 0x2A7E0001
    0010    SCAN         1 bit        Bypass. Test mode is held while selected
    0100    BIST_CTRL    1 bit        BIST request level: 1 runs, 0 aborts
    0101    BIST_STATUS  120 bits     Per-macro results, read only
    others  BYPASS       1 bit        Bypass
    ======  ===========  ===========  ================================================
 
-The IDCODE values of the two revisions differ only in the version
-field, bits 31:28, which is 1 in revision 1.0 and 2 in revision 1.1.
+The version field of IDCODE, bits 31:28, is 2. Revision 1.0 captured
+0x1A7E0001, which differs only in that field.
 
 BIST_CTRL captures the current request level and updates it in
 Update-DR. A rising request starts a run and a falling request aborts

@@ -26,9 +26,11 @@ specification, which is binding where the two documents differ. This
 document gives the design behind it, the floorplan and clocking, and
 the sizes and margins that follow from them.
 
-Sections 1 to 19 describe revision 1.0. Revision 1.1 changes only the
-error order of later fragments and the IDCODE, and is built as an ECO
-on the 1.0 database (section 20).
+This document describes revision 1.1 of the block, which differs from
+revision 1.0 only in the error order of later fragments and the IDCODE.
+Revision 1.1 was first built as an ECO on the layout of release 1.0
+(section 20). Release 1.2 builds it on a new layout, and section 21
+lists the releases.
 
 The data flow runs from west to east, as shown below. Every item that
 produces an event passes the completion queue, so the events leave in
@@ -566,8 +568,9 @@ posting, with ``post_ready`` low while it waits.
 
 The checks of a later fragment are made in cycle 2 from the template
 read, the bound flags and the counter word, in the order of the
-Meizhou-TME interface specification, section 6, which revision 1.1
-changes (section 20.1). A fragment that fails one writes no counter and
+Meizhou-TME interface specification, section 6. The source is tested
+before the partition range, for the reason given in section 20.1. A
+fragment that fails one writes no counter and
 produces its ERROR event in place of the DMA write. A first fragment
 with zero fragments per partition is refused in cycle 2 and takes no
 handle. A first fragment that matches nothing produces UNEXPECTED and
@@ -837,7 +840,9 @@ The densest edge, the east, has one pin every 0.75 um, which is about
 
 The release run r14 laid the block out as below (``make picture`` and
 ``make picture-routed``, drawn from run r13's databases, which r14
-built again unchanged; runs/r14_release_run.rst).
+built again unchanged; runs/r14_release_run.rst). This is the layout of
+release 1.0. Release 1.1 kept it and added the eleven cells of its ECO
+(section 20).
 
 .. figure:: images/tme_placed.png
    :width: 100%
@@ -1074,8 +1079,8 @@ The requirements planned about 48,000 placed cells, with
 is at 8 entries, its lowest accepted depth, and the block is larger than
 planned. The flow's flat synthesis of the frozen RTL (commit
 ``c2c68e2``) gave 54,097 logic cells and the twelve macros, the count
-that sign-off recorded for run r09, and the release RTL gives 54,241
-and the twelve macros (r12). The planned size is therefore corrected to
+that sign-off recorded for run r09, and the RTL of release 1.0 gives
+54,241 and the twelve macros (r12). The planned size is therefore corrected to
 about 54,300 synthesized and about 56,500 placed cells (r12). The locked cell figure of 96,000 and the sign-off bar of 144,000
 synthesized cells cover both. No function was removed or added to move
 the count.
@@ -1326,8 +1331,9 @@ measure a target print a FIGURE line.
                    re-bind of a freed handle, handle exhaustion
    backpressure    ``dma_ready`` held low with ``cpl_ready`` high, random ready
                    patterns, events behind DMA writes
-   errors          Every error cause, and an extra fragment of a finishing
-                   template
+   errors          Every error cause, an extra fragment of a finishing
+                   template, and a late fragment on a rebound handle that
+                   fails two checks (section 20.2)
    resets          Each reset alone in mid-traffic and mid-handshake, an
                    access in the first cycle after it ends
    ring_tap        Ring frames and registers, IDCODE and BYPASS
@@ -1357,7 +1363,8 @@ deadlock at the smallest size at which requests collide. ``make model``
 runs them outside CI. Their sizes, what each leaves out, their results
 and their counterexamples are given in the Meizhou-TME protocol models,
 sections 1 to 4. The message model found no fault in the matching
-rules.
+rules. It checks a later fragment in the error order of revision 1.0
+(section 20.1).
 
 The pipeline model found two hazards of the map cache, two completions
 of an evicted template and a completion close behind its bind on a
@@ -1417,15 +1424,18 @@ reset, the SLVT share, and the floorplan and scan targets in CI. An
 early IR run of the grid with the macro power is made before
 placement. Every run that decides something is recorded in ``runs/``.
 
-20. Revision 1.1
-================
+20. ECO of revision 1.1
+=======================
 
-Revision 1.1 changes two behaviours of the block, the error order of
-later fragments and the IDCODE. It changes nothing at the ports, the
-ring registers, the clocks, resets, macros or scan chains. It is built
-as an ECO on the signed-off final database of revision 1.0, so the
-outline, pins and clock trees are those of section 14.1, and no cell of
-revision 1.0 is moved.
+Revision 1.1 changed two behaviours of revision 1.0, the error order of
+later fragments and the IDCODE. It changed nothing at the ports, the
+ring registers, the clocks, resets, macros or scan chains. Release 1.1
+built it as an ECO on the signed-off final database of release 1.0, so
+its outline, pins and clock trees were those of section 14.1, and no
+cell of revision 1.0 was moved. The ECO stage of this section remains
+the block's flow for an ECO on a frozen database. Release 1.2 builds
+revision 1.1 from the sources of the checkout on a new layout
+(section 21).
 
 20.1 Changes
 ------------
@@ -1453,19 +1463,21 @@ new template's partition count, so revision 1.1 reports
 SOURCE_MISMATCH. A fragment that fails any check still writes no
 counter, changes no state and produces no DMA write (section 8).
 
-The version field of IDCODE, bits 31:28, goes from 1 to 2. The
-protocol models of section 19.2 were not changed, and the message model
-keeps the order of revision 1.0.
+The version field of IDCODE, bits 31:28, went from 1 to 2. The
+protocol models of section 19.2 were not changed.
 
 20.2 Sources
 ------------
 
-The checkout's RTL, testbench and flow scripts stay at revision 1.0, so
-``make`` still rebuilds and signs off revision 1.0. Revision 1.1 is held
-as four patches in ``eco/``. ``make eco-source`` applies them to a copy
-of ``rtl/``, ``tb/``, ``doc/``, ``handoff/`` and ``tests/`` under
-``build/eco/src``, and writes ``build/eco/design.json``, which names the
-copy's files. The patches are listed below.
+In release 1.1 the checkout's RTL, testbench and flow scripts stayed at
+revision 1.0, so that ``make`` rebuilt and signed off revision 1.0 as
+well. Revision 1.1 was held as four patches in ``eco/``. ``make
+eco-source`` applied them to a copy of ``rtl/``, ``tb/``, ``doc/``,
+``handoff/`` and ``tests/`` under ``build/eco/src``, and wrote
+``build/eco/design.json``, which names the copy's files. The patches are
+listed below. In release 1.2 they are applied to ``rtl/``, ``tb/``,
+``tests/cases/`` and ``handoff/tme_tap.txt`` of the checkout, which
+therefore hold revision 1.1.
 
 .. table:: Patches of revision 1.1
 
@@ -1485,20 +1497,21 @@ its freed handle to a message of four partitions from another rank. It
 then offers a fragment of the old message with partition 9, which fails
 both checks, and requires one ERROR event with SOURCE_MISMATCH and no
 DMA write. IDCODE is read next, and the new template must then complete
-with seven DMA writes and its TEMPLATE_DONE. ``make eco-bench`` runs the
-lock, design and bench checks on the patched copy. ``make
-eco-bench-on-1.0`` runs the patched testbench on the RTL of revision
-1.0 and requires exactly the errors, resets and ring_tap runs to fail,
-the first on the directed case and the other two on the IDCODE value.
+with seven DMA writes and its TEMPLATE_DONE. The case is part of the
+errors run. In release 1.1 ``make eco-bench`` ran the lock, design and
+bench checks on the patched copy, and ``make eco-bench-on-1.0`` ran the
+patched testbench on the RTL of revision 1.0. It required exactly the
+errors, resets and ring_tap runs to fail, the first on the directed
+case and the other two on the IDCODE value.
 
 20.3 Changed registers and their cones
 --------------------------------------
 
-``make eco-synth`` synthesizes the patched copy with the settings of
-revision 1.0. ``flow/eco_cones.py`` then compares the two synthesized
-netlists at every input of a register, a macro and an output port,
-27,181 in all. Registers are paired by name, without the cell suffix
-that synthesis appends. The function of each net is found by a
+For revision 1.1, ``make eco-synth`` synthesized the patched copy with
+the settings of revision 1.0. ``flow/eco_cones.py`` then compared the
+two synthesized netlists at every input of a register, a macro and an
+output port, 27,181 in all. Registers are paired by name, without the
+cell suffix that synthesis appends. The function of each net is found by a
 bit-parallel simulation of 24,576 patterns of the register outputs,
 macro outputs and input ports, in three families of 8,192. In the
 first, every bit is drawn alone. In the second, every bit of a bus
@@ -1677,9 +1690,9 @@ eco-gds``).
 20.6 Sign-off
 -------------
 
-Revision 1.1 is signed off with its own configuration,
+Release 1.1 was signed off with its own configuration,
 ``signoff/tme_eco1.toml`` (``make eco-signoff``). It includes the same
-locked limits file and the same implementation settings as revision
+locked limits file and the same implementation settings as release
 1.0, and differs in the items below.
 
 .. table:: Sign-off configuration of revision 1.1
@@ -1701,30 +1714,30 @@ be removed. The ``[frozen]`` table therefore names its exceptions in
 cones that the patch removed. The check does not count filler cells.
 The configuration's own targets bound the check's figures by the size
 of the patch, as the ECO stage reported it before sign-off. The
-project's own checks run again on the ECO's final netlist and database
+project's own checks ran again on the ECO's final netlist and database
 (``make eco-own-checks``).
 
 20.7 Hand-off
 -------------
 
-``make eco-handoff`` builds the views of revision 1.1 from the ECO's
+For release 1.1, ``make eco-handoff`` built the views from the ECO's
 final database into ``build/handoff_eco1/``, with the checks of the
-Meizhou-TME integration notes, section 2. The TAP map is the patched
-copy's and carries IDCODE 0x2A7E0001. It is held to the copy's RTL and
-to the interface specification. The scan chain description must equal
-the committed one of revision 1.0 (``handoff/tme_scan_chains.txt``),
-because the ECO changes no chain.
+Meizhou-TME integration notes, section 2. The TAP map was the patched
+copy's, with IDCODE 0x2A7E0001, and was held to the copy's RTL and to
+the interface specification. The scan chain description had to equal
+the committed one of release 1.0 (``handoff/tme_scan_chains.txt``),
+because the ECO changed no chain.
 
 20.8 Results
 ------------
 
-The figures of revision 1.1 from run r17 are listed below beside those
-of revision 1.0, at the slow corner in func mode unless stated.
+The figures of release 1.1 from run r17 are listed below beside those
+of release 1.0, at the slow corner in func mode unless stated.
 
-.. table:: Revision 1.1 against revision 1.0 (run r17)
+.. table:: Release 1.1 against release 1.0 (run r17)
 
    =================================  =====================  =====================
-   Figure                             Revision 1.0           Revision 1.1
+   Figure                             Release 1.0            Release 1.1
    =================================  =====================  =====================
    Sign-off                           SIGNOFF PASS, 28       SIGNOFF PASS, 29
    Cells added, removed, moved        (start)                11, 9, 0
@@ -1739,10 +1752,31 @@ of revision 1.0, at the slow corner in func mode unless stated.
    Wall time at eight threads         84 min, clone to GDS   about 23 min, ECO stage
    =================================  =====================  =====================
 
-The worst setup path is the same in both revisions, from
-``u_counter3.u_macro`` to ``u_counter2.u_macro``. It loses 4.0 ps in
-revision 1.1, because the cone search reuses the output of ``_57486_``
-on that path and the new gate adds a load there (1.47 fF to 2.64 fF in
+The worst setup path was the same in both releases, from
+``u_counter3.u_macro`` to ``u_counter2.u_macro``. It lost 4.0 ps in
+release 1.1, because the cone search reused the output of ``_57486_``
+on that path and the new gate added a load there (1.47 fF to 2.64 fF in
 r16). Keeping the path out of reuse copied the compare logic back to the
-SRAM outputs, and the copies missed setup by 302 ps (section 20.3), so
-the ECO does not leave that path as it is; this stands open.
+SRAM outputs, and the copies missed setup by 302 ps (section 20.3). The
+layout of release 1.1 therefore kept the loss of 4.0 ps, because the
+ECO stage has no timing repair of new cells.
+
+21. Revision history
+====================
+
+The releases of the block are listed below with the function and the
+layout of each.
+
+.. table:: Releases
+
+   =======  ========  ===========  ==========  ==============================================
+   Release  Revision  Cause order  IDCODE      Layout and sign-off
+   =======  ========  ===========  ==========  ==============================================
+   1.0      1.0       2, 3, 5, 4   0x1A7E0001  Release commit ``0335e08`` with the layout of
+                                               commit ``a5dff86``, signed off in run r14
+   1.1      1.1       2, 5, 3, 4   0x2A7E0001  ECO of eleven cells on the layout of release
+                                               1.0 (section 20), signed off in run r17 at
+                                               commit ``96498bf``
+   1.2      1.1       2, 5, 3, 4   0x2A7E0001  New layout of this release, with the scan
+                                               chains stitched after the clock tree
+   =======  ========  ===========  ==========  ==============================================

@@ -1,27 +1,31 @@
 # ======================================================================
-# eco_patch.mk    Revision 1.1 as an ECO on the 1.0 database
+# eco_patch.mk    ECO of a new revision on the released database
 # ======================================================================
 
-ECO_VARIANT  = eco1
-ECO_CONFIG   = signoff/tme_eco1.toml
+# The next change names its variant, its sign-off configuration and its
+# patches in eco/. Release 1.2 has none, so eco-source stops.
+ECO_VARIANT ?= eco2
+ECO_CONFIG  ?= signoff/tme_$(ECO_VARIANT).toml
 ECO_BUILD    = build/eco
 ECO_SOURCE   = $(ECO_BUILD)/src
 ECO_PATCHES  = $(wildcard eco/*.patch)
 
-.PHONY: eco-source eco-bench eco-bench-on-1.0
+.PHONY: eco-source eco-bench
 
 # ----------------------------------------------------------------------
 # Patched copy
 # ----------------------------------------------------------------------
 # rtl/, tb/, doc/, handoff/, tests/ and design.json are copied and
-# patched under build/eco/src; the checkout keeps revision 1.0. The
-# copy's design.json is rewritten to name its own files, since sign-off
-# reads paths from the project's root.
+# patched under build/eco/src; the checkout keeps the released revision.
+# The copy's design.json is rewritten to name its own files, since
+# sign-off reads paths from the project's root.
 
 ECO_COPY_INPUTS = design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv doc/*.rst handoff/*.txt tests/cases/*) \
                   $(ECO_PATCHES)
 
 $(ECO_BUILD)/design.json: $(ECO_COPY_INPUTS)
+	@test -n "$(ECO_PATCHES)" || { echo "eco: eco/ holds no patch"; exit 1; }
+	@test -f $(ECO_CONFIG) || { echo "eco: no sign-off configuration $(ECO_CONFIG)"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb doc handoff tests design.json $(ECO_SOURCE)/
@@ -33,40 +37,15 @@ $(ECO_BUILD)/design.json: $(ECO_COPY_INPUTS)
 eco-source: $(ECO_BUILD)/design.json
 
 # ----------------------------------------------------------------------
-# Bench of revision 1.1
+# Bench of the patched copy
 # ----------------------------------------------------------------------
 
 eco-bench: $(ECO_BUILD)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
 		--out build/signoff/eco_bench
 
-# The patched bench on the 1.0 RTL must fail its errors run on the
-# directed case of the cause order, a late fragment at partition 9 of a
-# rebound handle. The resets and ring_tap runs read IDCODE and must fail
-# on its 1.0 value alone.
-ECO_ON_BASE        = $(ECO_BUILD)/design_rtl_1.0.json
-ECO_ON_BASE_REPORT = build/signoff/eco_bench_on_1.0/report.json
-ECO_ON_BASE_FAILS  = run/test=errors run/test=resets run/test=ring_tap
-ECO_ON_BASE_CAUSE  = .checks.bench.items[] | select(.name == "run/test=errors") | .text \
-                     | test("unexpected ERROR cause 3 handle [0-9]+ partition 9 .*ERROR cause 5 handle [0-9]+ partition 9 ")
-ECO_ON_BASE_IDCODE = [.checks.bench.items[] | select(.name == "run/test=resets" or .name == "run/test=ring_tap") \
-                     | .text | test("IDCODE .*reads 1a7e0001, expected 2a7e0001")] | all
-
-eco-bench-on-1.0: $(ECO_BUILD)/design.json
-	sed -E 's#"$(ECO_SOURCE)/(rtl/[^"]*)"#"\1"#g' $< > $(ECO_ON_BASE)
-	! grep -q '"$(ECO_SOURCE)/rtl/' $(ECO_ON_BASE)
-	-$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench -D eco_design=$(ECO_ON_BASE) \
-		--out build/signoff/eco_bench_on_1.0 > $(ECO_BUILD)/bench_on_1.0.log 2>&1
-	tail -4 $(ECO_BUILD)/bench_on_1.0.log
-	grep -q '^FAIL  bench' $(ECO_BUILD)/bench_on_1.0.log
-	jq -r '.checks.bench.items[] | select(.status != "pass") | .name' $(ECO_ON_BASE_REPORT) \
-		| sort | tee $(ECO_BUILD)/bench_on_1.0.failed
-	test "$$(echo $$(cat $(ECO_BUILD)/bench_on_1.0.failed))" = "$(ECO_ON_BASE_FAILS)"
-	jq -e '$(ECO_ON_BASE_CAUSE)' $(ECO_ON_BASE_REPORT)
-	jq -e '$(ECO_ON_BASE_IDCODE)' $(ECO_ON_BASE_REPORT)
-
 # ----------------------------------------------------------------------
-# ECO stage on the 1.0 final database
+# ECO stage on the released final database
 # ----------------------------------------------------------------------
 # Every step reads the base level's results of the same build folder
 # and writes the ECO's own flow variant.
@@ -112,14 +91,14 @@ $(ECO_BUILD)/rtl.md5: $(ECO_BUILD)/design.json
 $(ECO_RESULTS)/1_2_yosys.v: $(ECO_BUILD)/rtl.md5 $(TME_ROOT)/flow/config.mk
 	$(ORFS_ECO) do-yosys-canonicalize do-yosys
 
-# The 1.0 final database, the stage's starting point
+# The released final database, the stage's starting point
 $(ECO_RESULTS)/6_base.odb: $(BASE_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc
 	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 
-# Setup slack of every 1.0 driver pin, so that the cone search keeps off
+# Setup slack of every released driver pin, so that the cone search keeps off
 # the nets of the worst paths
 $(ECO_RESULTS)/eco_slack.txt: $(ECO_RESULTS)/6_base.odb $(TME_ROOT)/flow/eco_slack.tcl
 	rm -f $@
@@ -161,7 +140,7 @@ eco-patch-equiv: $(ECO_BUILD)/design.json
 # runs again on the routed database and lists what is left for the
 # sign-off to judge (eco_route_markers_final.txt; r17).
 ECO_ROUTE_ARGS = $(ECO_RESULTS)/5_4_patched.def $(ECO_RESULTS)/eco_changed_nets.txt $(ECO_RESULTS)/eco_routed_nets.txt \
-                 $(ECO_RESULTS)/5_4_changed_routed.def $(ECO_REPORTS)/5_4_route_drc.rpt $(ECO_THREADS) eco1_cell $(ECO_LEFS)
+                 $(ECO_RESULTS)/5_4_changed_routed.def $(ECO_REPORTS)/5_4_route_drc.rpt $(ECO_THREADS) $(ECO_VARIANT)_cell $(ECO_LEFS)
 # The first route stops at this iteration: a clean route of the changed
 # nets took at most 5 (r15 to r17), and one that stalls keeps its count
 # from the 4th on (r17).
@@ -224,19 +203,19 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS_ECO_ROUTE) do-gds
 
 # ----------------------------------------------------------------------
-# Sign-off, own checks and hand-off of revision 1.1
+# Sign-off, own checks and hand-off of the new revision
 # ----------------------------------------------------------------------
 # The own checks run on the ECO's final netlist and database, each in a
-# build folder of its own, so that the 1.0 results stay beside them.
+# build folder of its own, so that the released results stay beside them.
 
-ECO_SIGNOFF = build/signoff/tme_eco1
-ECO_OWN     = CONFIG=$(ECO_CONFIG) OWN_BUILD=build/checks_eco1 SCAN_BUILD=build/scan_eco1 \
+ECO_SIGNOFF = build/signoff/tme_$(ECO_VARIANT)
+ECO_OWN     = CONFIG=$(ECO_CONFIG) OWN_BUILD=build/checks_$(ECO_VARIANT) SCAN_BUILD=build/scan_$(ECO_VARIANT) \
               FOUR_STATE_BENCH=$(ECO_SOURCE)/tests/cases/four_state_tb.sv \
               SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
               SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt FOUR_STATE_NETLIST=$(ECO_RESULTS)/6_final.v \
               SLVT_DB=$(ECO_RESULTS)/6_final.odb TEST_POWER_RESULTS=$(ECO_RESULTS) \
-              TEST_POWER_WORKLOAD=$(ECO_SIGNOFF) TEST_POWER_BIST=build/checks_eco1/power_pair/other \
-              TEST_POWER_BUILD=build/test_power_eco1
+              TEST_POWER_WORKLOAD=$(ECO_SIGNOFF) TEST_POWER_BIST=build/checks_$(ECO_VARIANT)/power_pair/other \
+              TEST_POWER_BUILD=build/test_power_$(ECO_VARIANT)
 
 .PHONY: eco-signoff eco-own-checks eco-handoff
 
@@ -246,10 +225,10 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
 eco-own-checks: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
 	$(MAKE) --no-print-directory -k own-checks $(ECO_OWN)
 
-# The TAP map of revision 1.1 is the patched copy's, held to the copy's
-# RTL. The chain description must equal the committed one of 1.0.
-ECO_HANDOFF = HANDOFF_SOURCE=$(ECO_RESULTS) HANDOFF_DIR=build/handoff_eco1 \
-              HANDOFF_WORK=build/handoff_eco1_work HANDOFF_TAP_ROOT=$(TME_ROOT)/$(ECO_SOURCE)
+# The TAP map is the patched copy's, held to the copy's RTL. The chain
+# description must equal the committed one.
+ECO_HANDOFF = HANDOFF_SOURCE=$(ECO_RESULTS) HANDOFF_DIR=build/handoff_$(ECO_VARIANT) \
+              HANDOFF_WORK=build/handoff_$(ECO_VARIANT)_work HANDOFF_TAP_ROOT=$(TME_ROOT)/$(ECO_SOURCE)
 
 eco-handoff: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)

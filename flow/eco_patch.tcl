@@ -50,7 +50,7 @@ proc eco_anchor {bit kind name pin} {
 
 proc net_for {bit} {
     if {![dict exists $::net_of $bit]} {
-        set name "eco1_net[string map {_ ""} $bit]"
+        set name "$::env(FLOW_VARIANT)_net[string map {_ ""} $bit]"
         set net [odb::dbNet_create [ord::get_db_block] $name]
         if {$net eq "NULL"} { error "eco patch: net $name exists" }
         lappend ::new_nets $net
@@ -62,7 +62,7 @@ proc net_for {bit} {
 proc eco_cell {name master_name connections} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "eco patch: no master $master_name" }
-    set inst [odb::dbInst_create [ord::get_db_block] $master "eco1_cell[string map {_ ""} $name]"]
+    set inst [odb::dbInst_create [ord::get_db_block] $master "$::env(FLOW_VARIANT)_cell[string map {_ ""} $name]"]
     foreach {pin bit} $connections {
         set net [net_for $bit]
         [$inst findITerm $pin] connect $net
@@ -259,7 +259,7 @@ foreach inst [$block getInsts] {
 }
 foreach entry $new_fillers {
     lassign $entry inst name
-    $inst rename "eco1_filler_$name"
+    $inst rename "$::env(FLOW_VARIANT)_filler_$name"
 }
 set fillers_added {}
 set kept 0

@@ -38,7 +38,7 @@ module tme_tap (
   localparam logic [3:0] IR_BIST_CTRL   = 4'b0100;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
 
-  localparam logic [31:0] IDCODE = 32'h1A7E0001;
+  localparam logic [31:0] IDCODE = 32'h2A7E0001;
 
   logic [3:0]   state_q;
   logic [3:0]   state_next;

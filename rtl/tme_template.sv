@@ -118,10 +118,10 @@ module tme_template
   always_comb begin
     if (!bound[s1_later.handle]) begin
       check_cause = CAUSE_BAD_HANDLE;
-    end else if (s1_later.partition > low.last) begin
-      check_cause = CAUSE_PARTITION_RANGE;
     end else if (s1_later.context_id != high.context_id || s1_later.rank != high.rank) begin
       check_cause = CAUSE_SOURCE_MISMATCH;
+    end else if (s1_later.partition > low.last) begin
+      check_cause = CAUSE_PARTITION_RANGE;
     end else begin
       check_cause = 4'd0;
     end

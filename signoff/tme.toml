@@ -49,3 +49,18 @@ workload = "$power_run"
 figure = "utilisation_pct"
 min    = 53.5
 max    = 54.5
+
+# ------------------------------------------------------------------
+# Release 1.2 targets
+# ------------------------------------------------------------------
+# Set before the release run of 1.2. Hold at least the +3.3 ps of
+# release 1.0's worst corner, in every mode and corner; setup met.
+# The hold-buffer counts are own-check figures (make hold-buffers).
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0033
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0

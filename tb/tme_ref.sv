@@ -639,6 +639,7 @@ package tme_ref;
       logic [15:0] context_id = data[61:46];
       logic [23:0] rank       = data[45:22];
 
+      // Cause order 2, 5, 3, 4
       if (!slot[handle].valid) begin
         // A handle freed in the window may still refuse the fragment as extra
         if (fragment_open[handle]) begin
@@ -648,10 +649,10 @@ package tme_ref;
           fragment_open[handle] = 1'b0;
         end
         fragment_event(error_event(CAUSE_BAD_HANDLE, handle, partition, payload));
-      end else if (partition > slot[handle].count)
-        fragment_event(error_event(CAUSE_PARTITION_RANGE, handle, partition, payload));
-      else if (context_id != slot[handle].context_id || rank != slot[handle].rank)
+      end else if (context_id != slot[handle].context_id || rank != slot[handle].rank)
         fragment_event(error_event(CAUSE_SOURCE_MISMATCH, handle, partition, payload));
+      else if (partition > slot[handle].count)
+        fragment_event(error_event(CAUSE_PARTITION_RANGE, handle, partition, payload));
       else if (outstanding[handle][partition * 4 +: 4] == 4'd0)
         fragment_event(error_event(CAUSE_EXTRA_FRAGMENT, handle, partition, payload));
       else

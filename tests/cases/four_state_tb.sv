@@ -384,7 +384,7 @@ module four_state_tb;
     wait (tap_up && core_up);
     tap_step(1'b0, 1'b0, out);
     tap_dr(32, '0, word);
-    if (word[31:0] !== 32'h1A7E0001) fail($sformatf("IDCODE read %h", word[31:0]));
+    if (word[31:0] !== 32'h2A7E0001) fail($sformatf("IDCODE read %h", word[31:0]));
     tap_ir(4'b0101);
     tap_dr(120, '0, word);
     tap_ir(4'b0100);
