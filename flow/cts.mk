@@ -19,6 +19,7 @@ export POST_CTS_TCL            = $(TME_ROOT)/flow/cts_post.tcl
 # SDC again before it repairs. The flow unsets SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING  = 1
 export TME_FLOW_SDC            = $(TME_ROOT)/constraints/tme_flow.sdc
+export TME_LEAF_ARRIVALS       = $(RESULTS_DIR)/4_1_leaf_arrivals.txt
 
 # ----------------------------------------------------------------------
 # Hold repair

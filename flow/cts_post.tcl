@@ -59,32 +59,29 @@ foreach entry $::sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------
-# Constraints with the tree
+# Leaf arrivals for the scan chains
 # ----------------------------------------------------------------------
+# Clock arrival at FF of each leaf net that clocks scan flops, read at
+# one flop's SI while the placement's chains still time it. The chains
+# are stitched again, and the design repaired, in a session of its own
+# (cts_repair.tcl): net edits after a parasitic estimate left the
+# estimator inconsistent (EST-0104) and crashed repair_design.
 
 set ::clock_tree_built 1
 read_sdc $::env(TME_FLOW_SDC)
 estimate_parasitics -placement
 
-report_clock_skew
-report_tns
-report_wns
-report_worst_slack -min
-
-# ----------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------
-# Setup first, so that hold buffers go onto the final paths. Hold takes
-# HOLD_SLACK_MARGIN and sees both corners.
-
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
+set arrivals [open $::env(TME_LEAF_ARRIVALS) w]
+set leaves_read 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[info exists leaf_read([$leaf getName])]} continue
+    set ends [find_timing_paths -path_delay min -to [get_pins [$inst getName]/SI] -scene fast]
+    if {![llength $ends]} { error "cts_post: no timed SI on leaf [$leaf getName]" }
+    set leaf_read([$leaf getName]) 1
+    puts $arrivals [list [$leaf getName] [[lindex $ends 0] target_clk_delay]]
+    incr leaves_read
+}
+close $arrivals
+puts "cts_post: clock arrival of $leaves_read scan leaves in $::env(TME_LEAF_ARRIVALS)"

@@ -60,9 +60,14 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb \
 ORFS_CTS = $(ORFS) DESIGN_CONFIG=$(TME_ROOT)/flow/cts.mk
 ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(TME_ROOT)/flow/route.mk
 
+# The tree's stage writes 4_1_cts.odb; the chains are stitched again
+# along it and the design repaired in a session of its own.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb \
-		$(addprefix $(TME_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl)
+		$(addprefix $(TME_ROOT)/flow/,cts.mk cts_pre.tcl cts_post.tcl cts_repair.tcl scan_restitch.tcl scan_clock.tcl)
 	$(ORFS_CTS) do-cts
+	rm -f $@
+	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	test -s $@
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS_CTS) do-grt
@@ -139,7 +144,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------
 # These run in the flow's own environment, so they see its settings.
 
-.PHONY: place-report cts-report hold-report route-check-fault bumps
+.PHONY: place-report cts-report hold-report scan-links route-check-fault bumps
 
 place-report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report \
@@ -148,6 +153,12 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 cts-report: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_cts.tcl RUN_LOG_NAME_STEM=cts_report \
 		REPORT_DB=$(FLOW_RESULTS)/4_cts.odb
+
+# Hold buffers on scan links by cause, and sample paths, after the tree
+scan-links: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_scan_links.tcl RUN_LOG_NAME_STEM=scan_links \
+		REPORT_DB=$(FLOW_RESULTS)/4_cts.odb REPORT_LINKS=$(FLOW_REPORTS)/scan_links.txt
+	grep '^scan links' $(FLOW_LOGS)/scan_links.log
 
 # The ECO's route check must find the patches that extraction drops
 route-check-fault: $(FLOW_RESULTS)/5_route.odb

@@ -115,3 +115,33 @@ power-pair-fault: $(POWER_REPORTS)
 		'$(POWER_CONFIGURED)' $(POWER_BUILD)/configured/report.json \
 		'$(POWER_OTHER)' $(POWER_BUILD)/fault_figure.json
 	grep -q '^FAIL  .*no power_mw' $(POWER_BUILD)/fault_figure.txt
+
+# ----------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------
+# Goals of release 1.2, set before its release run: at most 400 hold
+# buffers on scan links and 800 in all (1,592 and 1,872 in release 1.1).
+# The faults are release 1.1's count and a report without its line.
+
+HOLD_DATABASE  ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_SCAN_MAX  := 400
+HOLD_TOTAL_MAX := 800
+HOLD_CHECK      = awk -v scan_max=$(HOLD_SCAN_MAX) -v total_max=$(HOLD_TOTAL_MAX) -f tests/cases/hold_buffers.awk
+
+.PHONY: hold-buffers hold-buffers-fault
+
+hold-buffers:
+	@mkdir -p $(OWN_BUILD)
+	REPORT_DB=$(HOLD_DATABASE) timeout 600 openroad -exit -no_splash flow/report_hold.tcl > $(OWN_BUILD)/hold_buffers.log 2>&1 \
+		|| { tail -5 $(OWN_BUILD)/hold_buffers.log; exit 1; }
+	$(HOLD_CHECK) $(OWN_BUILD)/hold_buffers.log
+
+hold-buffers-fault:
+	@mkdir -p $(OWN_BUILD)
+	echo "hold buffers    1872: 1592 on scan paths (1580 chains), 280 on functional paths (280 chains)" \
+		> $(OWN_BUILD)/hold_buffers_fault.log
+	! $(HOLD_CHECK) $(OWN_BUILD)/hold_buffers_fault.log > $(OWN_BUILD)/hold_buffers_fault.txt
+	cat $(OWN_BUILD)/hold_buffers_fault.txt
+	grep -q '^FAIL  hold buffers on scan links 1592' $(OWN_BUILD)/hold_buffers_fault.txt
+	: > $(OWN_BUILD)/hold_buffers_empty.log
+	! $(HOLD_CHECK) $(OWN_BUILD)/hold_buffers_empty.log
