@@ -111,6 +111,14 @@ placement of commit ``3f4380f``:
    Lockup latches                    2                   2
    ================================  ==================  ==================
 
+A hold margin of 16 ps instead of 12 was tried on the stitched design,
+to keep the +3.3 ps goal clear of the 9 ps gap measured from global
+route to extraction (specification, section 16). Hold repair after the
+tree then inserted 1,107 buffers, 601 of them on scan links: about 500
+links inside a leaf have between 12 and 16 ps by the estimate. That is
+over the goal of 800 in all, so the margin stays at 12 ps, and those
+links will be the first to show at sign-off if the gap is larger.
+
 Not judged here: setup and hold after extraction, the routed wire
 length of the new chains and the capture load. The release run of 1.2
 judges them.
