@@ -140,19 +140,40 @@ if {[llength $failures]} finish
 # ----------------------------------------------------------------------
 # This step alone reads Liberty. It writes every instance's power in the
 # layout of the sign-off command's power/instances.tsv, and its own
-# figures to a file of the same name ending in .txt.
+# figures to a file of the same name ending in .txt. With
+# TEST_POWER_BOUND set, it also writes each instance's power at the
+# bound on the capture load to that file.
 
 if {$step eq "instances"} {
     set activity_script $::env(TEST_POWER_ACTIVITY)
     set table_path      $::env(TEST_POWER_INSTANCES)
     set spef            $::env(TEST_POWER_SPEF)
+    set chains          $::env(TEST_POWER_CHAINS)
+    set bound_path      {}
+    if {[info exists ::env(TEST_POWER_BOUND)]} {
+        set bound_path $::env(TEST_POWER_BOUND)
+        file delete -force $bound_path
+    }
     file delete -force $table_path
-    foreach path [list $activity_script $spef] {
+    foreach path [list $activity_script $spef $chains] {
         if {![file readable $path]} {
             fail "no file $path"
         }
     }
     if {[llength $failures]} finish
+
+    # Scan flops of the core clock
+    set clock_port clk
+    array set scan_flop {}
+    foreach line [split [read_text $chains] \n] {
+        if {[regexp {^\s*flop\s+(\S+)\s+(\S+)} $line -> name domain] && $domain eq $clock_port} {
+            set scan_flop([string map {\\ {}} $name]) 1
+        }
+    }
+    if {[array size scan_flop] == 0} {
+        fail "$chains lists no scan flop of $clock_port"
+        finish
+    }
 
     suppress_message STA 1212
     foreach library $libraries {
@@ -180,14 +201,19 @@ if {$step eq "instances"} {
     # Activity of every pin, counted from the window's VCD by
     # test_power_activity.awk. No clock is defined, because OpenSTA
     # gives every pin of a clock's network that clock's activity, gated
-    # and stopped branches included.
+    # and stopped branches included. Transitions at the outputs of the
+    # scan flops are counted on the way.
     if {[catch {source $activity_script} message]} {
         fail "$activity_script: $message"
         finish
     }
     set pins 0
     set annotated 0
+    set toggles 0.0
+    set flops_seen 0
     foreach inst [sta::network_leaf_instances] {
+        set flop [info exists scan_flop([string map {\\ {}} [get_full_name $inst]])]
+        incr flops_seen $flop
         foreach pin [get_pins -quiet -of_objects $inst] {
             if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
             incr pins
@@ -195,6 +221,9 @@ if {$step eq "instances"} {
             if {[info exists activity($name)]} {
                 sta::set_power_pin_activity $pin {*}$activity($name)
                 incr annotated
+                if {$flop && [get_property $pin direction] eq "output"} {
+                    set toggles [expr {$toggles + [lindex $activity($name) 0] * $activity_span_ps * 1e-12}]
+                }
             }
         }
     }
@@ -210,14 +239,210 @@ if {$step eq "instances"} {
         fail [format "the VCD gives the activity of %.1f%% of %d pins, not 95%%" $annotated_pct $pins]
         finish
     }
+    if {$flops_seen != [array size scan_flop]} {
+        fail "$chains lists [array size scan_flop] scan flops of $clock_port, the netlist holds $flops_seen of them"
+        finish
+    }
+    if {![info exists activity($clock_port)]} {
+        fail "the VCD gives no activity of $clock_port"
+        finish
+    }
+    lassign $activity($clock_port) clock_density clock_duty
+    set pulses [expr {round($clock_density * $activity_span_ps * 1e-12 / 2.0)}]
+    lappend figures pulses $pulses scan_flops [array size scan_flop] flop_toggles [expr {round($toggles)}]
 
     set channel [open $table_path w]
     puts $channel "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
     foreach inst [sta::network_leaf_instances] {
         set name [string map {\\ {}} [get_full_name $inst]]
-        puts $channel [join [list $name [get_property $inst ref_name] {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+        set power [sta::instance_power $inst [sta::cmd_scene]]
+        lassign $power internal switching leak
+        set dynamic($name) [expr {$internal + $switching}]
+        set leakage($name) $leak
+        set cell_of($name) [get_property $inst ref_name]
+        puts $channel [join [list $name $cell_of($name) {*}$power] \t]
     }
     close $channel
+    if {$bound_path eq ""} finish
+
+    # ------------------------------------------------------------------
+    # Parts of the load
+    # ------------------------------------------------------------------
+    # The clock tree is every buffer, inverter and clock gate reached
+    # from the clock port, and its sinks are the flops and latches that
+    # it clocks. A second pass sets every pin on the tree to the port's
+    # own activity, as if every gate were open, and stops every other
+    # pin of the sinks. That gives the tree's power with every gate open
+    # and each sink's power from its clock alone.
+
+    set block [ord::get_db_block]
+    set clock_nets [list [[$block findBTerm $clock_port] getNet]]
+    array set on_tree {}
+    array set tree {}
+    array set sink {}
+    array set macro {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro([string map {\\ {}} [$inst getName]]) 1
+        }
+    }
+    for {set next 0} {$next < [llength $clock_nets]} {incr next} {
+        set net [lindex $clock_nets $next]
+        set on_tree([string map {\\ {}} [$net getName]]) 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [string map {\\ {}} [$inst getName]]
+            if {[info exists tree($name)] || [info exists macro($name)]} continue
+            if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+                set tree($name) 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend clock_nets [$output getNet]
+                    }
+                }
+            } else {
+                set sink($name) 1
+            }
+        }
+    }
+
+    array set clocked {}
+    foreach inst [sta::network_leaf_instances] {
+        set name [string map {\\ {}} [get_full_name $inst]]
+        if {![info exists tree($name)] && ![info exists sink($name)]} continue
+        set clocked($name) 0.0
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+            set pin_name [string map {\\ {}} [get_full_name $pin]]
+            set measured [expr {[info exists activity($pin_name)] ? $activity($pin_name) : {0 0}}]
+            if {[info exists on_tree([string map {\\ {}} [get_full_name [$pin net]]])]} {
+                if {[get_property $pin direction] eq "input"} {
+                    set clocked($name) [lindex $measured 0]
+                }
+                sta::set_power_pin_activity $pin $clock_density $clock_duty
+            } elseif {[info exists sink($name)]} {
+                sta::set_power_pin_activity $pin 0 [lindex $measured 1]
+            }
+        }
+    }
+    foreach inst [sta::network_leaf_instances] {
+        set name [string map {\\ {}} [get_full_name $inst]]
+        if {[info exists clocked($name)]} {
+            lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching
+            set full($name) [expr {$internal + $switching}]
+        }
+    }
+
+    # ------------------------------------------------------------------
+    # Bound on the load
+    # ------------------------------------------------------------------
+    # Measured power = leakage + macros + clock tree + sink clocks +
+    # data. Leakage and the macros' Liberty power do not depend on the
+    # fill, and the drop step adds every macro's access figure in full.
+    # The tree and the sink clocks are taken with every gate open. Data
+    # switching (every other cell, and a sink's power beyond its clock's
+    # share at the measured clock) grows with the scan flops that change
+    # at the pulses. It is scaled by the ratio of every scan flop on clk
+    # changing at every pulse to the changes counted here, and capped at
+    # the data power with every pin changing once at each pulse, the most
+    # that these pulses can cause without glitches.
+    #
+    # The scaled data power is spread over the cells in proportion to
+    # their power at that cap. Scaled in place, it would stay in the few
+    # units that this fill happens to wake and give a local drop that no
+    # full-toggle load has.
+
+    set scan_changes [expr {$pulses * [array size scan_flop]}]
+    if {$pulses < 1 || $toggles < 1.0} {
+        fail "no bound: $pulses clock pulses and [expr {round($toggles)}] scan flop changes in the window"
+        finish
+    }
+    set ratio [expr {$scan_changes / $toggles}]
+
+    # Parts of the measured power
+    foreach part {leakage macro tree tree_full sink sink_full data capacity} {
+        set part_w($part) 0.0
+    }
+    foreach name [array names dynamic] {
+        set part_w(leakage) [expr {$part_w(leakage) + $leakage($name)}]
+        set data($name) 0.0
+        if {[info exists macro($name)]} {
+            set part_w(macro) [expr {$part_w(macro) + $dynamic($name)}]
+        } elseif {[info exists tree($name)]} {
+            set part_w(tree)      [expr {$part_w(tree) + $dynamic($name)}]
+            set part_w(tree_full) [expr {$part_w(tree_full) + $full($name)}]
+        } elseif {[info exists sink($name)]} {
+            set own_clock [expr {$clock_density > 0 ? $full($name) * $clocked($name) / $clock_density : 0.0}]
+            set data($name) [expr {max(0.0, $dynamic($name) - $own_clock)}]
+            set part_w(sink)      [expr {$part_w(sink) + $dynamic($name) - $data($name)}]
+            set part_w(sink_full) [expr {$part_w(sink_full) + $full($name)}]
+        } else {
+            set data($name) $dynamic($name)
+        }
+        set part_w(data) [expr {$part_w(data) + $data($name)}]
+    }
+
+    # Third pass: every pin off the tree changes once at each pulse
+    set pulse_density [expr {$clock_density / 2.0}]
+    foreach inst [sta::network_leaf_instances] {
+        set name [string map {\\ {}} [get_full_name $inst]]
+        if {[info exists macro($name)] || [info exists tree($name)]} continue
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+            if {![info exists on_tree([string map {\\ {}} [get_full_name [$pin net]]])]} {
+                sta::set_power_pin_activity $pin $pulse_density 0.5
+            }
+        }
+    }
+    foreach inst [sta::network_leaf_instances] {
+        set name [string map {\\ {}} [get_full_name $inst]]
+        if {[info exists macro($name)] || [info exists tree($name)]} continue
+        lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching
+        set capacity($name) [expr {max(0.0, $internal + $switching - ([info exists sink($name)] ? $full($name) : 0.0))}]
+        set part_w(capacity) [expr {$part_w(capacity) + $capacity($name)}]
+    }
+    set data_bound_w [expr {min($part_w(data) * $ratio, $part_w(capacity))}]
+
+    set bound_w 0.0
+    set channel [open $bound_path w]
+    puts $channel "instance\tcell\tpart\tfixed_w\tdata_w\ttotal_w"
+    foreach name [array names dynamic] {
+        set spread 0.0
+        if {[info exists macro($name)]} {
+            set part macro
+            set fixed [expr {$leakage($name) + $dynamic($name)}]
+        } elseif {[info exists tree($name)]} {
+            set part tree
+            set fixed [expr {$leakage($name) + $full($name)}]
+        } else {
+            set part [expr {[info exists sink($name)] ? "sink" : "logic"}]
+            set fixed [expr {$leakage($name) + ([info exists sink($name)] ? $full($name) : 0.0)}]
+            if {$part_w(capacity) > 0} {
+                set spread [expr {$data_bound_w * $capacity($name) / $part_w(capacity)}]
+            }
+        }
+        set bound_w [expr {$bound_w + $fixed + $spread}]
+        puts $channel [join [list $name $cell_of($name) $part $fixed $spread [expr {$fixed + $spread}]] \t]
+    }
+    close $channel
+
+    lappend figures \
+        scan_changes       $scan_changes \
+        toggle_ratio       [format %.4f $ratio] \
+        tree_cells         [array size tree] \
+        sinks              [array size sink] \
+        part_leakage_mw    [format %.3f [expr {$part_w(leakage) * 1e3}]] \
+        part_macro_mw      [format %.3f [expr {$part_w(macro) * 1e3}]] \
+        part_tree_mw       [format %.3f [expr {$part_w(tree) * 1e3}]] \
+        part_sink_mw       [format %.3f [expr {$part_w(sink) * 1e3}]] \
+        part_data_mw       [format %.3f [expr {$part_w(data) * 1e3}]] \
+        full_tree_mw       [format %.3f [expr {$part_w(tree_full) * 1e3}]] \
+        full_sink_mw       [format %.3f [expr {$part_w(sink_full) * 1e3}]] \
+        scaled_data_mw     [format %.3f [expr {$part_w(data) * $ratio * 1e3}]] \
+        every_pin_data_mw  [format %.3f [expr {$part_w(capacity) * 1e3}]] \
+        bound_data_mw      [format %.3f [expr {$data_bound_w * 1e3}]] \
+        instances_bound_mw [format %.3f [expr {$bound_w * 1e3}]]
     finish
 }
 
@@ -322,7 +547,11 @@ if {[string match run:* $load]} {
     set log        $::env(TEST_POWER_SIM_LOG)
     set table_path $::env(TEST_POWER_INSTANCES)
     set step_path  [file rootname $table_path].txt
-    foreach path [list $log $table_path $step_path] {
+    set bound_path {}
+    if {[info exists ::env(TEST_POWER_BOUND)]} {
+        set bound_path $::env(TEST_POWER_BOUND)
+    }
+    foreach path [concat $log $table_path $step_path $bound_path] {
         if {![file readable $path]} {
             fail "no file $path"
         }
@@ -332,12 +561,16 @@ if {[string match run:* $load]} {
     foreach line [split [read_text $step_path] \n] {
         if {[regexp {^FAIL  (.*)$} $line -> message]} {
             fail "instances step: $message"
-        } elseif {[regexp {^(annotated_pct|parasitics)\s+(.*)$} $line -> key value]} {
+        } elseif {[regexp {^(load|supply_v)\s} $line]} {
+            continue
+        } elseif {[regexp {^(\w+)\s+(.*)$} $line -> key value]} {
             lappend figures $key $value
         }
     }
-    if {![dict exists $figures annotated_pct]} {
-        fail "$step_path gives no annotated_pct"
+    foreach key [concat annotated_pct [expr {$bound_path eq "" ? {} : {instances_bound_mw toggle_ratio}}]] {
+        if {![dict exists $figures $key]} {
+            fail "$step_path gives no $key"
+        }
     }
 
     # Window and accesses from the simulation log
@@ -349,6 +582,9 @@ if {[string match run:* $load]} {
               -> window start_ns end_ns period_ns cycles]} {
         fail "$log gives no window"
         finish
+    }
+    if {[regexp -line {, pattern (\d+)$} $log_text -> pattern]} {
+        lappend figures pattern $pattern
     }
     foreach {- path count} [regexp -all -inline -line {^ACCESS (\S+) (\d+)$} $log_text] {
         regsub {^[^.]+\.dut\.} $path {} path
@@ -381,6 +617,26 @@ while {[gets $channel line] >= 0} {
     set leakage([lindex $fields 0]) [lindex $fields 4]
 }
 close $channel
+
+# Instance powers at the bound, when the instances step wrote them
+set accountings {flat weighted}
+if {[info exists bound_path] && $bound_path ne ""} {
+    lappend accountings bound
+    set channel [open $bound_path]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+            fail "$bound_path line not understood: $line"
+            break
+        }
+        set bound_watts([lindex $fields 0]) [lindex $fields 5]
+    }
+    close $channel
+    if {[array size bound_watts] != [array size watts]} {
+        fail "$bound_path gives [array size bound_watts] instances, $table_path [array size watts]"
+    }
+}
 
 # ----------------------------------------------------------------------
 # Totals
@@ -416,6 +672,13 @@ if {[array size watts] == 0 || $instances_w <= 0} {
 }
 if {[llength $failures]} finish
 
+if {"bound" in $accountings} {
+    set bound_w 0.0
+    foreach name [array names bound_watts] {
+        set bound_w [expr {$bound_w + $bound_watts($name)}]
+    }
+    lappend figures power_bound_mw [format %.3f [expr {($bound_w + $flat_w) * 1e3}]]
+}
 lappend figures \
     instances_mw      [format %.3f [expr {$instances_w * 1e3}]] \
     leakage_mw        [format %.3f [expr {$leakage_w * 1e3}]] \
@@ -511,7 +774,10 @@ foreach supply {VDD VSS} {
 }
 if {[llength $failures]} finish
 
-# Worst drop of one supply at one set of instance powers, in volts
+# Worst drop of one supply at one set of instance powers, in volts.
+# analyze_power_grid -allow_reuse keeps the last solution as well as the
+# grid, and gave a new set of powers the old drop, so every solve starts
+# afresh.
 proc worst_drop {supply stem} {
     global block supply_volts on_grid
     file delete -force $stem.voltage.csv
@@ -538,15 +804,32 @@ proc worst_drop {supply stem} {
     return $worst
 }
 
+# When every macro is accessed in every cycle, the weighted powers are
+# the flat ones, and the flat drop stands for both.
+set same_powers 1
+foreach {name master} $macros {
+    if {$rate($name) != 1.0} {
+        set same_powers 0
+    }
+}
+
 set stem_dir [file dirname $result]
-foreach accounting {flat weighted} {
+foreach accounting $accountings {
+    if {$accounting eq "weighted" && $same_powers} {
+        foreach key {drop_flat_VDD_mv drop_flat_VSS_mv drop_flat_pct} {
+            if {[dict exists $figures $key]} {
+                lappend figures [string map {flat weighted} $key] [dict get $figures $key]
+            }
+        }
+        continue
+    }
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         if {![info exists watts($name)]} continue
-        set power $watts($name)
+        set power [expr {$accounting eq "bound" ? $bound_watts($name) : $watts($name)}]
         if {[info exists access_w($name)]} {
             set master [[$inst getMaster] getName]
-            set power [expr {$power + ($accounting eq "flat" ? $macro_mw($master) * 1e-3 : $access_w($name))}]
+            set power [expr {$power + ($accounting eq "weighted" ? $access_w($name) : $macro_mw($master) * 1e-3)}]
         }
         psm::set_inst_power $inst [sta::cmd_scene] $power
     }

@@ -6,8 +6,10 @@
 
 // The project's models drive rd_out unknown while the macro is idle and
 // start empty. Unknown values have no activity, so these models hold the
-// last word and start from random contents instead. Each counts the
-// accesses inside the bench's activity window and reports them at the end.
+// last word and start from random contents instead. The contents follow
+// the bench's +pattern, so that each pattern also reads other words.
+// Each model counts the accesses inside the bench's activity window and
+// reports them at the end.
 module test_power_sram #(
   parameter int BITS       = 64,
   parameter int ADDRESSES  = 7
@@ -23,14 +25,25 @@ module test_power_sram #(
   localparam int DEPTH = 1 << ADDRESSES;
 
   logic [BITS-1:0] mem [DEPTH];
+  int              seed;
+
+  function automatic int path_hash(input string path);
+    int hash = 0;
+    for (int i = 0; i < path.len(); i++) hash = hash * 31 + path[i];
+    return hash;
+  endfunction
 
   function automatic logic [BITS-1:0] random_word();
     logic [BITS-1:0] word;
-    for (int i = 0; i < BITS; i += 32) word[i +: 32] = $urandom;
+    for (int i = 0; i < BITS; i += 32) word[i +: 32] = $random(seed);
     return word;
   endfunction
 
+  // Seed from the pattern and the instance path
   initial begin
+    int pattern;
+    if (!$value$plusargs("pattern=%d", pattern)) pattern = 1;
+    seed = pattern * 32'h9E3779B1 ^ path_hash($sformatf("%m"));
     for (int i = 0; i < DEPTH; i++) mem[i] = random_word();
     rd_out = random_word();
   end
