@@ -144,7 +144,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------
 # These run in the flow's own environment, so they see its settings.
 
-.PHONY: place-report cts-report hold-report scan-links route-check-fault bumps
+.PHONY: place-report cts-report hold-report scan-links gather-report route-check-fault bumps
 
 place-report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report \
@@ -159,6 +159,17 @@ scan-links: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_scan_links.tcl RUN_LOG_NAME_STEM=scan_links \
 		REPORT_DB=$(FLOW_RESULTS)/4_cts.odb REPORT_LINKS=$(FLOW_REPORTS)/scan_links.txt
 	grep '^scan links' $(FLOW_LOGS)/scan_links.log
+
+# Gather path from the arrival banks to the stored pointer, and where
+# each unit's registers sit, on the final database with the sign-off
+# command's SS extraction
+GATHER_SPEF ?= build/signoff/tme/parasitics/SS.spef
+
+gather-report: $(FLOW_RESULTS)/6_final.odb
+	test -s $(GATHER_SPEF)
+	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_gather.tcl RUN_LOG_NAME_STEM=gather_report \
+		REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(abspath $(GATHER_SPEF))
+	grep -E '^(unit centre|Startpoint|Endpoint| *-?[0-9.]+ +slack)' $(FLOW_LOGS)/gather_report.log
 
 # The ECO's route check must find the patches that extraction drops
 route-check-fault: $(FLOW_RESULTS)/5_route.odb
