@@ -272,3 +272,17 @@ The findings are listed below.
        ``cycles_per_fragment_long_bursts`` (1.318) is printed without a
        target, and bursts beyond the stated bound stay a limit
        (``throughput_bursts`` in ``signoff/pending``)
+   * - R22
+     - Scan chains stitched after global placement, in bands across the
+       core. A link crossed a clock-tree leaf at most steps (4,402 of
+       7,651 links), and 1,567 of those links had less hold than the
+       repair's margin, because the derate acts on the unshared part of
+       the two clock paths. Each took a delay cell (1,592 in release 1.1).
+     - minor
+     - The chains are stitched again after the tree, along its walk, so
+       that nearly every link stays inside one leaf (specification,
+       section 13.1).
+     - ``make scan-links`` (runs/r18_scan_hold_diagnosis.rst), release
+       run r19 with the own check ``hold-buffers`` (109 on scan links,
+       519 in all) and the scan shift through all sixteen chains
+       (runs/r19_release_1_2.rst)

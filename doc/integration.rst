@@ -278,9 +278,10 @@ and ``ring_rst_n`` directly. A scan session follows the steps below.
 7. Leave by a TAP reset, which clears test mode.
 
 The sixteen chains have their own ``scan_in`` and ``scan_out`` ports.
-In run r14 they hold 478 to 479 flops each (7,651 in all) and two
-lockup latches, both in chain 4, where it passes the ``ring_clk``
-flops. Each ``scan_out`` is driven by a buffer at
+In release 1.2 (run r19) they hold 478 to 479 flops each (7,651 in
+all) and two lockup latches, both in chain 4, where it passes the
+``ring_clk`` flops. The chains follow the clock tree, so their order
+differs from that of releases 1.0 and 1.1 (section 14). Each ``scan_out`` is driven by a buffer at
 its port, with the repeaters that the repair put on the wire from the
 chain's last flop. Every scan flop has only an inverting output, so the chain
 description gives the inversion parity of every cell and chain. In
@@ -415,16 +416,16 @@ macro's ``ce_in`` is high. They are listed below.
    ========================  ========  ========  ==============  ========
 
 With each macro's figure weighted by these rates, the workload run
-draws 50.43 mW and the BIST run 47.47 mW in r14 (50.40 and 47.41 mW in
-r12), so the workload run remains
+draws 50.51 mW and the BIST run 47.63 mW in r19 (50.43 and 47.47 mW in
+r14), so the workload run remains
 the heavier of the two. Both are averages over the whole run, with
 reset, traffic, TAP access and idle cycles included (2.46 us and
 22.2 us). Inside its March sequences the BIST accesses every macro in
 every cycle. Over 400 such cycles (the BIST window of
-``make test-power``) the block draws 61.89 mW with a drop of 1.45% (r14),
-which is more than either run draws when weighted, but less than the
-drop of 1.57% computed for the workload with every macro at its full
-figure.
+``make test-power``) the block draws 61.94 mW with a drop of 1.387%
+(r19), which is more than either run draws when weighted, but less
+than the drop of 1.417% computed for the workload with every macro at
+its full figure.
 
 10.2 Scan test loads
 --------------------
@@ -433,81 +434,95 @@ Scan testing can set the drop ahead of mission mode, as described in
 LSI test design and its automation, advanced topics, section on test
 techniques for low-power design, part 2 (power problems in scan-based
 test). The loads of scan shift and of the at-speed capture were
-therefore measured. ``make test-power`` simulates the final netlist
-through one load of random fill on all sixteen chains, followed by
-100 shift cycles at 100 MHz, or by the launch and capture pulses at
-850 MHz. Power comes from the activity of every pin in that window,
-with the extracted parasitics at the SS corner, and the drop from the
-grid and the bump feed points of the sign-off configuration, with the
-platform's layer resistances. Each macro adds its figure
-times its accesses in the window. The results are given below with the
-two power runs of the sign-off command. All figures come from the
-final database of r14; r12's are given where they differ.
+therefore measured on the final netlist of release 1.2 (run r19).
+``make test-power`` simulates sixteen loads of random fill on all
+sixteen chains, each followed by the launch and capture pulses at
+850 MHz, and four loads each followed by 100 shift cycles at 100 MHz.
+Power comes from the activity of every pin in the window, with the
+extracted parasitics at the SS corner, and the drop from the grid and
+the bump feed points of the sign-off configuration. Each macro adds
+its figure times its accesses in the window. The results are given
+below with the two power runs of the sign-off command.
 
-.. table:: Test loads against the mission loads (SS, 0.63 V)
+.. table:: Test loads against the mission loads (SS, 0.63 V, r19)
 
-   ==============  ========  ========  ========  =========  ========
-   Load            Clock     Window    Power     Weighted   Drop,
-                                       (flat)    power      weighted
-   ==============  ========  ========  ========  =========  ========
-   BIST run        850 MHz   22.2 us   61.12 mW  47.47 mW   1.34%
-   Workload run    850 MHz   2.46 us   62.36 mW  50.43 mW   1.48%
-   BIST window     850 MHz   470 ns    61.89 mW  61.89 mW   1.45%
-   Scan shift      100 MHz   1.0 us    27.39 mW  10.17 mW   0.24%
-   Scan capture    850 MHz   2.35 ns   64.54 mW  60.54 mW   1.61%
-   (r12) capture   850 MHz   2.35 ns   65.73 mW  49.73 mW   1.18%
-   ==============  ========  ========  ========  =========  ========
+   ==============  ========  ========  =========  ========
+   Load            Clock     Window    Weighted   Drop,
+                                       power      weighted
+   ==============  ========  ========  =========  ========
+   BIST run        850 MHz   22.2 us   47.63 mW   1.237%
+   Workload run    850 MHz   2.46 us   50.51 mW   1.323%
+   BIST window     850 MHz   470 ns    61.94 mW   1.387%
+   Shift, worst    100 MHz   1.0 us    10.16 mW   0.213%
+   of 4
+   Capture, worst  850 MHz   2.35 ns   68.98 mW   1.453%
+   of 16
+   Capture, mean   850 MHz   2.35 ns   53.52 mW   1.302%
+   Capture bound   850 MHz   2.35 ns   115.38 mW  2.312%
+   ==============  ========  ========  =========  ========
 
-Flat power adds every macro's whole figure, as the sign-off command
-does. Weighted power adds it in proportion to the accesses. The drop is
-the worse of VDD and VSS at the weighted power. The limit at the load
-is 2.4%.
+The sixteen capture patterns spread from 48.4 to 69.0 mW and from
+1.239 to 1.453% of drop. The sign-off command's own figures for the
+workload are 62.43 mW and 1.42%, with every macro at its full figure.
+The worst capture patterns and the BIST window load the block more
+than the workload does, so the drop during test is set by the capture
+pulses.
 
-Scan shift is far below the mission loads. Shift with random fill at
-100 MHz draws 10.17 mW, of which about 2.4 mW is leakage. The rest
-scales with the shift clock and would reach the heaviest mission load
-only near 752 MHz, so the tester may shift at the specification's
-100 MHz with random fill and needs no low-power fill.
+The capture bound is an upper limit for any load, not a sample. It
+takes the pattern whose measured switching is scaled most, and counts
+every one of the 7,560 scan flops on ``clk`` changing at both pulses
+(15,120 changes, against 1,068 measured in that pattern), every clock
+gate open, and every macro accessed at its full figure in both cycles.
+The data switching it adds is the smaller of the measured switching
+times that ratio and every pin changing once at each pulse. Leakage
+(2.4 mW) and the macros' Liberty power (27.5 mW) are added unchanged.
+That load, 115.4 mW, drops 2.312%, inside the block's 2.4% at the load.
+Like the measured windows, the bound counts each pin's changes in the
+simulation without glitches, so a glitch power beyond it is not
+covered.
 
-The launch and capture pulses are the heaviest load for the drop in
-r14: 60.54 mW weighted with a drop of 1.61%, against 1.48% for the
-workload run weighted and 1.57% as the sign-off command counts it. The
-drop stays inside the block's share of 2.4% at the load. In r12 the
-same window drew 49.73 mW (1.18%). The fill and the window are the
-same in both runs; the chains, stitched again after r13's placement,
-hold other flops in other places, so the one random pattern loads a
-different set of values. A single pattern therefore gives no bound:
-the capture load varied by 11 mW between two layouts. The tester must
-keep to one launch and one capture pulse at 850 MHz after each load
-(launch on capture) and to the specification's 100 MHz shift. Where
-the chip's drop budget cannot take 1.6% for the block during capture,
-a fill that toggles fewer flops (repeated or zero fill) is needed; its
-load was not measured. A burst of at-speed pulses longer than two
-cycles was not measured either.
+Shift with random fill at 100 MHz draws 10.16 mW, of which about
+2.4 mW is leakage. The rest scales with the shift clock and would reach
+the heaviest mission load only near 749 MHz.
+
+The tester's rule follows from these figures. Shift at the
+specification's 100 MHz, where random fill may be used. After each
+load, apply one launch and one capture pulse of ``clk`` at 850 MHz
+(launch on capture), then shift again. Under that rule no load can
+drop more than 2.312% in the block, however it is filled. A longer
+burst of at-speed pulses after a load was not measured and is not
+covered by the bound. Where the chip's budget cannot take the block's
+share of 2.4% during capture, a fill that changes fewer flops is
+needed, such as the adjacent fill of the same reference, part 3
+(control of power in scan-based test). Its load was not measured.
 
 11. Known limits
 ================
 
 Release 1.0 was signed off by run r14 (``SIGNOFF PASS``,
 runs/r14_release_run.rst) and release 1.1 by run r17
-(runs/r17_release_1_1_mended.rst). The limits known at the hand-off of
-release 1.0 are listed below with their figures and the runs that gave
-them. Those of release 1.1 are given in the Meizhou-TME specification,
-section 20.8.
+(runs/r17_release_1_1_mended.rst). Release 1.2 is not signed off: its
+release run r19 (runs/r19_release_1_2.rst) passed every check of the
+sign-off command but the goals, and every own check. The limits known
+at the hand-off of release 1.2 are listed below with their figures and
+the runs that gave them. Those of release 1.1 are given in the
+Meizhou-TME specification, section 20.8.
 
 .. table:: Known limits
 
    ================================  ==============================================  ==================
    Limit                             Figure                                          Run
    ================================  ==============================================  ==================
-   Setup at SS in func, capture      +15.9 ps, through the typical-only SRAM views   r14
-   and bist                          (``u_counter3`` to ``u_counter2``)
-   Hold                              +3.3 ps at TT, on a scan input                  r14
-   Scan capture drop                 1.61% with random fill, above the workload's    r14, ``make
-                                     1.48% (section 10.2)                            test-power``
+   Setup at SS in func, capture      +0.08 ps, from ``u_post.posting_valid`` into    r19
+   and bist                          the typical-only view of ``u_template0``
+   Hold                              +1.9 ps at FF, on the input ``desc_valid``,     r19
+                                     under the release's goal of +3.3 ps
+   Utilisation                       53.42%, under the goal of 53.5 to 54.5%         r19
+   Scan capture drop                 1.453% worst of sixteen patterns, bound of      r19, ``make
+                                     2.312% (section 10.2)                           test-power``
    Throughput with bursts of         1.318 cycles per fragment with 32 misses in a   bench ``workload``
    map-cache misses                  row, against 1.0
-   Placed cells                      56,470, against about 48,000 planned            r14
+   Placed cells                      55,359, against about 48,000 planned            r19
    Power-up order                    ``rst_n`` released before the ring reset has    four-state run
                                      acted leaves the configuration unknown
    SRAM views                        Typical timing and power only, empty GDS        every run
@@ -603,3 +618,37 @@ listed below.
 The figures of release 1.1 are given in the Meizhou-TME specification,
 section 20.8. Its worst setup slack at SS was 4.0 ps smaller than that
 of release 1.0 (+11.95 ps), and run r17 signed off both releases.
+
+14. Release 1.2
+===============
+
+Release 1.2 is revision 1.1 on a new layout of the same outline, pins,
+macros and limits. Its function, ports, ring registers, TAP map and
+IDCODE (``0x2A7E0001``) are those of release 1.1. Its scan chains were
+stitched again after the clock tree (the Meizhou-TME specification,
+section 13.1). What the chip team must do when it moves from release
+1.1 to 1.2 is listed below.
+
+.. table:: Actions for release 1.2
+
+   ================  ================================================================
+   Area              Action
+   ================  ================================================================
+   Views             Take every view from the hand-off of release 1.2 (``make
+                     handoff``, section 2), and mix no view of 1.1 with them.
+   Scan patterns     Generate the patterns again from the netlist and the chain
+                     description of 1.2 (``handoff/tme_scan_chains.txt``). The
+                     patterns of 1.1 do not apply, because the chains hold the same
+                     flops in another order. Chain lengths, lockup latches and
+                     inversion parities are the same in both, so a flush test
+                     passes on both and cannot tell them apart.
+   Test power        Keep to the rule of section 10.2.
+   ================  ================================================================
+
+The block's IDCODE is the same in releases 1.1 and 1.2, since the
+revision is the same. A tester therefore tells the two layouts apart
+from the chip's own identification, which the chip team must change
+with the layout, or from the first pattern of the 1.2 set. Because
+every chain holds its flops in another order, the response of 1.1 to a
+1.2 pattern differs at the first unload compare. That response was
+reasoned from the chain descriptions and was not simulated.

@@ -722,15 +722,29 @@ section 11.2.
 13.1 Scan
 ---------
 
-Full scan uses sixteen chains, balanced within eight flops and stitched
-in placement order by the project's odb script. Synthesis maps flops to
-``DFFHQNx*`` (with ``DFFHQx4`` barred). The script swaps them for
-``SDFHx*`` after the floorplan and stitches the chains after global
-placement. A ``DLLx1`` lockup latch stands wherever a chain passes
+Full scan uses sixteen chains, balanced within eight flops. Synthesis
+maps flops to ``DFFHQNx*`` (with ``DFFHQx4`` barred). The project's odb
+scripts swap them for ``SDFHx*`` after the floorplan, stitch a first
+set of chains after global placement, so that placement sees the scan
+wires, and stitch the chains again once the clock tree is built, before
+hold repair. A ``DLLx1`` lockup latch stands wherever a chain passes
 between ``clk`` and ``ring_clk`` flops. TAP flops and the first stage of
 every reset synchronizer are left out, and no chain ends on a first
-stage. The clock gates are ``ICGx*`` cells with SE driven by
-``scan_en``.
+stage. Every chain runs from its ``scan_in`` port to its ``scan_out``
+port on the south edge. The clock gates are ``ICGx*`` cells with SE
+driven by ``scan_en``.
+
+The final chains follow the clock tree. Each tree is walked from its
+port, visiting the children of a net in falling order of their mean
+clock arrival at FF, and the walk is cut into sixteen equal chains. The
+flops of one leaf net follow each other in a nearest-neighbour path.
+Nearly every link then joins two flops of one leaf, whose clock paths
+differ only in the leaf wire, and a link between leaves mostly joins
+sibling leaves and goes to one clocked no later. The ``ring_clk`` flops
+stay one run inside the chain that passes nearest them. Chains stitched
+in placement bands crossed a leaf boundary at most links, and those
+links took a hold buffer each, because the derate on the unshared part
+of the two clock paths exceeded their margin (runs/r18_scan_hold_diagnosis.rst).
 
 With about 7,500 scan flops (an estimate from the units), a chain holds
 about 470 flops, and one load at 100 MHz takes about 4.7 us.
@@ -838,49 +852,85 @@ The densest edge, the east, has one pin every 0.75 um, which is about
 14.1 As laid out
 ----------------
 
-The release run r14 laid the block out as below (``make picture`` and
-``make picture-routed``, drawn from run r13's databases, which r14
-built again unchanged; runs/r14_release_run.rst). This is the layout of
-release 1.0. Release 1.1 kept it and added the eleven cells of its ECO
-(section 20).
+The first release run of 1.2, r19, laid the block out as below (``make
+picture`` from r19's placed database; runs/r19_release_1_2.rst). The
+routed picture is that of release 1.0 (runs r13 and r14), whose outline,
+macros and pins release 1.2 keeps.
 
 .. figure:: images/tme_placed.png
    :width: 100%
 
-   Placed design coloured by unit, macros labelled, fillers left out.
+   Placed design of r19 coloured by unit, macros labelled, fillers left out.
 
 .. figure:: images/tme_routed.png
    :width: 100%
 
-   Routed design with the three clock trees.
+   Routed design of release 1.0 with the three clock trees.
 
-.. table:: Outline and clocking as laid out (r14)
+The outline and clocking as laid out in r19 are listed below.
+
+.. table:: Outline and clocking as laid out (r19)
 
    ==============================  ============================================
    Item                            As laid out
    ==============================  ============================================
    Die                             232.092 x 157.140 um (36,471 um2)
    Core                            227.772 x 152.820 um, 1.4905:1, 2.16 um in
-   Utilisation                     53.80% of the core (cells and macros)
+   Utilisation                     53.42% of the core (cells and macros)
    Macros                          as planned: bucket pair north-west, bank
                                    cluster south-east, template pair north
                                    of the cluster, all in facing pairs
-   Placed cells                    56,470 (section 17)
-   ``clk`` tree, SS                latency 281.1 ps, skew 61.3 ps
-   ``ring_clk``, ``tck`` trees     latency 69.8 ps and 106.9 ps at SS
-   Scan                            16 chains of 478 to 479 flops, 2 lockups
+   Placed cells                    55,359 (section 17)
+   ``clk`` tree, SS                latency 279.0 ps, skew 61.0 ps
+   Scan                            16 chains of 478 to 479 flops, 2 lockups,
+                                   stitched along the tree (section 13.1)
    ==============================  ============================================
 
-The core was sized at RTL freeze for 54% and frozen with r09's
-outline. After the hold margin was derived (section 16.1) about 3,800
-fewer hold buffers were placed, and r13 made the core 30 sites
-narrower, at the same 566 rows, to stay at 54%. In the placed picture
-the posting unit lies on the west, below and between the bucket pair,
-with the bind logic around the buckets; the arrival logic surrounds
-the arrival banks and the top of the cluster; the egress queues stand
-on the east edge and in the north-east; the completion unit lies south
-of the centre, west of the cluster, with the BIST and TAP logic just
-north of it and the ring node in the south-west.
+The core was sized at RTL freeze for 54% and narrowed by 30 sites in
+r13 to hold 54% with 1,872 hold buffers. Release 1.2 keeps that outline
+with about 1,350 fewer hold buffers, so it stands at 53.42%, under the
+goal of 53.5% (``signoff/pending``).
+
+In the placed picture the posting unit lies on the west, below and
+between the bucket pair, with the bind logic around the buckets. The
+arrival unit, with its map cache, fills the channels of the bank
+cluster and the band above the arrival banks. The egress queues stand
+on the east edge and in the north-east. The completion unit does not
+sit above the arrival banks as planned, but south of the centre, west
+of the cluster, with the BIST and TAP logic just north of it and the
+ring node in the south-west. The centres of the units' registers in
+r19 (``make gather-report``) are listed below.
+
+.. table:: Centres of the registers of each unit (r19)
+
+   =====================  =========  ============  =========
+   Unit                   Registers  x (um)        y (um)
+   =====================  =========  ============  =========
+   Arrival (map cache)    1,996      136.7         88.5
+   Completion             1,371      89.5          25.5
+   Egress                 1,511      190.6         90.5
+   Ingress                651        46.0          90.4
+   Posting                1,317      43.5          105.7
+   Arrival banks          4 macros   133 to 210    99.4
+   Counter banks          4 macros   133 to 210    44.2
+   =====================  =========  ============  =========
+
+The plan placed the completion unit above the arrival banks to keep the
+256 gather wires short. In the RTL the gather is done by the arrival
+unit's stage B, whose OR of the four bank words with the registered map
+lies in the map cache that the placer put over the banks. What reaches
+the completion unit is one 256-bit map, which its find-first-zero
+reduces to a 9-bit pointer. The completion unit's 1,152 pointer flops,
+behind 128 clock gates, form most of its area and have no wire to the
+banks, and the band above the banks is only about 20 um tall, with the
+map cache already in it. The placer therefore put the map cache next to
+the banks and the completion unit in the free space to the south-west,
+and the layout is kept. The gather path, from an arrival bank through
+stage B and the find-first-zero to the stored pointer
+(``u_arrival3.u_macro`` to ``u_complete.store_pointer[2]``), has
++73.5 ps of setup at SS in r19 with the sign-off extraction, so the
+distance costs no timing. The worst setup path of the block, +0.08 ps,
+lies elsewhere (runs/r19_release_1_2.rst).
 
 15. Power grid and IR drop
 ==========================
@@ -1037,6 +1087,12 @@ at positive slack and the ECO only cleans up. Its hold margin is 12 ps,
 the 9 ps gap with 3 ps for the spread between runs, on top of the 8 ps
 hold uncertainty of the constraints. r11, the first run with these
 margins, routed at +21.35 ps of setup and +5.45 ps of hold.
+A hold margin of 16 ps, which would keep the 9 ps gap and the spread
+above the +3.3 ps that release 1.2 must hold, was tried on the chains
+stitched along the tree. Hold repair then placed 1,107 buffers, over
+the release's goal of 800, because about 500 links inside a leaf lie
+between 12 and 16 ps by the estimate (runs/r18_scan_hold_diagnosis.rst).
+The margin therefore stays at 12 ps.
 
 The slew limit is 0.32 ns. In r12 the repair after global route left
 two pins over it by its own estimate, the scan-out buffers of chains 13
@@ -1777,6 +1833,8 @@ layout of each.
    1.1      1.1       2, 5, 3, 4   0x2A7E0001  ECO of eleven cells on the layout of release
                                                1.0 (section 20), signed off in run r17 at
                                                commit ``96498bf``
-   1.2      1.1       2, 5, 3, 4   0x2A7E0001  New layout of this release, with the scan
-                                               chains stitched after the clock tree
+   1.2      1.1       2, 5, 3, 4   0x2A7E0001  New layout with the scan chains stitched
+                                               after the clock tree, first release run r19
+                                               at commit ``9346936``, not signed off
+                                               (two goals missed)
    =======  ========  ===========  ==========  ==============================================

@@ -37,6 +37,8 @@ derate. A dash means the stage did not produce the figure.
    r17  (tree)   ECO trial   -302.4    --          --         --        0       --          --
    r17  96498bf  GDS         +15.9     0           +3.8       0         0       18,558      56,470
    r17  96498bf  ECO 1.1     +11.95    0           +3.9       --        0       18,558      56,472
+   r18  3f4380f  tree        --        --          +11.7      --        --      --          --
+   r19  9346936  GDS         +0.08     0           +1.9       0         0       18,426      55,359
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (from
@@ -79,12 +81,18 @@ Records:
 * r17_release_1_1_mended.rst: the corner-spacing markers of the ECO
   route at their cause, the slack-aware cone trial that was dropped,
   and the release run of 1.0 and 1.1 in r16's clone
+* r18_scan_hold_diagnosis.rst: hold buffers on scan links by cause on a
+  first tree of revision 1.1, and the chains stitched along the tree
+* r19_release_1_2.rst: the first release run of 1.2, make signoff from
+  a fresh clone of ``9346936``, failed on two goals
 
-signoff.csv holds the main figures of r17 for both configurations
-(``tme`` and ``tme_eco1``), written by its ``--record`` run; the record
-check holds later runs to them. The ECO rows give no overflow, since
-the ECO stage has no global route of the whole block; r15 ran in a
-development build with the scripts of ``a355935`` as they were written.
+signoff.csv holds the main figures of r19, written by its ``--record``
+run; the record check holds later runs to them. The rows of
+``tme_eco1`` (release 1.1, r17) were dropped with that configuration
+and stand at commit ``96498bf``'s successors. The ECO rows of the table
+give no overflow, since the ECO stage has no global route of the whole
+block; r15 ran in a development build with the scripts of ``a355935``
+as they were written.
 
 The RTL was frozen at commit ``c2c68e2`` from r08 on. After it, an RTL
 change needs a reason from a report, a review or a failing test, named
@@ -92,7 +100,8 @@ in its commit. Two such changes followed, both in r12: ``20d3f62``
 (the posting unit's worst paths of r08 and r09) and ``851968d`` (the
 ``rtl`` check's report of r09).
 
-r05's cell count is after the tree, without taps. r11 ran in a work
+r05's cell count is after the tree, without taps. r18's hold is the
+flow's estimate after the tree's repair, before routing. r11 ran in a work
 tree at ``4fbdcf4`` with the changes of ``20d3f62`` to ``3c19f60``
 uncommitted; its WNS and hold are the extraction of the flow's route
 before the ECO, and its cell count is the global route's instance
