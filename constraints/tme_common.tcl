@@ -122,6 +122,12 @@ source /opt/signoff/sdc.tcl
 
 set clk_edge [at_mean_arrival clk]
 
+# An input path shares no clock path with the register at mean arrival
+# that its delay refers to, so the flow's repair holds every input 10 ps
+# earlier than sign-off does. desc_valid lost 15 ps of hold from global
+# route to extraction in r19, 3 ps more than the repair's hold margin.
+set input_hold_min [expr {$sdc_mode eq "flow" ? -10 : 0}]
+
 if {$shift_mode} {
     set desc_budget 4000
     set post_budget 4000
@@ -149,22 +155,22 @@ if {$sdc_mode eq "flow"} {
 }
 
 set_input_delay  {*}$clk_edge -max $desc_budget $desc_inputs
-set_input_delay  {*}$clk_edge -min 0            $desc_inputs
+set_input_delay  {*}$clk_edge -min $input_hold_min $desc_inputs
 set_output_delay {*}$clk_edge -max $desc_budget [get_ports desc_ready]
 set_output_delay {*}$clk_edge -min 0            [get_ports desc_ready]
 
 set_input_delay  {*}$clk_edge -max $post_budget $post_inputs
-set_input_delay  {*}$clk_edge -min 0            $post_inputs
+set_input_delay  {*}$clk_edge -min $input_hold_min $post_inputs
 set_output_delay {*}$clk_edge -max $post_budget [get_ports post_ready]
 set_output_delay {*}$clk_edge -min 0            [get_ports post_ready]
 
 set_input_delay  {*}$clk_edge -max $east_budget $east_inputs
-set_input_delay  {*}$clk_edge -min 0            $east_inputs
+set_input_delay  {*}$clk_edge -min $input_hold_min $east_inputs
 set_output_delay {*}$clk_edge -max $east_budget $east_outputs
 set_output_delay {*}$clk_edge -min 0            $east_outputs
 
 set_input_delay  {*}$clk_edge -max $scan_budget $scan_inputs
-set_input_delay  {*}$clk_edge -min 0            $scan_inputs
+set_input_delay  {*}$clk_edge -min $input_hold_min $scan_inputs
 set_output_delay {*}$clk_edge -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_edge -min 0            [get_ports {scan_out[*]}]
 
@@ -178,7 +184,7 @@ set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
 set_input_delay  {*}$ring_edge -max $ring_budget $ring_inputs
-set_input_delay  {*}$ring_edge -min 0            $ring_inputs
+set_input_delay  {*}$ring_edge -min $input_hold_min $ring_inputs
 set_output_delay {*}$ring_edge -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_edge -min 0            $ring_outputs
 
@@ -189,7 +195,7 @@ set_output_delay {*}$ring_edge -min 0            $ring_outputs
 set tck_edge [at_mean_arrival tck]
 
 set_input_delay  {*}$tck_edge -max 8000 [get_ports {tms tdi}]
-set_input_delay  {*}$tck_edge -min 0    [get_ports {tms tdi}]
+set_input_delay  {*}$tck_edge -min $input_hold_min [get_ports {tms tdi}]
 set_output_delay {*}$tck_edge -max 8000 [get_ports tdo]
 set_output_delay {*}$tck_edge -min 0    [get_ports tdo]
 

@@ -134,7 +134,7 @@ in release 1.2.
 
 CI (`.ci/run`) passed on a clean clone of commit `45735d6` with an
 empty home, in 23 minutes with `SIGNOFF_JOBS=4` (`ci: 6 passed, 0
-failed`). @@CI@@
+failed`). It runs the lock, design and bench checks of the locked bench, coverage and mutants, and the flow through placement.
 
 To repeat the release run:
 
