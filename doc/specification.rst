@@ -1094,6 +1094,17 @@ the release's goal of 800, because about 500 links inside a leaf lie
 between 12 and 16 ps by the estimate (runs/r18_scan_hold_diagnosis.rst).
 The margin therefore stays at 12 ps.
 
+Input paths need more. The delay of an input refers to the register at
+the mean clock arrival, with which the capture register shares only
+the root of the tree, so the input path gets no reconvergence credit.
+In r19 the input ``desc_valid`` went from +17.0 ps after global route
+to +1.9 ps at FF after extraction, a gap of 15 ps, and missed the
+release's hold goal of +3.3 ps. The flow's SDC therefore sets every
+input's minimum delay 10 ps below that of sign-off (``input_hold_min``
+in constraints/tme_common.tcl), so that repair leaves an input path
+12 + 10 ps, which covers the 15 ps gap, the goal and the spread. The
+sign-off modes keep their own minimum delays.
+
 The slew limit is 0.32 ns. In r12 the repair after global route left
 two pins over it by its own estimate, the scan-out buffers of chains 13
 and 14, which drove up to 250 um of wire from the last flop of the

@@ -155,7 +155,10 @@ so 1.453% is not set against 1.42% here.
 Next
 ----
 
-The input paths need a hold margin of their own in the flow. A first
-attempt follows in the next run record; a new release run is needed
-for the hold goal. The utilisation goal conflicts with the kept outline
-and stands open.
+After r19, commit ``eb37cb4`` makes the flow's SDC hold every input
+10 ps earlier than sign-off (specification, section 16.1), so that the
+repair keeps 22 ps on input paths by its estimate. On a development
+tree of that commit hold repair placed 584 buffers after the tree (101
+on scan links), against 478 for r19. A new release run is needed for
+the hold goal. The utilisation goal conflicts with the kept outline and
+stands open.
