@@ -94,7 +94,16 @@ Both goal misses stand in ``signoff/pending`` (``tme:goals``). The
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF FAIL tme (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-It took 15 minutes at eight jobs. ``make handoff`` then built the 15
+It took 15 minutes at eight jobs. Judged again from a clone of
+``8ae3508``, whose pending list holds the two goals, on the same build
+(``--out build/signoff/tme_open``, four jobs, 27 minutes):
+
+.. code-block:: text
+
+   OPEN  goals        9 of 11 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN tme (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+ ``make handoff`` then built the 15
 views of release 1.2 from r19's final database in 15 minutes at four
 threads, with all 119 checks passing, among them the new chain
 description (``handoff/tme_scan_chains.txt``, equal to the trace of the

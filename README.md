@@ -24,8 +24,9 @@ gave `SIGNOFF FAIL tme (not signed off): 27 passed; failed: goals`:
 every check of the command passed but two goals of the project, hold at
 FF (+1.9 ps against +3.3 ps) and utilisation (53.42% against 53.5%).
 Every own check passed on the final netlist, each fault run failing as
-it must. Both misses stand in `signoff/pending`. Releases 1.0 (r14) and
-1.1 (r17) are signed off.
+it must. Both misses stand in `signoff/pending`, with which the same
+build is judged `SIGNOFF OPEN` (28 passed, open: goals). Releases 1.0
+(r14) and 1.1 (r17) are signed off.
 
 Release 1.2 is revision 1.1 on a new layout of the same outline, pins,
 macros and locked limits. Its scan chains are stitched again after the
@@ -130,6 +131,7 @@ in release 1.2.
 |---|---|---|
 | Release run | `make signoff SIGNOFF_RECORD=--record` (r19) | `SIGNOFF FAIL tme (not signed off): 27 passed; failed: goals`; own checks passed; runs/signoff.csv written; 125.5 minutes (81 to GDS) |
 | Release bars | `signoff run signoff/tme.toml --release` (r19) | `SIGNOFF FAIL tme (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults` (the same two goals; record passed) |
+| Judged with the pending list | `signoff run signoff/tme.toml` on r19's build from a clone of `8ae3508` | `SIGNOFF OPEN tme (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults` |
 | Hand-off views | `make handoff HANDOFF_SOURCE=<r19 results>` | 15 views, 119 checks, none failed |
 
 CI (`.ci/run`) passed on a clean clone of commit `45735d6` with an
