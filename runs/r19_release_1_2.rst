@@ -103,8 +103,8 @@ It took 15 minutes at eight jobs. Judged again from a clone of
    OPEN  goals        9 of 11 items passed, 0 s
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF OPEN tme (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
- ``make handoff`` then built the 15
-views of release 1.2 from r19's final database in 15 minutes at four
+
+``make handoff`` then built the 15 views of release 1.2 from r19's final database in 15 minutes at four
 threads, with all 119 checks passing, among them the new chain
 description (``handoff/tme_scan_chains.txt``, equal to the trace of the
 final database) and the TAP map of 1.1 with IDCODE ``0x2A7E0001``.
