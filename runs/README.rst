@@ -39,6 +39,7 @@ derate. A dash means the stage did not produce the figure.
    r17  96498bf  ECO 1.1     +11.95    0           +3.9       --        0       18,558      56,472
    r18  3f4380f  tree        --        --          +11.7      --        --      --          --
    r19  9346936  GDS         +0.08     0           +1.9       0         0       18,426      55,359
+   r20  eb37cb4  GDS (dev)   -6.7      -13.0       +5.3       0         --      --          --
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (from
@@ -85,6 +86,8 @@ Records:
   first tree of revision 1.1, and the chains stitched along the tree
 * r19_release_1_2.rst: the first release run of 1.2, make signoff from
   a fresh clone of ``9346936``, failed on two goals
+* r20_input_hold_margin.rst: the input hold margin on a development
+  route, which met the hold goal and missed setup on the template write
 
 signoff.csv holds the main figures of r19, written by its ``--record``
 run; the record check holds later runs to them. The rows of

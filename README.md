@@ -92,12 +92,16 @@ Open:
   delay refers to, and this one lost 15 ps from the global route's
   estimate to extraction, more than the 12 ps hold margin. The flow's
   SDC now holds every input 10 ps earlier than sign-off does
-  (constraints/tme_common.tcl, after r19); it is not yet proven by a
-  release run.
+  (constraints/tme_common.tcl, commit `eb37cb4`). A development route
+  of that commit (r20, runs/r20_input_hold_margin.rst) met the goal
+  (+5.3 ps at FF, 637 hold buffers) but missed setup at SS by 6.7 ps on
+  the template write below, so the next release run needs that path
+  mended first.
 - Utilisation is 53.42% against the goal of 53.5 to 54.5%: release 1.2
   keeps 1.1's outline, and about 1,350 hold buffers left it.
-- Setup at SS is met with only +0.08 ps, on the template write from the
-  posting unit.
+- Setup at SS is met with only +0.08 ps in r19, on the template write
+  from the posting unit (110 um to `u_template0`, ending through an
+  `INVx1`), and missed by 6.7 ps on the same path in r20.
 - Mutants 29 and 96 survive: neither changes an output that the
   specification defines (`signoff/pending`).
 - The design keeps one fragment per cycle only while no W consecutive
@@ -134,9 +138,9 @@ in release 1.2.
 | Judged with the pending list | `signoff run signoff/tme.toml` on r19's build from a clone of `8ae3508` | `SIGNOFF OPEN tme (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults` |
 | Hand-off views | `make handoff HANDOFF_SOURCE=<r19 results>` | 15 views, 119 checks, none failed |
 
-CI (`.ci/run`) passed on a clean clone of commit `45735d6` with an
-empty home, in 23 minutes with `SIGNOFF_JOBS=4` (`ci: 6 passed, 0
-failed`). It runs the lock, design and bench checks of the locked bench, coverage and mutants, and the flow through placement.
+CI (`.ci/run`) passed on a clean clone of commit `1c1907c` with an
+empty home, in 21 minutes with `SIGNOFF_JOBS=4` (`ci: 6 passed, 0
+failed`); later commits change documents and records only. It runs the lock, design and bench checks of the locked bench, coverage and mutants, and the flow through placement.
 
 To repeat the release run:
 
