@@ -73,10 +73,11 @@ module in its own file.
    Ingress          ``tme_ingress``       Capture register, two-entry skid buffer, issue
                                           rules, credits
    Posting          ``tme_post``          Posting intake, bin insert, list insert, cancel,
-                                          bin hash and the list and way comparators that
-                                          the bind matcher shares
-   Bind matcher     ``tme_bind``          Oldest-match choice, bin write-back, template
-                                          and install of a bind, bin clear
+                                          bin hash and the list comparators that the bind
+                                          matcher shares, way comparators of a posting
+   Bind matcher     ``tme_bind``          Way comparators of a bind, oldest-match choice,
+                                          bin write-back, template and install of a bind,
+                                          bin clear
    Template store   ``tme_template``      128 templates of 128 bits, bound flags, free
                                           list, checks of a later fragment
    Counter unit     ``tme_counter``       Four counter banks with one shared modify
@@ -165,9 +166,9 @@ below. ``H`` is the lowest free handle in cycle 1.
           posting unit's comparators. The first matching list index and
           ``H`` are registered. Word ``2H`` of all four counter banks is
           written.
-   2      The four ways are compared with ``K`` on the posting unit's way
-          comparators, and the oldest match is chosen between them and the
-          list result. The bin is written back with the bound way invalid
+   2      The four ways are compared with ``K`` on the bind matcher's own
+          way comparators, and the oldest match is chosen between them and
+          the list result. The bin is written back with the bound way invalid
           and the older masks updated, or the list entry is removed. The
           template of ``H``, its bound flag and word ``2H + 1`` of all four
           counter banks are written. Up to three queue entries are
@@ -204,11 +205,16 @@ REJECTED or ERROR event is registered in cycle 2 and enters the
 completion queue in cycle 3. A posting that is stored produces no
 entry.
 
-The posting unit and the bind matcher share the bin hash, the list
-comparators and the four way comparators. They never need them in the
-same cycle, because the ingress never grants a posting while a bind
-holds the bucket store and never issues a bind while a posting holds
-it.
+The posting unit and the bind matcher share the bin hash and the list
+comparators. They never need them in the same cycle, because the ingress
+never grants a posting while a bind holds the bucket store and never
+issues a bind while a posting holds it. Each has its own four way
+comparators: the posting compares the ways with its registered key, the
+bind with the key of its stage-1 register. Release 1.2 gave the bind
+matcher its own (section 16.2): with one shared set, the key was
+selected by ``posting_valid`` ahead of the compare, and that register's
+fan-out and the select lay on the bind's template write, the worst setup
+path at SS in runs r19 and r20.
 
 3.4 Scheduling
 --------------
@@ -1137,6 +1143,31 @@ but each attempt costs as much again, so the sign-off route is the
 flow's own, and the global route's margins must carry it
 (TME_ECO = 0 in flow/flow.mk). The ECO of revision 1.1 routes its
 changed nets with every other net held as fixed metal (section 20.5).
+
+16.2 Way comparators of the bind
+--------------------------------
+
+The worst setup path at SS of runs r19 (+0.08 ps) and r20 (-6.7 ps)
+ran from ``u_post.posting_valid`` to the write data of ``u_template0``.
+``posting_valid`` selected the key of one shared set of way comparators
+(the posting's or the bind's), so the select sat ahead of the compare on
+the bind's path as well: the register drove 72 select inputs through
+one buffer, whose far loads took 116 ps (estimate) to 141 ps (extracted)
+to switch, then the select gate, the XOR compare and its AND tree, the
+oldest-way choice, its 67-load select, and 110 um of wire to the macro
+through an ``INVx1``. Read on r20's database, the data part of that
+path was 1,037 ps by the global route's estimate and 1,104 ps after
+extraction; the two long nets, the 72-load select and the crossing to
+the macro, took most of the difference.
+
+A posting and a bind never use the way comparators in the same cycle,
+and the bind is the only one that writes a template, so the select bought
+area and nothing else. From release 1.2 each side has its own four
+comparators (section 3.3): the posting's compare its registered key,
+the bind's the key of ``s1_desc``. The function is unchanged, the locked
+bench gave the same figures before and after, and the posting's
+``posting_valid`` now drives only the posting's own logic and the bucket
+port's select.
 
 17. Cell budget
 ===============

@@ -187,10 +187,8 @@ module tme
 
   // Wildcard list
   key_t                            issue_key;
-  key_t                            s1_key;
   logic [WILDCARD_ENTRIES-1:0]     list_match;
   logic [5:0]                      search_bin;
-  logic [3:0]                      way_key_match;
   receive_t [WILDCARD_ENTRIES-1:0] list_entry;
   logic [COUNT_BITS-1:0]           list_count;
   logic                            list_remove;
@@ -318,10 +316,8 @@ module tme
     .bucket_rdata_low  (bucket_rdata_low),
     .bucket_rdata_high (bucket_rdata_high),
     .issue_key         (issue_key),
-    .s1_key            (s1_key),
     .list_match        (list_match),
     .search_bin        (search_bin),
-    .way_key_match     (way_key_match),
     .list_entry        (list_entry),
     .list_count        (list_count),
     .bind_remove       (list_remove),
@@ -344,10 +340,8 @@ module tme
     .s1_first          (s1_first),
     .s1_desc           (s1_desc),
     .issue_key         (issue_key),
-    .s1_key            (s1_key),
     .list_match        (list_match),
     .issue_bin         (search_bin),
-    .way_key_match     (way_key_match),
     .list_entry        (list_entry),
     .list_remove       (list_remove),
     .list_remove_index (list_remove_index),

@@ -25,10 +25,8 @@ module tme_bind
 
   // Searches in the posting unit
   output key_t                              issue_key,
-  output key_t                              s1_key,
   input  logic [WILDCARD_ENTRIES-1:0]       list_match,
   input  logic [5:0]                        issue_bin,
-  input  logic [3:0]                        way_key_match,
 
   // Wildcard list
   input  receive_t [WILDCARD_ENTRIES-1:0]   list_entry,
@@ -70,6 +68,7 @@ module tme_bind
 
   first_fragment_t issue_bind;
   first_fragment_t s1_bind;
+  key_t            s1_key;
 
   assign issue_bind = first_fragment_t'(issue_desc);
   assign s1_bind    = first_fragment_t'(s1_desc);
@@ -142,9 +141,10 @@ module tme_bind
   assign ways[2] = way_t'(bucket_rdata_high[127:0]);
   assign ways[3] = way_t'(bucket_rdata_high[255:128]);
 
+  // The bind's own way comparators, on the key of its stage-1 register
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_match[w] = ways[w].valid && way_key_match[w];
+      way_match[w] = ways[w].valid && ways[w].key == s1_key;
     end
     for (int w = 0; w < 4; w++) begin
       way_oldest[w] = way_match[w] && (ways[w].older & way_match) == 4'd0;

@@ -36,10 +36,8 @@ module tme_post
 
   // Searches shared with the bind matcher
   input  key_t                              issue_key,
-  input  key_t                              s1_key,
   output logic [WILDCARD_ENTRIES-1:0]       list_match,
   output logic [5:0]                        search_bin,
-  output logic [3:0]                        way_key_match,
 
   // Wildcard list
   output receive_t [WILDCARD_ENTRIES-1:0]   list_entry,
@@ -159,7 +157,7 @@ module tme_post
   // ====================================================================
 
   key_t       posting_key;
-  key_t       way_key;
+  logic [3:0] way_key_match;
   receive_t   posting_receive;
   way_t       ways [4];
   way_t       ways_new [4];
@@ -201,13 +199,14 @@ module tme_post
   assign is_post   = posting_post;
   assign is_cancel = posting_cancel;
 
-  // The way keys are compared once for a posting or a bind in cycle 2,
-  // which never share a cycle.
-  assign way_key = posting_valid ? posting_key : s1_key;
-
+  // The posting compares the way keys with its own registered key. The
+  // bind matcher has comparators of its own for its cycle 2 (r19, r20:
+  // a key selected by posting_valid ahead of one shared compare put
+  // posting_valid's fan-out and the select on the bind's template write,
+  // the worst setup path at SS).
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_key_match[w] = ways[w].key == way_key;
+      way_key_match[w] = ways[w].key == posting_key;
       way_valid[w]     = ways[w].valid;
       way_same[w]      = ways[w].valid && specific && way_key_match[w] && ways[w].base == posting.base;
     end
