@@ -1084,12 +1084,19 @@ gaps measured so far are listed below.
    Slew, global route to routed    r12     0.2318 ns       0.3270 ns       1.41x
    Setup, global route to routed   r13     +40.1 ps        +15.9 ps        24 ps
    Hold, global route to routed    r13     +12.0 ps        +3.3 ps         9 ps
+   Setup, global route to routed   r19     +38.8 ps        +0.08 ps        39 ps
+   Hold, input, global route       r19     +17.0 ps        +1.9 ps         15 ps
+   to routed
+   Setup, global route to routed   r20     +39.3 ps        -6.7 ps         46 ps
    ==============================  ======  ==============  ==============  ======
 
 The r09 hold gap was read from that run's logs, which were not kept,
-so its estimate is not listed. The repair after global route takes a
-setup margin of 40 ps, the largest gap, so that detailed routing starts
-at positive slack and the ECO only cleans up. Its hold margin is 12 ps,
+so its estimate is not listed. The repairs after the clock tree and
+after global route take a setup margin of 50 ps, the largest gap (46 ps
+in r20) rounded up, so that detailed routing starts at positive slack
+(flow/cts.mk). Up to r20 the margin was 40 ps, from the 39 ps of r08;
+r20 lost 46 ps and missed setup at SS by 6.7 ps. The floorplan's sizing
+keeps 40 ps (flow/config.mk), so the placement does not depend on it. Its hold margin is 12 ps,
 the 9 ps gap with 3 ps for the spread between runs, on top of the 8 ps
 hold uncertainty of the constraints. r11, the first run with these
 margins, routed at +21.35 ps of setup and +5.45 ps of hold.

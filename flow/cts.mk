@@ -22,6 +22,16 @@ export TME_FLOW_SDC            = $(TME_ROOT)/constraints/tme_flow.sdc
 export TME_LEAF_ARRIVALS       = $(RESULTS_DIR)/4_1_leaf_arrivals.txt
 
 # ----------------------------------------------------------------------
+# Setup margin from the tree on
+# ----------------------------------------------------------------------
+# The repairs after the tree and after global routing take the largest
+# gap measured between the global route's estimate and the extraction
+# after detailed routing, rounded up: 46 ps in r20 (+39.3 ps estimated,
+# -6.7 ps extracted). Derivation: doc/specification.rst, section 16.1.
+# The floorplan's sizing keeps config.mk's 40 ps, so the placement stands.
+export SETUP_SLACK_MARGIN = 50
+
+# ----------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------
 # The platform bars every xp cell to ease congestion. The HB delay cells
