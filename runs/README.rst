@@ -99,9 +99,11 @@ as they were written.
 
 The RTL was frozen at commit ``c2c68e2`` from r08 on. After it, an RTL
 change needs a reason from a report, a review or a failing test, named
-in its commit. Two such changes followed, both in r12: ``20d3f62``
-(the posting unit's worst paths of r08 and r09) and ``851968d`` (the
-``rtl`` check's report of r09).
+in its commit. Three such changes followed: ``20d3f62`` and
+``851968d`` in r12 (the posting unit's worst paths of r08 and r09, and
+the ``rtl`` check's report of r09), and ``38ce54d`` for release 1.2,
+which gives the bind matcher its own way comparators (the worst setup
+path at SS of r19 and r20, specification section 16.2).
 
 r05's cell count is after the tree, without taps. r18's hold is the
 flow's estimate after the tree's repair, before routing. r11 ran in a work
