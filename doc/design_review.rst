@@ -285,4 +285,17 @@ The findings are listed below.
      - ``make scan-links`` (runs/r18_scan_hold_diagnosis.rst), release
        run r19 with the own check ``hold-buffers`` (109 on scan links,
        519 in all) and the scan shift through all sixteen chains
-       (runs/r19_release_1_2.rst)
+       (runs/r19_release_1_2.rst); release run r21 with 96 on scan
+       links, 477 in all (runs/r21_release_1_2.rst)
+   * - R23
+     - One set of way comparators shared by the posting and the bind,
+       with the compared key selected by ``posting_valid``. The select
+       and that register's fan-out lay on the bind's template write,
+       the worst setup path at SS (+0.08 ps in r19, -6.7 ps in r20).
+     - minor
+     - The bind matcher has its own way comparators on the key of its
+       stage-1 register (specification, section 16.2).
+     - ``make mutants`` (bench figures unchanged, survivors 29 and 96)
+       and release run r21: setup +30.0 ps at SS, worst path now the
+       bucket read through the bind's compare
+       (runs/r21_release_1_2.rst)

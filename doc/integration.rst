@@ -278,7 +278,7 @@ and ``ring_rst_n`` directly. A scan session follows the steps below.
 7. Leave by a TAP reset, which clears test mode.
 
 The sixteen chains have their own ``scan_in`` and ``scan_out`` ports.
-In release 1.2 (run r19) they hold 478 to 479 flops each (7,651 in
+In release 1.2 (runs r19 and r21) they hold 478 to 479 flops each (7,651 in
 all) and two lockup latches, both in chain 4, where it passes the
 ``ring_clk`` flops. The chains follow the clock tree, so their order
 differs from that of releases 1.0 and 1.1 (section 14). Each ``scan_out`` is driven by a buffer at
@@ -485,11 +485,44 @@ Shift with random fill at 100 MHz draws 10.16 mW, of which about
 2.4 mW is leakage. The rest scales with the shift clock and would reach
 the heaviest mission load only near 749 MHz.
 
+The figures above are those of r19. The release run of 1.2, r21
+(runs/r21_release_1_2.rst), laid the block out again after the bind's
+comparators changed, and ``make test-power`` on its final netlist gave:
+
+.. table:: Test loads of release 1.2 (SS, 0.63 V, r21)
+
+   ==============  ========  ========  =========  ========
+   Load            Clock     Window    Weighted   Drop,
+                                       power      weighted
+   ==============  ========  ========  =========  ========
+   BIST run        850 MHz   22.2 us   47.48 mW   1.298%
+   Workload run    850 MHz   --        50.20 mW   --
+   BIST window     850 MHz   470 ns    61.86 mW   1.420%
+   Shift, worst    100 MHz   1.0 us    10.10 mW   0.314%
+   of 4
+   Capture, worst  850 MHz   2.35 ns   61.15 mW   1.714%
+   of 16
+   Capture, mean   850 MHz   2.35 ns   54.16 mW   1.437%
+   Capture bound   850 MHz   2.35 ns   115.09 mW  4.215%
+   ==============  ========  ========  =========  ========
+
+The bound of r21 exceeds the block's 2.4% at the load. Its power is
+that of r19 (115.1 against 115.4 mW), but its worst node, on VSS at
+(170.7, 111.2) um beside the arrival banks, drops 26.6 mV against
+14.6 mV in r19: the new placement puts more switching capacity where
+the grid is weak on VSS. The cause in the grid was not traced. The
+measured patterns stay within 2.4% (worst 1.714%), but they are
+samples, so for release 1.2 the rule below holds as a bound only for
+r19's layout, and stays open for r21's (``capture_bound`` in
+``signoff/pending``).
+
 The tester's rule follows from these figures. Shift at the
 specification's 100 MHz, where random fill may be used. After each
 load, apply one launch and one capture pulse of ``clk`` at 850 MHz
 (launch on capture), then shift again. Under that rule no load can
-drop more than 2.312% in the block, however it is filled. A longer
+drop more than 2.312% in the block of r19's layout, however it is
+filled; in release 1.2 (r21) the bound is 4.215%, so a random fill
+is covered only by the sixteen measured patterns (worst 1.714%). A longer
 burst of at-speed pulses after a load was not measured and is not
 covered by the bound. Where the chip's budget cannot take the block's
 share of 2.4% during capture, a fill that changes fewer flops is
@@ -501,9 +534,11 @@ needed, such as the adjacent fill of the same reference, part 3
 
 Release 1.0 was signed off by run r14 (``SIGNOFF PASS``,
 runs/r14_release_run.rst) and release 1.1 by run r17
-(runs/r17_release_1_1_mended.rst). Release 1.2 is not signed off: its
-release run r19 (runs/r19_release_1_2.rst) passed every check of the
-sign-off command but the goals, and every own check. The limits known
+(runs/r17_release_1_1_mended.rst). Release 1.2 is signed off by run
+r21 (runs/r21_release_1_2.rst): ``SIGNOFF PASS tme: 28 passed``,
+``--release`` 29 passed, every own check passed; its capture-drop bound
+misses the block's 2.4% (section 10.2). Its first release run, r19,
+failed on two goals. The limits known
 at the hand-off of release 1.2 are listed below with their figures and
 the runs that gave them. Those of release 1.1 are given in the
 Meizhou-TME specification, section 20.8.
@@ -513,16 +548,15 @@ Meizhou-TME specification, section 20.8.
    ================================  ==============================================  ==================
    Limit                             Figure                                          Run
    ================================  ==============================================  ==================
-   Setup at SS in func, capture      +0.08 ps, from ``u_post.posting_valid`` into    r19
-   and bist                          the typical-only view of ``u_template0``
-   Hold                              +1.9 ps at FF, on the input ``desc_valid``,     r19
-                                     under the release's goal of +3.3 ps
-   Utilisation                       53.42%, under the goal of 53.5 to 54.5%         r19
-   Scan capture drop                 1.453% worst of sixteen patterns, bound of      r19, ``make
-                                     2.312% (section 10.2)                           test-power``
+   Setup at SS in func, capture      +30.0 ps, from ``u_bucket1.u_macro`` through    r21
+   and bist                          the bind's way compare into ``u_template0``
+   Hold                              +6.6 ps at FF, ``u_map_cache`` into the         r21
+                                     typical-only view of ``u_arrival1``
+   Scan capture drop                 1.714% worst of sixteen patterns, bound of      r21, ``make
+                                     4.215%, over the block's 2.4% (section 10.2)    test-power``
    Throughput with bursts of         1.318 cycles per fragment with 32 misses in a   bench ``workload``
    map-cache misses                  row, against 1.0
-   Placed cells                      55,359, against about 48,000 planned            r19
+   Placed cells                      55,711, against about 48,000 planned            r21
    Power-up order                    ``rst_n`` released before the ring reset has    four-state run
                                      acted leaves the configuration unknown
    SRAM views                        Typical timing and power only, empty GDS        every run

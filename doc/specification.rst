@@ -936,7 +936,12 @@ stage B and the find-first-zero to the stored pointer
 (``u_arrival3.u_macro`` to ``u_complete.store_pointer[2]``), has
 +73.5 ps of setup at SS in r19 with the sign-off extraction, so the
 distance costs no timing. The worst setup path of the block, +0.08 ps,
-lies elsewhere (runs/r19_release_1_2.rst).
+lies elsewhere (runs/r19_release_1_2.rst). The release run r21 placed
+the units the same way (completion unit's registers centred at 91.8,
+22.4 um): its gather path (``u_arrival3.u_macro`` to
+``u_complete.store_pointer[1]``) has +60.0 ps at SS, and its worst
+setup path, +30.0 ps, is the bind's way compare into ``u_template0``
+(runs/r21_release_1_2.rst, ``make gather-report`` in r21's clone).
 
 15. Power grid and IR drop
 ==========================
@@ -1883,7 +1888,10 @@ layout of each.
                                                1.0 (section 20), signed off in run r17 at
                                                commit ``96498bf``
    1.2      1.1       2, 5, 3, 4   0x2A7E0001  New layout with the scan chains stitched
-                                               after the clock tree, first release run r19
-                                               at commit ``9346936``, not signed off
-                                               (two goals missed)
+                                               after the clock tree and the bind's own way
+                                               comparators (section 16.2), signed off in
+                                               run r21 at commit ``06d682c``; capture-drop
+                                               bound missed (integration notes, 10.2).
+                                               First release run r19 at ``9346936`` failed
+                                               two goals
    =======  ========  ===========  ==========  ==============================================

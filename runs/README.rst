@@ -40,6 +40,7 @@ derate. A dash means the stage did not produce the figure.
    r18  3f4380f  tree        --        --          +11.7      --        --      --          --
    r19  9346936  GDS         +0.08     0           +1.9       0         0       18,426      55,359
    r20  eb37cb4  GDS (dev)   -6.7      -13.0       +5.3       0         --      --          --
+   r21  06d682c  GDS         +30.0     0           +6.6       0         0       18,505      55,711
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (from
@@ -88,8 +89,11 @@ Records:
   a fresh clone of ``9346936``, failed on two goals
 * r20_input_hold_margin.rst: the input hold margin on a development
   route, which met the hold goal and missed setup on the template write
+* r21_release_1_2.rst: the bind's own way comparators and the 50 ps
+  setup margin, and the release run of 1.2, make signoff from a fresh
+  clone of ``06d682c``: SIGNOFF PASS, capture-drop bound missed
 
-signoff.csv holds the main figures of r19, written by its ``--record``
+signoff.csv holds the main figures of r21, written by its ``--record``
 run; the record check holds later runs to them. The rows of
 ``tme_eco1`` (release 1.1, r17) were dropped with that configuration
 and stand at commit ``96498bf``'s successors. The ECO rows of the table

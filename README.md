@@ -9,24 +9,26 @@ strictly in order. The block is flat, in ASAP7 at 850 MHz, with twelve
 SRAM macros, sixteen scan chains, March C- memory BIST and an IEEE
 1149.1 TAP. The NIC instantiates it twice.
 
-![Placed tme, run r19](doc/images/tme_placed.png)
+![Placed tme, run r21](doc/images/tme_placed.png)
 
-*Placed database of run r19, release 1.2, made by `make picture`
+*Placed database of run r21, release 1.2, made by `make picture`
 (flow/picture_shapes.py, flow/picture.py): standard cells by unit,
 macros outlined. The routed picture in doc/images/tme_routed.png is
 that of release 1.0 (run r13), whose outline, macros and pins 1.2
 keeps.*
 
-**Release 1.2 is not signed off.** Its first release run, r19
-(runs/r19_release_1_2.rst), was one `make signoff SIGNOFF_RECORD=--record`
-from a fresh clone of commit `9346936` into an empty build folder. It
-gave `SIGNOFF FAIL tme (not signed off): 27 passed; failed: goals`:
-every check of the command passed but two goals of the project, hold at
-FF (+1.9 ps against +3.3 ps) and utilisation (53.42% against 53.5%).
-Every own check passed on the final netlist, each fault run failing as
-it must. Both misses stand in `signoff/pending`, with which the same
-build is judged `SIGNOFF OPEN` (28 passed, open: goals). Releases 1.0
-(r14) and 1.1 (r17) are signed off.
+**Release 1.2 is signed off by the command, with one own target
+missed.** Its release run, r21 (runs/r21_release_1_2.rst), was one
+`make signoff SIGNOFF_RECORD=--record` from a fresh clone of commit
+`06d682c` into an empty build folder: `SIGNOFF PASS tme: 28 passed`,
+every own check passed on the final netlist (make status 0), and
+`signoff run --release` on the same build gave `SIGNOFF PASS tme: 29
+passed`. The capture-pulse drop bound of `make test-power`, a target of
+the release, is missed: 4.215% against the block's 2.4% at the load
+(the sixteen measured patterns stay within it, worst 1.714%); it stands
+in `signoff/pending` as `capture_bound`. The first release run of 1.2,
+r19 at `9346936`, failed on two goals (runs/r19_release_1_2.rst).
+Releases 1.0 (r14) and 1.1 (r17) are signed off.
 
 Release 1.2 is revision 1.1 on a new layout of the same outline, pins,
 macros and locked limits. Its scan chains are stitched again after the
@@ -43,19 +45,19 @@ on the whole block, with extracted parasitics and 5% OCV. Paths through
 the SRAMs rest on their typical-only timing views with a derate, and the
 SRAM power on their Liberty, so those figures are estimates.
 
-| Figure | Release 1.0 (r14, `a5dff86`) | Release 1.1 (r17, `96498bf`) | Goal of 1.2 | Release 1.2 (r19, `9346936`) |
-|---|---|---|---|---|
-| Hold buffers on scan links (`make hold-buffers`) | 1,592 (r14, `make hold-report`) | 1,592 (the layout of 1.0) | at most 400 | 109, met |
-| Hold buffers in all | 1,872 | 1,872 | at most 800 | 519, met |
-| Worst hold, every mode, SS / TT / FF | +6.8 / +3.3 / +3.8 ps | +6.6 / +3.8 / +3.9 ps | at least +3.3 ps at each | +7.1 / +9.5 / +1.9 ps, FF missed (`desc_valid` to `u_ingress.capture_valid`) |
-| Setup, every mode, SS / TT / FF | +15.9 / +180.6 / +236.7 ps | +11.95 / +181.1 / +236.9 ps | at least 0 | +0.08 / +173.1 / +230.7 ps, met; worst `u_post.posting_valid` to `u_template0.u_macro/wd_in[35]`, a 110 um template write through the typical-only SRAM view |
-| Placed cells | 56,470 | 56,472 | within the limits | 55,359 |
-| Utilisation | 53.80% | 53.80% | 53.5 to 54.5% (54%) | 53.42%, missed |
-| Die, SLVT share, IR drop | 36,471 um2; not recorded here; 1.57% | 36,471 um2; 12.23%; 1.57% | within the limits | 36,471 um2; 11.21%; 1.42% |
-| Capture-pulse drop | 1.61%, one pattern | 1.61%, one pattern (1.0's) | a bound within 2.4% | worst of 16 patterns 1.453%, bound 2.312% |
-| Scan shift, 100 MHz | 10.17 mW, 0.24% | as 1.0 | (none) | worst of 4 patterns 10.16 mW, 0.213% |
+| Figure | Release 1.0 (r14, `a5dff86`) | Release 1.1 (r17, `96498bf`) | Goal of 1.2 | r19 (`9346936`) | Release 1.2 (r21, `06d682c`) |
+|---|---|---|---|---|---|
+| Hold buffers on scan links (`make hold-buffers`) | 1,592 (r14, `make hold-report`) | 1,592 (the layout of 1.0) | at most 400 | 109, met | 96, met |
+| Hold buffers in all | 1,872 | 1,872 | at most 800 | 519, met | 477, met |
+| Worst hold, every mode, SS / TT / FF | +6.8 / +3.3 / +3.8 ps | +6.6 / +3.8 / +3.9 ps | at least +3.3 ps at each | +7.1 / +9.5 / +1.9 ps, FF missed (`desc_valid` to `u_ingress.capture_valid`) | +20.5 / +17.9 / +6.6 ps, met |
+| Setup, every mode, SS / TT / FF | +15.9 / +180.6 / +236.7 ps | +11.95 / +181.1 / +236.9 ps | at least 0 | +0.08 / +173.1 / +230.7 ps, met; worst `u_post.posting_valid` to `u_template0.u_macro/wd_in[35]`, a 110 um template write through the typical-only SRAM view | +30.0 / +170.3 / +227.2 ps, met; worst `u_bucket1.u_macro/rd_out[236]` to `u_template0.u_macro/wd_in[36]`, the bind's way compare and template write (typical-only SRAM views) |
+| Placed cells | 56,470 | 56,472 | within the limits | 55,359 | 55,711 |
+| Utilisation | 53.80% | 53.80% | 53.5 to 54.5% (54%) | 53.42%, missed | 53.64%, met |
+| Die, SLVT share, IR drop | 36,471 um2; not recorded here; 1.57% | 36,471 um2; 12.23%; 1.57% | within the limits | 36,471 um2; 11.21%; 1.42% | 36,471 um2; 9.20%; 1.48% |
+| Capture-pulse drop | 1.61%, one pattern | 1.61%, one pattern (1.0's) | a bound within 2.4% | worst of 16 patterns 1.453%, bound 2.312% | worst of 16 patterns 1.714%, bound 4.215%, missed |
+| Scan shift, 100 MHz | 10.17 mW, 0.24% | as 1.0 | (none) | worst of 4 patterns 10.16 mW, 0.213% | worst of 4 patterns 10.10 mW, 0.314% |
 
-Everything else that 1.1 met stays met in r19: every locked limit,
+Everything else that 1.1 met stays met in r21 (and r19): every locked limit,
 throughput and latency on the locked bench (1.000, 1.992, 1.968
 cycles; 5 and 7 cycles of latency), sixteen chains that shift on the
 final netlist, BIST on all twelve macros on the final netlist, the
@@ -63,45 +65,39 @@ four-state run, equivalence and the RTL comparison.
 
 ## Other figures of release 1.2
 
-| Target | Specification | Release 1.2 (r19) |
-|---|---|---|
-| Clock skew, latency (clk, SS) | (command's limits) | 61.0 ps, 279.0 ps |
-| Slew and capacitance | <= 0.32 ns | no pin over, every mode and corner |
-| Power, workload | heavier load named | 62.43 mW (the workload stays heavier than BIST, 61.28 mW) |
-| DRC (flow's KLayout deck) | no violation beyond stock classes | 0 (73,720 markers of stock classes) |
-| Router's checker on the database | 0 | 0 |
-| LVS (GDS traced to the database) | clean | pass |
-| Antenna | no violation | N/A, the kit has no antenna rules |
-| Synthesized cells | at most 144,000 | 54,354 |
-| Gather path, arrival bank to stored pointer (`make gather-report`) | (plan: completion unit above the banks) | +73.5 ps at SS; the placer kept the completion unit south-west of the banks (doc/specification.rst, section 14.1) |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7% and 95.0%, survivors 29 and 96 |
-| Hand-off views (`make handoff`) | every view checked | 15 views, 119 checks, none failed; new chain description equal to the trace of the final database; TAP map unchanged from 1.1; 15 minutes at four threads |
+| Target | Specification | r19 | Release 1.2 (r21) |
+|---|---|---|---|
+| Clock skew, latency (clk, SS) | (command's limits) | 61.0 ps, 279.0 ps | 45.1 ps, 277.9 ps |
+| Slew and capacitance | <= 0.32 ns | no pin over, every mode and corner | no pin over (electrical 25 of 25) |
+| Power, workload | heavier load named | 62.43 mW (the workload stays heavier than BIST, 61.28 mW) | 62.13 mW (workload 50.20 mW weighted, heavier than BIST, 47.48 mW) |
+| DRC (flow's KLayout deck) | no violation beyond stock classes | 0 (73,720 markers of stock classes) | pass (drc 3 of 3) |
+| Router's checker on the database | 0 | 0 | 0 (routing 5 of 5) |
+| LVS (GDS traced to the database) | clean | pass | pass |
+| Antenna | no violation | N/A, the kit has no antenna rules | N/A, as r19 |
+| Synthesized cells | at most 144,000 | 54,354 | 54,471 |
+| Gather path, arrival bank to stored pointer (`make gather-report`) | (plan: completion unit above the banks) | +73.5 ps at SS; the placer kept the completion unit south-west of the banks (doc/specification.rst, section 14.1) | +60.0 ps at SS (`u_arrival3.u_macro` to `u_complete.store_pointer[1]`); completion unit again south-west of the banks (register centre 91.8, 22.4 um) |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7% and 95.0%, survivors 29 and 96 | as r19 (coverage 3 of 3, mutants 2 of 2, survivors 29 and 96) |
+| Hand-off views (`make handoff`) | every view checked | 15 views, 119 checks, none failed; new chain description equal to the trace of the final database; TAP map unchanged from 1.1; 15 minutes at four threads | HANDOFF_R21 |
 
 ## What is closed and what is open
 
 Closed for release 1.2: the scan-link hold buffers, at their cause
-(r18, r19), the capture-drop bound and the folding of revision 1.1
-into the sources of main. The folded sources passed the locked bench
-in CI before any layout run (clean clone of `3f4380f`: `ci: 6 passed, 0
-failed`, 26 minutes).
+(r18, r19), the folding of revision 1.1 into the sources of main, and,
+in r21, the hold goal (input hold margin, `eb37cb4`), setup at SS (the
+bind's own way comparators, `38ce54d`, and a 50 ps setup margin after
+the tree, `06d682c`) and the utilisation goal (53.64%). The folded
+sources passed the locked bench in CI before any layout run (clean
+clone of `3f4380f`: `ci: 6 passed, 0 failed`, 26 minutes).
 
 Open:
 
-- Hold at FF is +1.9 ps on the input `desc_valid`, under the goal of
-  +3.3 ps. An input path shares no clock path with the register its
-  delay refers to, and this one lost 15 ps from the global route's
-  estimate to extraction, more than the 12 ps hold margin. The flow's
-  SDC now holds every input 10 ps earlier than sign-off does
-  (constraints/tme_common.tcl, commit `eb37cb4`). A development route
-  of that commit (r20, runs/r20_input_hold_margin.rst) met the goal
-  (+5.3 ps at FF, 637 hold buffers) but missed setup at SS by 6.7 ps on
-  the template write below, so the next release run needs that path
-  mended first.
-- Utilisation is 53.42% against the goal of 53.5 to 54.5%: release 1.2
-  keeps 1.1's outline, and about 1,350 hold buffers left it.
-- Setup at SS is met with only +0.08 ps in r19, on the template write
-  from the posting unit (110 um to `u_template0`, ending through an
-  `INVx1`), and missed by 6.7 ps on the same path in r20.
+- The capture-pulse drop bound is 4.215% in r21 against the block's
+  2.4% at the load (r19's layout gave 2.312%). Its worst node is on VSS
+  beside the arrival banks at (170.7, 111.2) um, 26.6 mV; the cause in
+  the grid was not traced and no remedy was run
+  (runs/r21_release_1_2.rst, `signoff/pending` row `capture_bound`). The
+  measured patterns stay within 2.4% (worst of sixteen 1.714%), but the
+  tester's rule of the integration notes rests on r19's bound.
 - Mutants 29 and 96 survive: neither changes an output that the
   specification defines (`signoff/pending`).
 - The design keeps one fragment per cycle only while no W consecutive
@@ -125,7 +121,7 @@ fresh clone of its commit, with `build/` linked to an empty folder.
 |---|---|---|---|
 | 1.0 | `0335e08` (layout of `a5dff86`) | revision 1.0 to GDS and its sign-off | r14: `SIGNOFF PASS tme: 28 passed`; `--release` 29 passed |
 | 1.1 | `96498bf` | revision 1.0 to GDS, then revision 1.1 by the ECO stage (patches in eco/, `make eco-source`), and both sign-offs | r17: `SIGNOFF PASS tme_eco1: 29 passed`; `--release` 30 passed |
-| 1.2 | `9346936` | revision 1.1 to GDS with the chains along the tree, its sign-off and own checks | r19: `SIGNOFF FAIL`, goals only (above) |
+| 1.2 | `06d682c` | revision 1.1 to GDS with the chains along the tree, its sign-off and own checks | r21: `SIGNOFF PASS tme: 28 passed`; `--release` 29 passed; own checks passed; capture bound missed (above). r19 (`9346936`): `SIGNOFF FAIL`, goals |
 
 The ECO stage's scripts stay as the block's flow for the next change
 (`make eco-*`, doc/specification.rst, section 20). eco/ holds no patch
@@ -133,14 +129,14 @@ in release 1.2.
 
 | Step | Command | Result |
 |---|---|---|
-| Release run | `make signoff SIGNOFF_RECORD=--record` (r19) | `SIGNOFF FAIL tme (not signed off): 27 passed; failed: goals`; own checks passed; runs/signoff.csv written; 125.5 minutes (81 to GDS) |
-| Release bars | `signoff run signoff/tme.toml --release` (r19) | `SIGNOFF FAIL tme (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults` (the same two goals; record passed) |
-| Judged with the pending list | `signoff run signoff/tme.toml` on r19's build from a clone of `8ae3508` | `SIGNOFF OPEN tme (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| Hand-off views | `make handoff HANDOFF_SOURCE=<r19 results>` | 15 views, 119 checks, none failed |
+| Release run | `make signoff SIGNOFF_RECORD=--record` (r21, fresh clone of `06d682c`) | `SIGNOFF PASS tme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; own checks passed (make status 0); runs/signoff.csv written; 130 minutes (82 to GDS) |
+| Release bars | `signoff run signoff/tme.toml --release` (r21) | `SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
+| Hand-off views | `make handoff HANDOFF_SOURCE=<r21 results>` | HANDOFF_R21 |
 
-CI (`.ci/run`) passed on a clean clone of commit `1c1907c` with an
-empty home, in 21 minutes with `SIGNOFF_JOBS=4` (`ci: 6 passed, 0
-failed`); later commits change documents and records only. It runs the lock, design and bench checks of the locked bench, coverage and mutants, and the flow through placement.
+CI (`.ci/run`) passed on a clean clone of commit `06d682c`, the code
+of r21, with an empty home, in 20 minutes with `SIGNOFF_JOBS=4` (`ci: 6
+passed, 0 failed`); later commits change documents, records, the
+chain description and the placed picture. It runs the lock, design and bench checks of the locked bench, coverage and mutants, and the flow through placement.
 
 To repeat the release run:
 
