@@ -77,7 +77,7 @@ four-state run, equivalence and the RTL comparison.
 | Synthesized cells | at most 144,000 | 54,354 | 54,471 |
 | Gather path, arrival bank to stored pointer (`make gather-report`) | (plan: completion unit above the banks) | +73.5 ps at SS; the placer kept the completion unit south-west of the banks (doc/specification.rst, section 14.1) | +60.0 ps at SS (`u_arrival3.u_macro` to `u_complete.store_pointer[1]`); completion unit again south-west of the banks (register centre 91.8, 22.4 um) |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7% and 95.0%, survivors 29 and 96 | as r19 (coverage 3 of 3, mutants 2 of 2, survivors 29 and 96) |
-| Hand-off views (`make handoff`) | every view checked | 15 views, 119 checks, none failed; new chain description equal to the trace of the final database; TAP map unchanged from 1.1; 15 minutes at four threads | HANDOFF_R21 |
+| Hand-off views (`make handoff`) | every view checked | 15 views, 119 checks, none failed; new chain description equal to the trace of the final database; TAP map unchanged from 1.1; 15 minutes at four threads | 15 views from r21's final database, make status 0, no check failed; new chain description equal to its trace; TAP map unchanged |
 
 ## What is closed and what is open
 
@@ -131,7 +131,7 @@ in release 1.2.
 |---|---|---|
 | Release run | `make signoff SIGNOFF_RECORD=--record` (r21, fresh clone of `06d682c`) | `SIGNOFF PASS tme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; own checks passed (make status 0); runs/signoff.csv written; 130 minutes (82 to GDS) |
 | Release bars | `signoff run signoff/tme.toml --release` (r21) | `SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| Hand-off views | `make handoff HANDOFF_SOURCE=<r21 results>` | HANDOFF_R21 |
+| Hand-off views | `make handoff HANDOFF_SOURCE=<r21 results>` at `dfb8ff7` | 15 views, make status 0, 98 `pass` lines and no `FAIL` in its log (r19's 119 was counted another way), chain description equal to the trace of r21's final database, TAP map of 1.1 with IDCODE `0x2A7E0001`; 14 minutes at four threads |
 
 CI (`.ci/run`) passed on a clean clone of commit `06d682c`, the code
 of r21, with an empty home, in 20 minutes with `SIGNOFF_JOBS=4` (`ci: 6
