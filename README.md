@@ -131,7 +131,7 @@ in release 1.2.
 |---|---|---|
 | Release run | `make signoff SIGNOFF_RECORD=--record` (r21, fresh clone of `06d682c`) | `SIGNOFF PASS tme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; own checks passed (make status 0); runs/signoff.csv written; 130 minutes (82 to GDS) |
 | Release bars | `signoff run signoff/tme.toml --release` (r21) | `SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| Hand-off views | `make handoff HANDOFF_SOURCE=<r21 results>` at `dfb8ff7` | 15 views, make status 0, 98 `pass` lines and no `FAIL` in its log (r19's 119 was counted another way), chain description equal to the trace of r21's final database, TAP map of 1.1 with IDCODE `0x2A7E0001`; 14 minutes at four threads |
+| Hand-off views | `make handoff HANDOFF_SOURCE=<r21 results>` at `dfb8ff7` | 15 views, make status 0, 98 `pass` lines and no `FAIL` in its log (r19's record gives 119 checks; how that figure was counted was not repeated here), chain description equal to the trace of r21's final database, TAP map of 1.1 with IDCODE `0x2A7E0001`; 14 minutes at four threads |
 
 CI (`.ci/run`) passed on a clean clone of commit `06d682c`, the code
 of r21, with an empty home, in 20 minutes with `SIGNOFF_JOBS=4` (`ci: 6
