@@ -133,10 +133,10 @@ in release 1.2.
 | Release bars | `signoff run signoff/tme.toml --release` (r21) | `SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
 | Hand-off views | `make handoff HANDOFF_SOURCE=<r21 results>` at `dfb8ff7` | 15 views, make status 0, 98 `pass` lines and no `FAIL` in its log (r19's record gives 119 checks; how that figure was counted was not repeated here), chain description equal to the trace of r21's final database, TAP map of 1.1 with IDCODE `0x2A7E0001`; 14 minutes at four threads |
 
-CI (`.ci/run`) passed on a clean clone of commit `06d682c`, the code
-of r21, with an empty home, in 20 minutes with `SIGNOFF_JOBS=4` (`ci: 6
-passed, 0 failed`); later commits change documents, records, the
-chain description and the placed picture. It runs the lock, design and bench checks of the locked bench, coverage and mutants, and the flow through placement.
+CI (`.ci/run`) passed on clean clones of commit `06d682c`, the code
+of r21, and of `dfb8ff7`, with the records and documents of r21, each
+with an empty home and `SIGNOFF_JOBS=4` in 20 and 22 minutes (`ci: 6
+passed, 0 failed`); the commits after it change the README only. It runs the lock, design and bench checks of the locked bench, coverage and mutants, and the flow through placement.
 
 To repeat the release run:
 
