@@ -85,8 +85,6 @@ switch $sdc_mode {
         set_case_analysis $level $pin
     }
     shift {
-        # Shift: scan enable asserted by the tester
-        set_case_analysis 1 [get_ports scan_en]
         lassign [register_output $test_mode_flop 1] level pin
         # Shift: the TAP holds the SCAN instruction
         set_case_analysis $level $pin
@@ -146,10 +144,9 @@ set east_inputs  [get_ports {dma_ready cpl_ready}]
 set east_outputs [get_ports {dma_valid dma_data[*] cpl_valid cpl_data[*]}]
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 
-# scan_en switches only between shift and capture, under tester timing at
-# the shift period, and every sign-off mode holds it by case analysis. The
-# flow leaves it without a budget, so that repair does not size its tree
-# for the core period.
+# scan_en is timed in shift only, at the tester rate, and held by case
+# analysis in the other sign-off modes. The flow leaves it without a
+# budget, so that repair does not size its tree for the core period.
 if {$sdc_mode eq "flow"} {
     set scan_inputs [get_ports {scan_in[*]}]
 }
@@ -215,20 +212,31 @@ set_false_path -hold -from $reset_ports
 # ----------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------
-# clk, ring_clk and tck are asynchronous to each other, and every path
-# between them ends in a synchronizer or is held data behind one. Each
-# direction is bounded to one core period, and hold has no meaning across
-# unrelated clocks. In shift, a chain that passes between clk and ring_clk
-# does so through a lockup latch, which holds its data for half a period.
+# clk, ring_clk and tck are asynchronous to each other. Each direction is
+# bounded to one core period, and hold has no meaning across unrelated
+# clocks. In shift, clk and ring_clk are one tester timing, and the bound
+# starts only at the handshake registers, the launch points of every
+# functional crossing. The two scan links through the lockup latches are
+# then timed as paths of one clock, setup and hold. Elsewhere the links
+# are not used, but the scan flops keep an SI check with no condition, so
+# the bound covers both clocks whole.
+
+if {$shift_mode} {
+    set ring_to_core [get_cells {u_ring.config_req_q* u_ring.config_hold_q* u_ring.status_ack_q*}]
+    set core_to_ring [get_cells {u_ring.status_req_q* u_ring.status_hold_q* u_ring.config_ack_q*}]
+} else {
+    set ring_to_core [get_clocks ring_clk]
+    set core_to_ring [get_clocks clk]
+}
 
 # Configuration handshake and held words, ring to core
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1176 -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
 # Asynchronous crossing, ring to core: no hold relation
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from $ring_to_core -to [get_clocks clk]
 # Status handshake and held words, core to ring
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1176 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 # Asynchronous crossing, core to ring: no hold relation
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
 # Test mode and BIST request, TAP to core
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # Asynchronous crossing, TAP to core: no hold relation

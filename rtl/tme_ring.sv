@@ -195,9 +195,11 @@ module tme_ring (
     status_req_prev_q <= status_req_sync;
   end
 
+  // The acknowledge is held high through the ring reset, so the core
+  // ends its request and starts no exchange until the ring runs again.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      status_ack_q <= 1'b0;
+      status_ack_q <= 1'b1;
       status_q     <= 14'd0;
     end else begin
       status_ack_q <= status_req_sync;
@@ -248,12 +250,13 @@ module tme_ring (
     .q   (status_ack_sync)
   );
 
+  // The core reset neither ends a request nor starts one. A request
+  // that the ring may be sampling stays high, with its held word, until
+  // the ring acknowledges it. The ring reset clears it at power-up.
   assign status_start = ~status_req_q & ~status_ack_sync & ~rst;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      status_req_q <= 1'b0;
-    end else if (status_start) begin
+    if (status_start) begin
       status_req_q <= 1'b1;
     end else if (status_ack_sync) begin
       status_req_q <= 1'b0;
