@@ -668,7 +668,7 @@ its register output where the table gives a value.
                                                                  mode   select
    =======  ==========  ===================  =======  =========  =====  ===========
    func     1.176 ns    5 ns                 20 ns    0          0      0
-   shift    10 ns       10 ns, same edge     20 ns    1          1      free
+   shift    10 ns       10 ns, same edge     20 ns    timed      1      free
    capture  1.176 ns    5 ns                 20 ns    0          1      free
    bist     1.176 ns    5 ns                 20 ns    0          0      free
    =======  ==========  ===================  =======  =========  =====  ===========
@@ -680,9 +680,14 @@ hold check. In bist mode it is left free so that its paths to the collar
 muxes are timed.
 
 In shift mode ``clk`` and ``ring_clk`` come from one tester timing at
-100 MHz with 300 ps (3%) of setup uncertainty, and the paths between
-them are timed through the lockup latches. Capture is launch-on-capture
-with two ``clk`` pulses at speed.
+100 MHz with 300 ps (3%) of setup uncertainty. The two links of chain 4
+between them, through the lockup latches, are timed as paths of one
+clock, setup and hold, and the crossing bound of section 12 starts only
+at the handshake registers in this mode. ``scan_en`` has no case value
+in shift and is timed as an input with the 4 ns budget of every port
+there, to the SE pins of the scan flops and of the clock gates. In the
+other modes it is held at 0. Capture is launch-on-capture with two
+``clk`` pulses at speed.
 
 12. Clock-domain crossings
 ==========================
@@ -704,13 +709,26 @@ one. The crossings are listed below.
                                  and ring
    ============================  =============  ==========================================
 
-Request and acknowledge reset to idle. The held data register of the
-configuration is outside the ring reset, and each receiver loads its
-synchronized input while its own reset is asserted, so a reset of
-either side never makes a false edge. Every crossing path has a
-``set_max_delay`` of one core period (1.176 ns) with
-``set_false_path -hold``. The bound keeps the held data settled before
-the request reaches the receiver two core cycles later.
+A sender keeps its held word from the start of an exchange until the
+receiver has acknowledged the request. The core reset therefore
+neither lowers the status request nor starts an exchange, and a status
+exchange in flight completes with the word taken before the reset. The
+ring reset holds the status acknowledge high, which ends the core's
+request and clears it at power-up. The configuration request and the
+core's acknowledge reset to idle, and the held configuration word is
+outside the ring reset. A configuration request cut short by the ring
+reset is loaded by the core within three core cycles of its first
+sample, while the next word is held only for a whole write frame taken
+after the release, more than five ring cycles later. Each receiver
+loads its synchronized input while its own reset is asserted, so a
+reset of either side never makes a false edge.
+
+Every crossing path has a ``set_max_delay`` of one core period
+(1.176 ns) with ``set_false_path -hold``. The bound keeps the held data
+settled before the request reaches the receiver two core cycles later.
+In shift it starts at the six handshake registers, which launch every
+functional path between ``clk`` and ``ring_clk``, and elsewhere it
+covers the clocks whole.
 
 One four-phase exchange takes at most two passes through each side's
 synchronizer, about 2 x (3 x 1.176 + 3 x 5) = 37 ns or 7.4 ring cycles.

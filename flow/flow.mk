@@ -144,7 +144,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------
 # These run in the flow's own environment, so they see its settings.
 
-.PHONY: place-report cts-report hold-report scan-links gather-report route-check-fault bumps
+.PHONY: place-report cts-report hold-report scan-links shift-report gather-report route-check-fault bumps
 
 place-report: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report \
@@ -170,6 +170,22 @@ gather-report: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_gather.tcl RUN_LOG_NAME_STEM=gather_report \
 		REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(abspath $(GATHER_SPEF))
 	grep -E '^(unit centre|Startpoint|Endpoint| *-?[0-9.]+ +slack)' $(FLOW_LOGS)/gather_report.log
+
+# Scan links between clk and ring_clk, and scan_en, in shift at SS and
+# FF on the final database. SHIFT_SDC_ROOT may name a checkout of other
+# constraints to time the same layout with.
+SHIFT_SPEF_DIR ?= build/signoff/tme/parasitics
+SHIFT_SDC_ROOT ?= $(TME_ROOT)
+SHIFT_STEM     ?= shift_report
+
+shift-report: $(FLOW_RESULTS)/6_final.odb
+	@set -e; for corner in SS FF; do \
+	  test -s $(SHIFT_SPEF_DIR)/$$corner.spef; \
+	  $(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_shift.tcl RUN_LOG_NAME_STEM=$(SHIFT_STEM)_$$corner \
+	    REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_CORNER=$$corner \
+	    REPORT_SPEF=$(abspath $(SHIFT_SPEF_DIR))/$$corner.spef REPORT_SDC_ROOT=$(SHIFT_SDC_ROOT) >/dev/null; \
+	  grep '^shift ' $(FLOW_LOGS)/$(SHIFT_STEM)_$$corner.log; \
+	done
 
 # The ECO's route check must find the patches that extraction drops
 route-check-fault: $(FLOW_RESULTS)/5_route.odb
