@@ -646,7 +646,10 @@ listed below.
                      applies.
    Software          Read IDCODE to tell the revisions apart, and expect
                      SOURCE_MISMATCH for a late fragment that fails both the
-                     source and the range check.
+                     source and the range check. Deliver every fragment exactly
+                     once, because a copy that arrives after a message of the
+                     same context and rank has bound its handle again is
+                     counted against the new template.
    ================  ================================================================
 
 The figures of release 1.1 are given in the Meizhou-TME specification,

@@ -199,9 +199,12 @@ three streams, and is otherwise free.
   fragment or a posting) leave in the order in which the engine took
   those requests. A first fragment and a posting accepted at the same
   edge may be taken in either order. A BIND is followed directly by its
-  SOURCE, if any, and then by its PARTITION_RANGE error, if any.
+  SOURCE, if any, and then by its PARTITION_RANGE error, if any, on
+  ``cpl_data``, with no other event between them.
 * Events of one template leave in order: its BIND first, then its
-  PARTITIONS_READY events with rising pointers, then TEMPLATE_DONE.
+  PARTITIONS_READY events with rising pointers, then TEMPLATE_DONE. The
+  BIND of a handle bound again leaves after the TEMPLATE_DONE that freed
+  it.
 * ERROR events of later fragments leave in the order of those
   fragments.
 
@@ -311,6 +314,16 @@ With this rule every bin entry that could match the same message as a
 list entry is older than that entry, so the order of posting is kept
 for every message.
 
+A posting produces no event unless it is rejected, and postings taken
+before its REJECTED event arrives are stored, so after a rejection the
+order of posting is not the host's. A host that needs its order must
+therefore never post to a full list. For example, it counts the
+receives of each bin and of the list by the placement rule, counts a
+specific receive placed in the list against its bin as well, and frees
+the counts of a receive only when its BIND event, or the CANCELLED
+event that removes it, arrives, so that its counts are never below the
+engine's.
+
 7.2 Cancel
 ----------
 
@@ -377,7 +390,8 @@ arrived, or to the count if all have. The advance produces
 PARTITIONS_READY, or TEMPLATE_DONE when the pointer reaches the count.
 A partition that arrives above the pointer produces no event. After
 TEMPLATE_DONE the handle is free and may be bound again. A later
-fragment that names it before that bind is refused with BAD_HANDLE.
+fragment that names it before that bind is refused with BAD_HANDLE. A
+handle is freed only by its TEMPLATE_DONE, a core reset or a BIST run.
 
 The handle is freed when the engine makes the template's TEMPLATE_DONE
 event. That is at the earliest five edges after the edge that accepted
@@ -393,7 +407,13 @@ TEMPLATE_DONE is transferred, the outcomes below are free.
   bind has taken it is refused with EXTRA_FRAGMENT or BAD_HANDLE.
 
 A later fragment accepted after a bind that took the handle is checked
-against the new template.
+against the new template. A copy of a fragment, or a fragment beyond
+the fragments per partition, that arrives once a message of the same
+context and rank has bound its handle again passes every check when its
+partition is below the new count and has not yet arrived. It is then
+counted against the new template and written into the new buffer, and
+the new message can be reported done without one of its own fragments.
+Every fragment must therefore be delivered exactly once.
 
 8.3 Order of the outputs
 ------------------------
@@ -402,8 +422,9 @@ DMA writes leave in the order of their descriptors. An event never
 leaves ahead of a DMA write that the engine produced before it. In
 particular, when PARTITIONS_READY or TEMPLATE_DONE leaves, the DMA
 writes of every fragment of the partitions it reports have already
-left, at an earlier edge. DMA writes may leave ahead of events
-produced before them.
+left, at an earlier edge. A BIND leaves after the DMA write of its
+first fragment, if that fragment has one. DMA writes may leave ahead of
+events produced before them.
 
 9. Where requests meet
 ======================
@@ -577,14 +598,19 @@ domains see of it, is given below.
                     and clears the pointers, the map cache and the wildcard      while ``rst_n`` is low. The TAP keeps its state and
                     list. Returns the applied configuration to ENABLE 1 and      instruction. A BIST run is aborted, and BIST_STATUS then
                     HASH_SEED 0. After the release the 64 bins are cleared in    reads 0. A BIST request that is high when the reset ends
-                    64 cycles, and the readies stay low until they are clear.    starts nothing until it falls and rises again.
+                    64 cycles, and the readies stay low until they are clear.    starts nothing until it falls and rises again. One that
+                                                                                 rises while the bins are being cleared starts a run
+                                                                                 (section 13). If it rises at least five ``clk`` cycles
+                                                                                 before edge 68 of the release (table below), the readies
+                                                                                 stay low until that run has ended and the bins have been
+                                                                                 cleared again.
    ``ring_rst_n``   Discards the frame in progress, so the next byte taken is a  The core keeps its applied configuration and runs on. The
                     frame header. Returns CONTROL to 0x0001 and SCRATCH to 0.    TAP is not affected.
                     STATUS reads 0 until its next refresh.
    ``trst_n``       Takes the controller to Test-Logic-Reset, selects IDCODE,    A BIST run in progress is aborted, so the core clears its
                     leaves test mode and sets the BIST request to 0. Reaching    bins again before the readies rise, and BIST_STATUS reads 0.
-                    Test-Logic-Reset by ``tms`` does the same.                   After a finished run nothing changes in the core, and the
-                                                                                 results stay readable. The ring is not affected.
+                    Test-Logic-Reset by ``tms`` does the same at the first       After a finished run nothing changes in the core, and the
+                    rising ``tck`` edge in that state (section 12).              results stay readable. The ring is not affected.
    ===============  ===========================================================  ===========================================================
 
 The port timing of the two synchronized resets is given below. Edges
@@ -614,7 +640,10 @@ ring side of the configuration handshake is unknown, and a core
 released earlier can take that unknown state for a configuration
 write. The TAP must be reset as well, by ``trst_n`` or by six ``tck``
 cycles with ``tms`` high, before either of them is released, because
-test mode powers up unknown and selects the path of both resets. After
+test mode powers up unknown and selects the path of both resets. Five
+rising ``tck`` edges with ``tms`` high reach Test-Logic-Reset from any
+state, and the reset acts at the sixth (section 12), so six cycles are
+needed when ``tck`` may stop after them. After
 power-up each reset may be asserted alone, at any time, and no order
 between them is required.
 
@@ -675,15 +704,31 @@ A write to CONTROL is carried to the core, where it applies within 10
 write that arrives while the previous one is still being carried is
 sent after it, and only the latest value is kept.
 While ENABLE is 0, ``desc_ready`` and ``post_ready`` are low. HASH_SEED
-may be changed only while no receive is posted. STATUS is refreshed
-from the core continually, at least once every 20 ``ring_clk`` cycles.
+may be changed only while no receive is posted. After a CONTROL write
+that changes HASH_SEED, no posting may be offered until the write has
+applied, 10 ``ring_clk`` cycles plus 20 ``clk`` cycles after the frame's
+last byte, because a posting taken before that edge may be stored under
+the old seed. STATUS is refreshed from the core continually, at least
+once every 20 ``ring_clk`` cycles. The value read at a frame's header
+was taken from the core at most 12 ``ring_clk`` cycles earlier.
 
 12. Test access port
 ====================
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
 captures ``0001``. ``tdo`` changes on the falling edge of ``tck``. The
-instructions are listed below.
+TAP departs from the standard in the points below.
+
+* The instruction register and BIST_CTRL update on the rising ``tck``
+  edge that leaves Update-IR or Update-DR, not on the falling edge in
+  that state.
+* ``tdo`` is driven low, not left at high impedance, outside Shift-IR
+  and Shift-DR.
+* When Test-Logic-Reset is reached by ``tms``, IDCODE is selected, test
+  mode ends and the BIST request is set to 0 at the first rising
+  ``tck`` edge in that state, one edge after the state is reached.
+
+The instructions are listed below.
 
 .. table:: TAP instructions
 
@@ -700,9 +745,9 @@ instructions are listed below.
 The version field of IDCODE, bits 31:28, is 2. Revision 1.0 captured
 0x1A7E0001, which differs only in that field.
 
-BIST_CTRL captures the current request level and updates it in
-Update-DR. A rising request starts a run and a falling request aborts
-it. A request held at 1 after the run ends starts nothing.
+BIST_CTRL captures the current request level, and an update sets it.
+A rising request starts a run and a falling request aborts it. A
+request held at 1 after the run ends starts nothing.
 
 BIST_STATUS captures ten bits for each macro. Macro *i* occupies bits
 ``10i+9`` to ``10i``, with bit ``10i`` shifted out first. The fields and
@@ -774,10 +819,15 @@ be low.
 ==========================
 
 The rates below hold with the outputs ready and descriptors offered in
-every cycle. They are averages over a stream. With more than four
-templates completing in turn, each arrival that misses the map cache
-takes two cycles of the arrival banks, and the queue of eight arrivals
-absorbs short bursts. A stream keeps the stated rate exactly when no
+every cycle. They are averages over a stream. An arrival, the
+completion of a partition, misses the map cache when its template is
+not held there. The cache holds up to four templates, and a template
+leaves it at its TEMPLATE_DONE. A bind, or an arrival that misses, adds
+its template. When four are already held, it replaces the one whose
+last bind or arrival is the oldest. With more than four templates
+completing in turn, each arrival that misses the map cache takes two
+cycles of the arrival banks, and the queue of eight arrivals absorbs
+short bursts. A stream keeps the stated rate exactly when no
 *W* consecutive fragments hold more than ⌈*W*/2⌉ + 4 completions that
 miss, which allows at most 9 misses in a row. Beyond that bound each
 miss takes two cycles. The derivation is in the Meizhou-TME
@@ -795,5 +845,6 @@ specification, section 18.2.
    ====================================================  ==================
 
 Without contention, a fragment accepted at edge 0 gives ``dma_valid``
-at edge 5 at the latest, and an event that it causes gives
-``cpl_valid`` at edge 7 at the latest.
+at edge 5 at the latest. The first event that it causes gives
+``cpl_valid`` at edge 7 at the latest, and each further event of the
+same fragment one edge later.

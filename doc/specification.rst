@@ -591,9 +591,7 @@ count is zero. After the release it gets BAD_HANDLE until a new bind of
 the handle sets the bound flag in its own cycle 2. A later fragment
 whose cycle 2 follows that is counted against the new template, even
 when it was accepted before the old template's TEMPLATE_DONE was
-transferred. The Meizhou-TME interface specification, section 8.2,
-refuses such a fragment, so the design and that section differ in this
-case.
+transferred.
 
 9. Clocks
 =========
