@@ -594,16 +594,17 @@ domains see of it, is given below.
    Reset            Effect in its own domain                                     Seen by the other domains
    ===============  ===========================================================  ===========================================================
    ``rst_n``        Discards every descriptor, posting, DMA write and event in   The ring keeps its registers, so CONTROL may read a value
-                    flight. Removes every posted receive and bound template,     that the core no longer applies. STATUS is not refreshed
-                    and clears the pointers, the map cache and the wildcard      while ``rst_n`` is low. The TAP keeps its state and
-                    list. Returns the applied configuration to ENABLE 1 and      instruction. A BIST run is aborted, and BIST_STATUS then
-                    HASH_SEED 0. After the release the 64 bins are cleared in    reads 0. A BIST request that is high when the reset ends
-                    64 cycles, and the readies stay low until they are clear.    starts nothing until it falls and rises again. One that
-                                                                                 rises while the bins are being cleared starts a run
-                                                                                 (section 13). If it rises at least five ``clk`` cycles
-                                                                                 before edge 68 of the release (table below), the readies
-                                                                                 stay low until that run has ended and the bins have been
-                                                                                 cleared again.
+                    flight. Removes every posted receive and bound template,     that the core no longer applies. STATUS takes no new value
+                    and clears the pointers, the map cache and the wildcard      while ``rst_n`` is low, and a status exchange in flight
+                    list. Returns the applied configuration to ENABLE 1 and      completes with the value taken before the reset. The TAP
+                    HASH_SEED 0. After the release the 64 bins are cleared in    keeps its state and instruction. A BIST run is aborted, and
+                    64 cycles, and the readies stay low until they are clear.    BIST_STATUS then reads 0. A BIST request that is high when
+                                                                                 the reset ends starts nothing until it falls and rises
+                                                                                 again. One that rises while the bins are being cleared
+                                                                                 starts a run (section 13). If it rises at least five
+                                                                                 ``clk`` cycles before edge 68 of the release (table below),
+                                                                                 the readies stay low until that run has ended and the bins
+                                                                                 have been cleared again.
    ``ring_rst_n``   Discards the frame in progress, so the next byte taken is a  The core keeps its applied configuration and runs on. The
                     frame header. Returns CONTROL to 0x0001 and SCRATCH to 0.    TAP is not affected.
                     STATUS reads 0 until its next refresh.
