@@ -10,15 +10,16 @@ INFRA_MODELS := $(addprefix tb/models/,fakeram7_64x256.sv fakeram7_128x64.sv fak
 INFRA_BENCH  := tests/cases/infra_tb.sv
 INFRA_ICG    := $(INFRA_BUILD)/ICGx1_ASAP7_75t_R.sv
 INFRA_SOURCES = $(INFRA_BENCH) $(INFRA_RTL) $(INFRA_MODELS) $(INFRA_ICG)
+RING_STATUS_SOURCES := tests/cases/ring_status_reset_tb.sv $(addprefix rtl/,tme_sync.sv tme_reset_sync.sv tme_ring.sv)
 
 # Planted faults, one for each macro depth: +stuck and the expected result
 INFRA_FAULTS := u_bucket1:40:200:0,1,40 \
                 u_arrival2:127:63:1,6,127 \
                 u_counter2:17:5:1,10,17
 
-.PHONY: infra-test infra-lint
+.PHONY: infra-test infra-lint ring-status-test
 
-infra-test: infra-lint $(INFRA_BUILD)/obj/Vinfra_tb $(INFRA_BUILD)/infra_tb.vvp
+infra-test: infra-lint ring-status-test $(INFRA_BUILD)/obj/Vinfra_tb $(INFRA_BUILD)/infra_tb.vvp
 	$(INFRA_BUILD)/obj/Vinfra_tb
 	@set -e; for fault in $(INFRA_FAULTS); do \
 	  set -- $$(echo $$fault | tr ',' ' '); \
@@ -37,6 +38,14 @@ infra-lint: $(INFRA_RTL) $(INFRA_MODELS) $(INFRA_ICG)
 	verilator --lint-only -Wall --top-module tme_ring rtl/tme_ring.sv rtl/tme_sync.sv
 	verilator --lint-only -Wall --top-module tme_tap rtl/tme_tap.sv rtl/tme_sync.sv
 	verilator --lint-only -Wall --top-module tme_mbist rtl/tme_mbist.sv rtl/tme_sync.sv
+
+# STATUS crossing under short core resets
+ring-status-test: $(INFRA_BUILD)/ring_status_reset_tb.vvp
+	vvp -n $<
+
+$(INFRA_BUILD)/ring_status_reset_tb.vvp: $(RING_STATUS_SOURCES)
+	@mkdir -p $(@D)
+	iverilog -g2012 -s ring_status_reset_tb -o $@ $(RING_STATUS_SOURCES) 2> $(INFRA_BUILD)/ring_status_iverilog.log
 
 # Local stand-in for the kit clock gate, kept in the build tree only
 $(INFRA_ICG):
