@@ -145,10 +145,12 @@ set east_outputs [get_ports {dma_valid dma_data[*] cpl_valid cpl_data[*]}]
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 
 # scan_en is timed in shift only, at the tester rate, and held by case
-# analysis in the other sign-off modes. The flow leaves it without a
-# budget, so that repair does not size its tree for the core period.
+# analysis in the other sign-off modes. The flow gives it a hold bound
+# alone, so that repair delays the branches near the port without sizing
+# the tree for the core period.
 if {$sdc_mode eq "flow"} {
     set scan_inputs [get_ports {scan_in[*]}]
+    set_input_delay {*}$clk_edge -min $input_hold_min [get_ports scan_en]
 }
 
 set_input_delay  {*}$clk_edge -max $desc_budget $desc_inputs
