@@ -173,18 +173,21 @@ gather-report: $(FLOW_RESULTS)/6_final.odb
 
 # Scan links between clk and ring_clk, and scan_en, in shift at SS and
 # FF on the final database. SHIFT_SDC_ROOT may name a checkout of other
-# constraints to time the same layout with.
+# constraints to time the same layout with. The database is never
+# rebuilt for the report.
 SHIFT_SPEF_DIR ?= build/signoff/tme/parasitics
 SHIFT_SDC_ROOT ?= $(TME_ROOT)
 SHIFT_STEM     ?= shift_report
 
-shift-report: $(FLOW_RESULTS)/6_final.odb
+shift-report:
+	test -s $(FLOW_RESULTS)/6_final.odb
 	@set -e; for corner in SS FF; do \
 	  test -s $(SHIFT_SPEF_DIR)/$$corner.spef; \
 	  $(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_shift.tcl RUN_LOG_NAME_STEM=$(SHIFT_STEM)_$$corner \
 	    REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_CORNER=$$corner \
 	    REPORT_SPEF=$(abspath $(SHIFT_SPEF_DIR))/$$corner.spef REPORT_SDC_ROOT=$(SHIFT_SDC_ROOT) >/dev/null; \
 	  grep '^shift ' $(FLOW_LOGS)/$(SHIFT_STEM)_$$corner.log; \
+	  grep -q "^shift $$corner done" $(FLOW_LOGS)/$(SHIFT_STEM)_$$corner.log; \
 	done
 
 # The ECO's route check must find the patches that extraction drops

@@ -30,7 +30,7 @@ proc worst {delay args} {
     set slack [format "%.1f" [sta::time_sta_ui [$path slack]]]
     set arrival [format "%.1f" [sta::time_sta_ui [$path data_arrival_time]]]
     set required [format "%.1f" [sta::time_sta_ui [$path data_required_time]]]
-    set end [get_full_name [[$path endpoint] pin]]
+    set end [get_full_name [$path pin]]
     return [list $slack "$end" "arrival $arrival required $required"]
 }
 
@@ -54,3 +54,5 @@ foreach delay {max min} check {setup hold} {
         report_checks -path_delay $delay -from [get_ports scan_en] -format full_clock_expanded -digits 1
     }
 }
+
+puts "shift $corner done"
