@@ -127,10 +127,24 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
 	cp $< $@
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 else
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_swap.odb
 	cp $< $@
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 endif
+
+# Drivers of nets near the slew limit take the SLVT flavour of their
+# size on the routed database, with no new wiring (flow/slew_swap.tcl).
+# The margin (%) covers the gap between the flow's extraction and the
+# sign-off's.
+TME_SWAP_SLEW_MARGIN ?= 3
+
+$(FLOW_RESULTS)/5_4_swap.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(TME_ROOT)/flow/slew_swap.tcl
+	rm -f $@
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_4_swap \
+		TME_SWAP_SLEW_MARGIN=$(TME_SWAP_SLEW_MARGIN)
+	grep '^swap: ' $(FLOW_LOGS)/5_4_swap.log
+	grep -q '^swap: 0 pins over the Liberty limit after' $(FLOW_LOGS)/5_4_swap.log
+	test -s $@
 
 # The final database, netlist, DEF and extraction, then the stream
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
