@@ -138,8 +138,10 @@ endif
 # sign-off's.
 TME_SWAP_SLEW_MARGIN ?= 3
 
-$(FLOW_RESULTS)/5_4_swap.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(TME_ROOT)/flow/slew_swap.tcl
-	rm -f $@
+$(FLOW_RESULTS)/5_4_swap.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(addprefix $(TME_ROOT)/flow/,eco_extract.tcl slew_swap.tcl)
+	rm -f $@ $(FLOW_RESULTS)/5_4_eco_start.spef
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_swap_extract
+	test -s $(FLOW_RESULTS)/5_4_eco_start.spef
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(TME_ROOT)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_4_swap \
 		TME_SWAP_SLEW_MARGIN=$(TME_SWAP_SLEW_MARGIN)
 	grep '^swap: ' $(FLOW_LOGS)/5_4_swap.log

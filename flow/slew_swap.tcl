@@ -14,10 +14,10 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TME_FLOW_SDC)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_swap.spef
-foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_swap.spef }
+# Extraction drops the router's patches from the database in memory
+# (runs/r10_route_integrity.rst), so the routed database was extracted
+# in a session of its own (eco_extract.tcl) and only its SPEF is read.
+foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_start.spef }
 
 set db [ord::get_db]
 set block [ord::get_db_block]
