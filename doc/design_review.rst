@@ -299,3 +299,36 @@ The findings are listed below.
        and release run r21: setup +30.0 ps at SS, worst path now the
        bucket read through the bind's compare
        (runs/r21_release_1_2.rst)
+   * - R24
+     - A core reset of four or more ``clk`` cycles in the first cycles
+       of a status exchange. The reset lowered the request after about
+       2.35 ns, a ``ring_clk`` edge had already sampled it, and the core
+       loaded a new held word at its next start while the ring was
+       still loading ``status_q`` from the old one. STATUS could then
+       read a word that the core never held.
+     - serious
+     - The core reset neither lowers the status request nor starts an
+       exchange, and the ring reset holds the status acknowledge high
+       (specification, section 12). The configuration direction was
+       checked for the same cause: its next held word needs a whole
+       write frame after the ring reset.
+     - ``make ring-status-test`` (tests/cases/ring_status_reset_tb.sv,
+       in ``make infra-test`` and CI): 2,800 trials of ring phase,
+       reset length and reset start. It failed on the earlier RTL
+       (1,584 errors) and passes on the mended one (0 errors); the
+       locked bench passes unchanged
+   * - R25
+     - Shift mode held ``scan_en`` at 1 by case analysis and applied the
+       clock-crossing bound between ``clk`` and ``ring_clk``. The two
+       links through the lockup latches (chain 4 in r21) were never
+       checked for hold, their setup was judged against 1.176 ns, and
+       no path from ``scan_en`` was timed in any mode.
+     - minor
+     - In shift the crossing bound starts at the six handshake
+       registers, and ``scan_en`` is an input with the 4 ns shift
+       budget (specification, section 11).
+     - Runs r22 and r23 (runs/r22_status_and_shift_checks.rst): both
+       links and ``scan_en`` timed in shift at every corner by the
+       sign-off command, and ``make shift-report`` before and after.
+       r22 missed hold from ``scan_en`` by 25.4 ps, which the flow's
+       hold bound on ``scan_en`` mended in r23

@@ -154,8 +154,14 @@ functional operation. Each must come from the source given below.
 
 In shift mode ``clk`` and ``ring_clk`` must come from one tester timing
 with the same edge, because chains pass between the two domains through
-lockup latches. At-speed capture needs two ``clk`` pulses at 850 MHz,
-which the chip's clock control supplies. The block contains no divided
+lockup latches. The two links through those latches are timed in shift
+as paths of that one timing, setup and hold, and ``scan_en`` is timed
+there as an input with the 4 ns budget of every port in shift (table
+below). ``tme_shift.sdc`` of the hand-off carries both checks. In run
+r23 the links leave at least 4.3 ns of setup and 4.8 ns of hold at
+every corner, so the skew between the two clock ports in shift must
+stay within 4 ns. At-speed capture needs two ``clk`` pulses at
+850 MHz, which the chip's clock control supplies. The block contains no divided
 or generated clock.
 
 The insertion delay of each tree is given by the timing models. In run
@@ -274,18 +280,29 @@ and ``ring_rst_n`` directly. A scan session follows the steps below.
    the chain description.
 5. With ``scan_en`` low, apply two ``clk`` pulses at speed for a
    transition pattern, or one slow pulse for a stuck-at pattern.
+   ``scan_en`` must fall at the port at least 3.5 ns before the first
+   of those pulses. It may change at the last shift edge itself.
 6. Shift the response out while the next pattern shifts in.
 7. Leave by a TAP reset, which clears test mode.
 
 The sixteen chains have their own ``scan_in`` and ``scan_out`` ports.
-In release 1.2 (runs r19 and r21) they hold 478 to 479 flops each (7,651 in
-all) and two lockup latches, both in chain 4, where it passes the
+In runs r19, r21 and r23 they hold 478 to 479 flops each (7,651 in
+all) and two lockup latches, both in one chain (chain 4 in r21, chain 1
+in r23) where it passes the
 ``ring_clk`` flops. The chains follow the clock tree, so their order
 differs from that of releases 1.0 and 1.1 (section 14). Each ``scan_out`` is driven by a buffer at
 its port, with the repeaters that the repair put on the wire from the
 chain's last flop. Every scan flop has only an inverting output, so the chain
 description gives the inversion parity of every cell and chain. In
 functional operation ``scan_en`` must be low.
+
+The gap of step 5 comes from the shift check of ``scan_en`` in run
+r23. Its path from the port to the farthest enable pin
+(``u_egress.dma_held[114]``) had 2.52 ns of slack at SS with the 4 ns
+budget in the 10 ns period, so it needs 3.48 ns from the port's edge
+to the next clock edge, the 300 ps of setup uncertainty included. Its
+hold with an external delay of 0 has 136 ps to spare at SS and 58 ps
+at FF.
 
 8.2 Memory BIST
 ---------------

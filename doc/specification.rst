@@ -678,7 +678,7 @@ hold check. In bist mode it is left free so that its paths to the collar
 muxes are timed.
 
 In shift mode ``clk`` and ``ring_clk`` come from one tester timing at
-100 MHz with 300 ps (3%) of setup uncertainty. The two links of chain 4
+100 MHz with 300 ps (3%) of setup uncertainty. The two scan links
 between them, through the lockup latches, are timed as paths of one
 clock, setup and hold, and the crossing bound of section 12 starts only
 at the handshake registers in this mode. ``scan_en`` has no case value
