@@ -706,3 +706,30 @@ with the layout, or from the first pattern of the 1.2 set. Because
 every chain holds its flops in another order, the response of 1.1 to a
 1.2 pattern differs at the first unload compare. That response was
 reasoned from the chain descriptions and was not simulated.
+
+15. Release 1.2.1
+=================
+
+Release 1.2.1 is release 1.2 with the status crossing kept whole
+through a core reset (the Meizhou-TME specification, section 12) and
+with the scan links and ``scan_en`` timed in shift (section 8.1), on a
+new layout of the same outline, pins, macros and limits. Its ports,
+ring registers, TAP map and IDCODE (``0x2A7E0001``) are those of
+release 1.2. The actions below apply when the chip moves from 1.2 to
+1.2.1.
+
+.. table:: Actions for release 1.2.1
+
+   ================  ================================================================
+   Area              Action
+   ================  ================================================================
+   Views             Take every view from the hand-off of release 1.2.1, and mix no
+                     view of 1.2 with them. ``tme_shift.sdc`` times ``scan_en``
+                     with its 4 ns budget and the links between ``clk`` and
+                     ``ring_clk`` as paths of one clock.
+   Scan patterns     Generate the patterns again from the netlist and the chain
+                     description of 1.2.1, whose chains hold the flops in another
+                     order, with both lockup latches in chain 1.
+   Tester timing     Leave at least 3.5 ns between the ``scan_en`` edge and the
+                     first at-speed pulse (section 8.1).
+   ================  ================================================================

@@ -41,6 +41,8 @@ derate. A dash means the stage did not produce the figure.
    r19  9346936  GDS         +0.08     0           +1.9       0         0       18,426      55,359
    r20  eb37cb4  GDS (dev)   -6.7      -13.0       +5.3       0         --      --          --
    r21  06d682c  GDS         +30.0     0           +6.6       0         0       18,505      55,711
+   r22  a591e70  GDS         +30.3     0           -25.2      0         0       18,424      55,085
+   r23  e32fe00  GDS         +28.4     0           +6.8       0         0       18,424      55,087
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (from
@@ -92,8 +94,13 @@ Records:
 * r21_release_1_2.rst: the bind's own way comparators and the 50 ps
   setup margin, and the release run of 1.2, make signoff from a fresh
   clone of ``06d682c``: SIGNOFF PASS, capture-drop bound missed
+* r22_status_and_shift_checks.rst: the status crossing mend and the
+  shift checks, r22 (fresh clone of ``a591e70``, SIGNOFF FAIL on hold
+  of ``scan_en`` in shift and on utilisation) and r23 (fresh clone of
+  ``740fd2a``, brought to ``e32fe00`` after its route: SIGNOFF OPEN,
+  utilisation)
 
-signoff.csv holds the main figures of r21, written by its ``--record``
+signoff.csv holds the main figures of r23, written by its ``--record``
 run; the record check holds later runs to them. The rows of
 ``tme_eco1`` (release 1.1, r17) were dropped with that configuration
 and stand at commit ``96498bf``'s successors. The ECO rows of the table
@@ -103,11 +110,14 @@ as they were written.
 
 The RTL was frozen at commit ``c2c68e2`` from r08 on. After it, an RTL
 change needs a reason from a report, a review or a failing test, named
-in its commit. Three such changes followed: ``20d3f62`` and
+in its commit. Four such changes followed: ``20d3f62`` and
 ``851968d`` in r12 (the posting unit's worst paths of r08 and r09, and
-the ``rtl`` check's report of r09), and ``38ce54d`` for release 1.2,
+the ``rtl`` check's report of r09), ``38ce54d`` for release 1.2,
 which gives the bind matcher its own way comparators (the worst setup
-path at SS of r19 and r20, specification section 16.2).
+path at SS of r19 and r20, specification section 16.2), and
+``a591e70`` for release 1.2.1, which keeps the status request through a
+core reset (the failing test ``make ring-status-test``, specification
+section 12).
 
 r05's cell count is after the tree, without taps. r18's hold is the
 flow's estimate after the tree's repair, before routing. r11 ran in a work
