@@ -17,17 +17,26 @@ macros outlined. The routed picture in doc/images/tme_routed.png is
 that of release 1.0 (run r13), whose outline, macros and pins 1.2
 keeps.*
 
-**Release 1.2 is signed off by the command, with one own target
-missed.** Its release run, r21 (runs/r21_release_1_2.rst), was one
-`make signoff SIGNOFF_RECORD=--record` from a fresh clone of commit
-`06d682c` into an empty build folder: `SIGNOFF PASS tme: 28 passed`,
-every own check passed on the final netlist (make status 0), and
-`signoff run --release` on the same build gave `SIGNOFF PASS tme: 29
-passed`. The capture-pulse drop bound of `make test-power`, a target of
-the release, is missed: 4.215% against the block's 2.4% at the load
-(the sixteen measured patterns stay within it, worst 1.714%); it stands
-in `signoff/pending` as `capture_bound`. The first release run of 1.2,
-r19 at `9346936`, failed on two goals (runs/r19_release_1_2.rst).
+**Release 1.2.1 (run r23) is not signed off: `SIGNOFF OPEN tme: 27
+passed; open: goals`.** The one open item is the utilisation goal,
+53.41% against 53.5 to 54.5% (`signoff/pending`). Release 1.2.1 is
+release 1.2 with three mends, laid out once (runs/r22_status_and_shift_checks.rst):
+the status crossing keeps its request and held word through a core
+reset (`a591e70`, doc/specification.rst, section 12, with the test
+`make ring-status-test`), and shift mode times the two scan links
+between `clk` and `ring_clk` and the `scan_en` input (`a591e70`,
+`740fd2a`, section 11). Its run of record, r23, began as `make signoff
+SIGNOFF_RECORD=--record` in a fresh clone of `740fd2a` into an empty
+build folder. The clone was then brought to `e32fe00`, whose new flow
+stage (a Vt swap of the drivers of nets near the slew limit, after the
+detailed route) mended a slew miss of 1.7 ps at FF, and `make signoff`
+resumed at that stage; no stage before it changed. Every own check passed on r23's final netlist (make status 0), each fault run failing as it must: scan shift through all sixteen chains, four-state, SLVT share 10.18%, power pair, test loads and hold buffers (95 on scan links, 515 in all). The capture-pulse drop bound stays over the block's 2.4% (3.072%), as in r21.
+The mended RTL synthesizes 0.2% smaller, and the frozen outline then
+gives the lower utilisation (`signoff/pending`).
+
+Release 1.2 (r21, `06d682c`) is signed off by the command, with one own
+target missed: the capture-pulse drop bound of `make test-power`,
+4.215% against the block's 2.4% (`capture_bound` in `signoff/pending`).
 Releases 1.0 (r14) and 1.1 (r17) are signed off.
 
 Release 1.2 is revision 1.1 on a new layout of the same outline, pins,
@@ -40,22 +49,25 @@ them from 1,592 to 109.
 ## Targets of release 1.2
 
 The goals below were set before run r19 (signoff/tme.toml and the own
-check `make hold-buffers`). Timing is from the sign-off command, flat
+check `make hold-buffers`). Release 1.2.1 keeps them and adds the two
+shift checks of the last rows. Timing is from the sign-off command, flat
 on the whole block, with extracted parasitics and 5% OCV. Paths through
 the SRAMs rest on their typical-only timing views with a derate, and the
 SRAM power on their Liberty, so those figures are estimates.
 
-| Figure | Release 1.0 (r14, `a5dff86`) | Release 1.1 (r17, `96498bf`) | Goal of 1.2 | r19 (`9346936`) | Release 1.2 (r21, `06d682c`) |
-|---|---|---|---|---|---|
-| Hold buffers on scan links (`make hold-buffers`) | 1,592 (r14, `make hold-report`) | 1,592 (the layout of 1.0) | at most 400 | 109, met | 96, met |
-| Hold buffers in all | 1,872 | 1,872 | at most 800 | 519, met | 477, met |
-| Worst hold, every mode, SS / TT / FF | +6.8 / +3.3 / +3.8 ps | +6.6 / +3.8 / +3.9 ps | at least +3.3 ps at each | +7.1 / +9.5 / +1.9 ps, FF missed (`desc_valid` to `u_ingress.capture_valid`) | +20.5 / +17.9 / +6.6 ps, met |
-| Setup, every mode, SS / TT / FF | +15.9 / +180.6 / +236.7 ps | +11.95 / +181.1 / +236.9 ps | at least 0 | +0.08 / +173.1 / +230.7 ps, met; worst `u_post.posting_valid` to `u_template0.u_macro/wd_in[35]`, a 110 um template write through the typical-only SRAM view | +30.0 / +170.3 / +227.2 ps, met; worst `u_bucket1.u_macro/rd_out[236]` to `u_template0.u_macro/wd_in[36]`, the bind's way compare and template write (typical-only SRAM views) |
-| Placed cells | 56,470 | 56,472 | within the limits | 55,359 | 55,711 |
-| Utilisation | 53.80% | 53.80% | 53.5 to 54.5% (54%) | 53.42%, missed | 53.64%, met |
-| Die, SLVT share, IR drop | 36,471 um2; not recorded here; 1.57% | 36,471 um2; 12.23%; 1.57% | within the limits | 36,471 um2; 11.21%; 1.42% | 36,471 um2; 9.20%; 1.48% |
-| Capture-pulse drop | 1.61%, one pattern | 1.61%, one pattern (1.0's) | a bound within 2.4% | worst of 16 patterns 1.453%, bound 2.312% | worst of 16 patterns 1.714%, bound 4.215%, missed |
-| Scan shift, 100 MHz | 10.17 mW, 0.24% | as 1.0 | (none) | worst of 4 patterns 10.16 mW, 0.213% | worst of 4 patterns 10.10 mW, 0.314% |
+| Figure | Release 1.0 (r14, `a5dff86`) | Release 1.1 (r17, `96498bf`) | Goal of 1.2 | r19 (`9346936`) | Release 1.2 (r21, `06d682c`) | Release 1.2.1 (r23, `e32fe00`) |
+|---|---|---|---|---|---|---|
+| Hold buffers on scan links (`make hold-buffers`) | 1,592 (r14, `make hold-report`) | 1,592 (the layout of 1.0) | at most 400 | 109, met | 96, met | 95, met |
+| Hold buffers in all | 1,872 | 1,872 | at most 800 | 519, met | 477, met | 515, met |
+| Worst hold, every mode, SS / TT / FF | +6.8 / +3.3 / +3.8 ps | +6.6 / +3.8 / +3.9 ps | at least +3.3 ps at each | +7.1 / +9.5 / +1.9 ps, FF missed (`desc_valid` to `u_ingress.capture_valid`) | +20.5 / +17.9 / +6.6 ps, met | +23.4 / +18.6 / +6.8 ps, met |
+| Setup, every mode, SS / TT / FF | +15.9 / +180.6 / +236.7 ps | +11.95 / +181.1 / +236.9 ps | at least 0 | +0.08 / +173.1 / +230.7 ps, met; worst `u_post.posting_valid` to `u_template0.u_macro/wd_in[35]`, a 110 um template write through the typical-only SRAM view | +30.0 / +170.3 / +227.2 ps, met; worst `u_bucket1.u_macro/rd_out[236]` to `u_template0.u_macro/wd_in[36]`, the bind's way compare and template write (typical-only SRAM views) |+28.4 / +166.6 / +225.9 ps, met; worst `u_map_cache.update_op[0]` to `u_complete.update_pointer[2]` |
+| Placed cells | 56,470 | 56,472 | within the limits | 55,359 | 55,711 | 55,087 |
+| Utilisation | 53.80% | 53.80% | 53.5 to 54.5% (54%) | 53.42%, missed | 53.64%, met | 53.41%, missed (`signoff/pending`) |
+| Die, SLVT share, IR drop | 36,471 um2; not recorded here; 1.57% | 36,471 um2; 12.23%; 1.57% | within the limits | 36,471 um2; 11.21%; 1.42% | 36,471 um2; 9.20%; 1.48% | 36,471 um2; 10.18%; 1.41% |
+| Capture-pulse drop | 1.61%, one pattern | 1.61%, one pattern (1.0's) | a bound within 2.4% | worst of 16 patterns 1.453%, bound 2.312% | worst of 16 patterns 1.714%, bound 4.215%, missed | worst of 16 patterns 1.720%, bound 3.072%, missed |
+| Scan shift, 100 MHz | 10.17 mW, 0.24% | as 1.0 | (none) | worst of 4 patterns 10.16 mW, 0.213% | worst of 4 patterns 10.10 mW, 0.314% | worst of 4 patterns 9.96 mW, 0.243% |
+| Scan links between `clk` and `ring_clk` in shift, setup / hold, worst corner | setup against 1.176 ns, hold not timed | as 1.0 | timed and met (1.2.1) | as 1.0 | as 1.0 | +4,341.7 / +4,800.8 ps (SS), met; with the constraints of 1.2, +1,092.4 ps against 1.176 ns and hold not timed |
+| `scan_en` in shift, setup / hold | not timed | not timed | timed and met (1.2.1) | not timed | not timed | +2,521.4 ps (SS) / +57.9 ps (FF), met |
 
 Everything else that 1.1 met stays met in r21 (and r19): every locked limit,
 throughput and latency on the locked bench (1.000, 1.992, 1.968
@@ -65,39 +77,42 @@ four-state run, equivalence and the RTL comparison.
 
 ## Other figures of release 1.2
 
-| Target | Specification | r19 | Release 1.2 (r21) |
-|---|---|---|---|
-| Clock skew, latency (clk, SS) | (command's limits) | 61.0 ps, 279.0 ps | 45.1 ps, 277.9 ps |
-| Slew and capacitance | <= 0.32 ns | no pin over, every mode and corner | no pin over (electrical 25 of 25) |
-| Power, workload | heavier load named | 62.43 mW (the workload stays heavier than BIST, 61.28 mW) | 62.13 mW (workload 50.20 mW weighted, heavier than BIST, 47.48 mW) |
-| DRC (flow's KLayout deck) | no violation beyond stock classes | 0 (73,720 markers of stock classes) | pass (drc 3 of 3) |
-| Router's checker on the database | 0 | 0 | 0 (routing 5 of 5) |
-| LVS (GDS traced to the database) | clean | pass | pass |
-| Antenna | no violation | N/A, the kit has no antenna rules | N/A, as r19 |
-| Synthesized cells | at most 144,000 | 54,354 | 54,471 |
-| Gather path, arrival bank to stored pointer (`make gather-report`) | (plan: completion unit above the banks) | +73.5 ps at SS; the placer kept the completion unit south-west of the banks (doc/specification.rst, section 14.1) | +60.0 ps at SS (`u_arrival3.u_macro` to `u_complete.store_pointer[1]`); completion unit again south-west of the banks (register centre 91.8, 22.4 um) |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7% and 95.0%, survivors 29 and 96 | as r19 (coverage 3 of 3, mutants 2 of 2, survivors 29 and 96) |
-| Hand-off views (`make handoff`) | every view checked | 15 views, 119 checks, none failed; new chain description equal to the trace of the final database; TAP map unchanged from 1.1; 15 minutes at four threads | 15 views from r21's final database, make status 0, no check failed; new chain description equal to its trace; TAP map unchanged |
+| Target | Specification | r19 | Release 1.2 (r21) | Release 1.2.1 (r23) |
+|---|---|---|---|---|
+| Clock skew, latency (clk, SS) | (command's limits) | 61.0 ps, 279.0 ps | 45.1 ps, 277.9 ps | 56.6 ps, 278.2 ps |
+| Slew and capacitance | <= 0.32 ns | no pin over, every mode and corner | no pin over (electrical 25 of 25) | no pin over (electrical 25 of 25) after the Vt swap of one driver; 7 pins up to 1.7 ps over at FF before it |
+| Power, workload | heavier load named | 62.43 mW (the workload stays heavier than BIST, 61.28 mW) | 62.13 mW (workload 50.20 mW weighted, heavier than BIST, 47.48 mW) | 62.17 mW (the workload stays heavier than BIST, 60.89 mW) |
+| DRC (flow's KLayout deck) | no violation beyond stock classes | 0 (73,720 markers of stock classes) | pass (drc 3 of 3) | pass (drc 3 of 3) |
+| Router's checker on the database | 0 | 0 | 0 (routing 5 of 5) | 0 (routing 5 of 5) |
+| LVS (GDS traced to the database) | clean | pass | pass | pass (lvs 7 of 7) |
+| Antenna | no violation | N/A, the kit has no antenna rules | N/A, as r19 | N/A, as r19 |
+| Synthesized cells | at most 144,000 | 54,354 | 54,471 | 54,106 |
+| Gather path, arrival bank to stored pointer (`make gather-report`) | (plan: completion unit above the banks) | +73.5 ps at SS; the placer kept the completion unit south-west of the banks (doc/specification.rst, section 14.1) | +60.0 ps at SS (`u_arrival3.u_macro` to `u_complete.store_pointer[1]`); completion unit again south-west of the banks (register centre 91.8, 22.4 um) | not run |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 96.7% and 95.0%, survivors 29 and 96 | as r19 (coverage 3 of 3, mutants 2 of 2, survivors 29 and 96) | 100% lines and branches; 96.7% and 95.0%, survivors 29 and 96 |
+| Hand-off views (`make handoff`) | every view checked | 15 views, 119 checks, none failed; new chain description equal to the trace of the final database; TAP map unchanged from 1.1; 15 minutes at four threads | 15 views from r21's final database, make status 0, no check failed; new chain description equal to its trace; TAP map unchanged | 15 views from r23's final database (`make handoff` at `d23dce2`), make status 0, 98 `pass` lines and no line starting `FAIL`; new chain description equal to its trace; shift SDC with `scan_en` timed and the crossing bound from the handshake registers; TAP map unchanged |
 
 ## What is closed and what is open
 
-Closed for release 1.2: the scan-link hold buffers, at their cause
-(r18, r19), the folding of revision 1.1 into the sources of main, and,
-in r21, the hold goal (input hold margin, `eb37cb4`), setup at SS (the
-bind's own way comparators, `38ce54d`, and a 50 ps setup margin after
-the tree, `06d682c`) and the utilisation goal (53.64%). The folded
-sources passed the locked bench in CI before any layout run (clean
-clone of `3f4380f`: `ci: 6 passed, 0 failed`, 26 minutes).
+Closed in release 1.2.1 (r23): a core reset no longer tears the
+STATUS word (`make ring-status-test` failed on the RTL of 1.2 with
+1,584 errors in 2,800 trials and passes on the mended RTL, in CI), the
+two scan links between the clock domains are timed in shift, setup and
+hold, and `scan_en` is timed in shift with its 4 ns budget, in the mode
+files and the handed-off SDC (before and after in
+runs/r22_status_and_shift_checks.rst). Closed for release 1.2: the
+scan-link hold buffers, at their cause (r18, r19), the folding of
+revision 1.1 into the sources of main, and, in r21, the hold, setup and
+utilisation goals.
 
 Open:
 
-- The capture-pulse drop bound is 4.215% in r21 against the block's
-  2.4% at the load (r19's layout gave 2.312%). Its worst node is on VSS
-  beside the arrival banks at (170.7, 111.2) um, 26.6 mV; the cause in
-  the grid was not traced and no remedy was run
-  (runs/r21_release_1_2.rst, `signoff/pending` row `capture_bound`). The
-  measured patterns stay within 2.4% (worst of sixteen 1.714%), but the
-  tester's rule of the integration notes rests on r19's bound.
+- Release 1.2.1 misses the utilisation goal: 53.41% against 53.5 to
+  54.5%, with the outline of 1.2 (`signoff/pending`,
+  `tme:goals:utilisation_pct*`), so `make signoff` ends with
+  `SIGNOFF OPEN`. The mended RTL maps to 0.2% less synthesized area,
+  spread over many cell types. Nothing in the layout was changed to
+  add area.
+- The capture-pulse drop bound is 3.072% in r23 (114.83 mW, pattern 1) against the block's 2.4% at the load; r21 gave 4.215% and r19 2.312%. The sixteen measured patterns stay within 2.4% (worst 1.720%). The cause in the grid was not traced and no remedy was run (`signoff/pending` row `capture_bound`), so the tester's rule of the integration notes rests on r19's bound.
 - Mutants 29 and 96 survive: neither changes an output that the
   specification defines (`signoff/pending`).
 - The design keeps one fragment per cycle only while no W consecutive
@@ -122,21 +137,25 @@ fresh clone of its commit, with `build/` linked to an empty folder.
 | 1.0 | `0335e08` (layout of `a5dff86`) | revision 1.0 to GDS and its sign-off | r14: `SIGNOFF PASS tme: 28 passed`; `--release` 29 passed |
 | 1.1 | `96498bf` | revision 1.0 to GDS, then revision 1.1 by the ECO stage (patches in eco/, `make eco-source`), and both sign-offs | r17: `SIGNOFF PASS tme_eco1: 29 passed`; `--release` 30 passed |
 | 1.2 | `06d682c` | revision 1.1 to GDS with the chains along the tree, its sign-off and own checks | r21: `SIGNOFF PASS tme: 28 passed`; `--release` 29 passed; own checks passed; capture bound missed (above). r19 (`9346936`): `SIGNOFF FAIL`, goals |
+| 1.2.1 | `e32fe00` | revision 1.1 with the status crossing mend to GDS, the Vt swap after the route, its sign-off and own checks | r23: `SIGNOFF OPEN tme: 27 passed; open: goals` (utilisation); own checks passed; capture bound missed (3.072%). r22 (`a591e70`): `SIGNOFF FAIL`, slack (hold of `scan_en` in shift) and goals |
 
 The ECO stage's scripts stay as the block's flow for the next change
 (`make eco-*`, doc/specification.rst, section 20). eco/ holds no patch
-in release 1.2.
+in release 1.2 or 1.2.1, which was laid out anew.
 
 | Step | Command | Result |
 |---|---|---|
-| Release run | `make signoff SIGNOFF_RECORD=--record` (r21, fresh clone of `06d682c`) | `SIGNOFF PASS tme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; own checks passed (make status 0); runs/signoff.csv written; 130 minutes (82 to GDS) |
-| Release bars | `signoff run signoff/tme.toml --release` (r21) | `SIGNOFF PASS tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` |
-| Hand-off views | `make handoff HANDOFF_SOURCE=<r21 results>` at `dfb8ff7` | 15 views, make status 0, 98 `pass` lines and no `FAIL` in its log (r19's record gives 119 checks; how that figure was counted was not repeated here), chain description equal to the trace of r21's final database, TAP map of 1.1 with IDCODE `0x2A7E0001`; 14 minutes at four threads |
+| Release run (1.2.1) | `make signoff SIGNOFF_RECORD=--record` (r23, fresh clone of `740fd2a`, brought to `e32fe00` after its route, runs/r22_status_and_shift_checks.rst) | `SIGNOFF OPEN tme: 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record`; own checks passed (make status 0); runs/signoff.csv written |
+| Release bars (1.2.1) | `signoff run signoff/tme.toml --release` (r23) | `SIGNOFF FAIL tme: 28 passed; failed: goals` (the release bars take no pending row, so the utilisation miss fails there); record 24 of 24 |
+| Hand-off views (1.2.1) | `make handoff HANDOFF_SOURCE=<r23 results>` at `d23dce2` | 15 views, make status 0, 98 `pass` lines and no line starting `FAIL` in its log, chain description equal to the trace of r23's final database, TAP map of 1.1 with IDCODE `0x2A7E0001` |
+| Release run (1.2) | `make signoff SIGNOFF_RECORD=--record` (r21, fresh clone of `06d682c`) | `SIGNOFF PASS tme: 28 passed`; own checks passed; 130 minutes (82 to GDS) |
 
-CI (`.ci/run`) passed on clean clones of commit `06d682c`, the code
-of r21, and of `dfb8ff7`, with the records and documents of r21, each
-with an empty home and `SIGNOFF_JOBS=4` in 20 and 22 minutes (`ci: 6
-passed, 0 failed`); the commits after it change the README only. It runs the lock, design and bench checks of the locked bench, coverage and mutants, and the flow through placement.
+CI (`.ci/run`) passed on a clean clone of `d23dce2`, which holds every
+code change of 1.2.1, with an empty home and `SIGNOFF_JOBS=4` (`ci: 6
+passed, 0 failed`); the commits after it change documents, records and
+the pending list only. It runs the unit tests (`make ring-status-test`
+among them), the lock, design and bench checks of the locked bench,
+coverage and mutants, and the flow through placement.
 
 To repeat the release run:
 
@@ -166,6 +185,8 @@ carries filler cells but no fill shapes.
 | `make hold-buffers`, `make hold-buffers-fault` | Hold buffers on scan links and in all, against the goals of release 1.2 |
 | `make handoff`, `make handoff-fault`, `make handoff-chains`, `make handoff-chains-check` | Hand-off views into build/handoff/ with their checks (doc/integration.rst, section 2); `HANDOFF_SOURCE` names another run's results |
 | `make bench` | `signoff run signoff/tme.toml --only lock,design,bench` |
+| `make ring-status-test` | The status crossing under short core resets, 2,800 trials of ring phase, reset length and start (part of `make infra-test` and CI) |
+| `make shift-report` | Worst setup and hold of the lockup-latch links and of `scan_en` in shift at SS and FF on the final database; `SHIFT_SDC_ROOT` times it with another checkout's constraints |
 | `make synth floorplan place cts grt route final gds` | Flow stages; each saves its database under build/flow |
 | `make scan-links`, `make hold-report` | Hold buffers on scan links by cause (links between leaves or inside one) with sample paths, after the tree; hold buffers by scan and functional paths after the tree and in the final database |
 | `make gather-report` | The gather path from the arrival banks to the stored pointer with the sign-off extraction, and the centre of each unit's registers |
@@ -181,7 +202,7 @@ carries filler cells but no fill shapes.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog of revision 1.1, one module per file, top `tme` |
+| rtl/ | SystemVerilog of revision 1.1 with the status crossing mend of 1.2.1, one module per file, top `tme` |
 | tb/ | Bench, reference model, macro models (equal to the locked bench) |
 | constraints/ | SDC for func, shift, capture and bist, and the flow's SDC |
 | flow/ | ORFS settings, the project's Tcl hooks, scan, ECO and hand-off scripts |
