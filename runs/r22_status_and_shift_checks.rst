@@ -237,3 +237,8 @@ is 10 ns less the 4 ns budget less the 2.52 ns of slack at SS.
    ===============================  ===============  ===============
 
 Not run on r23: ``make gather-report``.
+
+``signoff run signoff/tme.toml --release`` on the same build gave
+``SIGNOFF FAIL tme: 28 passed; failed: goals`` with ``record`` 24 of 24:
+the release bars admit no pending row, so the utilisation miss fails
+there.
