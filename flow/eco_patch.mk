@@ -1,60 +1,34 @@
 # ======================================================================
-# eco_patch.mk    ECO of a new revision on the released database
+# eco_patch.mk    ECO of the release on the layout of the RTL before it
 # ======================================================================
 
-# The next change names its variant, its sign-off configuration and its
-# patches in eco/. Release 1.2 has none, so eco-source stops.
-ECO_VARIANT ?= eco2
-ECO_CONFIG  ?= signoff/tme_$(ECO_VARIANT).toml
+# While eco/ holds patches, the checkout's rtl/ is the release's RTL and
+# the flow (flow.mk) lays out a copy of rtl/ with the patches applied in
+# reverse, the base. This stage carries the change into the base's
+# final database as the flow variant ECO_VARIANT (set in flow.mk), and
+# make signoff signs off that variant with signoff/tme.toml. Release
+# 1.2.1 holds eco/ring_status.patch, so its base is release 1.2's RTL.
+ECO_CONFIG  ?= $(CONFIG)
 ECO_BUILD    = build/eco
-ECO_SOURCE   = $(ECO_BUILD)/src
-ECO_PATCHES  = $(wildcard eco/*.patch)
 
-.PHONY: eco-source eco-bench
+.PHONY: eco-source
 
-# ----------------------------------------------------------------------
-# Patched copy
-# ----------------------------------------------------------------------
-# rtl/, tb/, doc/, handoff/, tests/ and design.json are copied and
-# patched under build/eco/src; the checkout keeps the released revision.
-# The copy's design.json is rewritten to name its own files, since
-# sign-off reads paths from the project's root.
-
-ECO_COPY_INPUTS = design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv doc/*.rst handoff/*.txt tests/cases/*) \
-                  $(ECO_PATCHES)
-
-$(ECO_BUILD)/design.json: $(ECO_COPY_INPUTS)
-	@test -n "$(ECO_PATCHES)" || { echo "eco: eco/ holds no patch"; exit 1; }
-	@test -f $(ECO_CONFIG) || { echo "eco: no sign-off configuration $(ECO_CONFIG)"; exit 1; }
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb doc handoff tests design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCE) < $$patch || exit 1; \
-	done
-	sed -E 's#"((rtl|tb|doc)/[^"]*)"#"$(ECO_SOURCE)/\1"#g' $(ECO_SOURCE)/design.json > $@
-
-eco-source: $(ECO_BUILD)/design.json
+eco-source:
+	@test -n "$(BASE_PATCHES)" || { echo "eco: eco/ holds no patch"; exit 1; }
+	@echo "eco: base of $(words $(BASE_PATCHES)) patch(es) reversed, into $(BASE_SOURCE)"
+	@$(MAKE) --no-print-directory $(FLOW_RTL_STAMP)
 
 # ----------------------------------------------------------------------
-# Bench of the patched copy
+# ECO stage on the base's final database
 # ----------------------------------------------------------------------
-
-eco-bench: $(ECO_BUILD)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
-		--out build/signoff/eco_bench
-
-# ----------------------------------------------------------------------
-# ECO stage on the released final database
-# ----------------------------------------------------------------------
-# Every step reads the base level's results of the same build folder
-# and writes the ECO's own flow variant.
+# Every step reads the base's results of the same build folder and
+# writes the ECO's own flow variant.
 
 BASE_RESULTS = $(FLOW_WORK)/results/asap7/tme/base
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/tme/$(ECO_VARIANT)
 ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/tme/$(ECO_VARIANT)
 ECO_LOGS     = $(FLOW_WORK)/logs/asap7/tme/$(ECO_VARIANT)
-ECO_RTL      = $(addprefix $(TME_ROOT)/$(ECO_SOURCE)/rtl/,$(sort $(notdir $(wildcard rtl/*.sv))))
+ECO_RTL      = $(sort $(wildcard $(TME_ROOT)/rtl/*.sv))
 ECO_THREADS  = 8
 # Nets whose driver has less setup slack than the worst path's plus this
 # margin (ps) take no new load. Empty: every net may be reused, and the
@@ -81,24 +55,25 @@ eco-route: $(ECO_RESULTS)/5_route.odb
 eco-final: $(ECO_RESULTS)/6_final.odb
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
-# Synthesis of the patched copy with the base level's settings. The copy
-# is written afresh by every patch change, so synthesis follows the
-# checksum of its RTL, not the files' dates.
-$(ECO_BUILD)/rtl.md5: $(ECO_BUILD)/design.json
+# Synthesis of the checkout's RTL with the base's settings. It follows
+# the checksum of the RTL, not the files' dates.
+$(ECO_BUILD)/rtl.md5: $(ECO_RTL)
+	@test -n "$(BASE_PATCHES)" || { echo "eco: eco/ holds no patch"; exit 1; }
+	mkdir -p $(@D)
 	cat $(ECO_RTL) | md5sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_RESULTS)/1_2_yosys.v: $(ECO_BUILD)/rtl.md5 $(TME_ROOT)/flow/config.mk
 	$(ORFS_ECO) do-yosys-canonicalize do-yosys
 
-# The released final database, the stage's starting point
+# The base's final database, the stage's starting point
 $(ECO_RESULTS)/6_base.odb: $(BASE_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc
 	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 
-# Setup slack of every released driver pin, so that the cone search keeps off
+# Setup slack of every driver pin of the base, so that the cone search keeps off
 # the nets of the worst paths
 $(ECO_RESULTS)/eco_slack.txt: $(ECO_RESULTS)/6_base.odb $(TME_ROOT)/flow/eco_slack.tcl
 	rm -f $@
@@ -127,7 +102,7 @@ $(ECO_RESULTS)/5_4_patched.odb: $(ECO_RESULTS)/eco_patch_commands.tcl $(ECO_RESU
 
 # The cone search rests on simulation, so the patched netlist is proved
 # equal to the resynthesized one before any routing.
-eco-patch-equiv: $(ECO_BUILD)/design.json
+eco-patch-equiv:
 	$(SIGNOFF) run $(ECO_CONFIG) -j 2 --only equiv -D stage=5_4_patched --out build/signoff/eco_patch_equiv
 
 # Only the changed nets are routed, every other net held as special
@@ -203,32 +178,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS_ECO_ROUTE) do-gds
 
 # ----------------------------------------------------------------------
-# Sign-off, own checks and hand-off of the new revision
+# Sign-off, own checks and hand-off
 # ----------------------------------------------------------------------
-# The own checks run on the ECO's final netlist and database, each in a
-# build folder of its own, so that the released results stay beside them.
-
-ECO_SIGNOFF = build/signoff/tme_$(ECO_VARIANT)
-ECO_OWN     = CONFIG=$(ECO_CONFIG) OWN_BUILD=build/checks_$(ECO_VARIANT) SCAN_BUILD=build/scan_$(ECO_VARIANT) \
-              FOUR_STATE_BENCH=$(ECO_SOURCE)/tests/cases/four_state_tb.sv \
-              SCAN_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
-              SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt FOUR_STATE_NETLIST=$(ECO_RESULTS)/6_final.v \
-              SLVT_DB=$(ECO_RESULTS)/6_final.odb TEST_POWER_RESULTS=$(ECO_RESULTS) \
-              TEST_POWER_WORKLOAD=$(ECO_SIGNOFF) TEST_POWER_BIST=build/checks_$(ECO_VARIANT)/power_pair/other \
-              TEST_POWER_BUILD=build/test_power_$(ECO_VARIANT)
-
-.PHONY: eco-signoff eco-own-checks eco-handoff
-
-eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF)
-
-eco-own-checks: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory -k own-checks $(ECO_OWN)
-
-# The TAP map is the patched copy's, held to the copy's RTL. The chain
-# description must equal the committed one.
-ECO_HANDOFF = HANDOFF_SOURCE=$(ECO_RESULTS) HANDOFF_DIR=build/handoff_$(ECO_VARIANT) \
-              HANDOFF_WORK=build/handoff_$(ECO_VARIANT)_work HANDOFF_TAP_ROOT=$(TME_ROOT)/$(ECO_SOURCE)
-
-eco-handoff: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+# make signoff, the own checks and make handoff read the ECO's final
+# results (RELEASE_RESULTS in flow.mk) while eco/ holds patches.

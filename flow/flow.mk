@@ -10,7 +10,41 @@ FLOW_CORES    = 8
 FLOW_WORK     = $(TME_ROOT)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/tme/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/tme/$(FLOW_VARIANT)
-FLOW_RTL     ?= $(sort $(wildcard $(TME_ROOT)/rtl/*.sv))
+# The release's final results: the ECO's while eco/ holds patches
+ECO_VARIANT     ?= eco2
+RELEASE_VARIANT  = $(if $(BASE_PATCHES),$(ECO_VARIANT),$(FLOW_VARIANT))
+RELEASE_RESULTS  = $(FLOW_WORK)/results/asap7/tme/$(RELEASE_VARIANT)
+
+# ----------------------------------------------------------------------
+# Sources of the base layout
+# ----------------------------------------------------------------------
+# The checkout's rtl/ holds the release's RTL. While eco/ holds patches,
+# the release is an ECO (eco_patch.mk) on the layout of the RTL before
+# them: the flow lays out a copy of rtl/ with every patch applied in
+# reverse, and synthesis follows the copy's checksum, not its date.
+BASE_PATCHES = $(sort $(wildcard $(TME_ROOT)/eco/*.patch))
+BASE_SOURCE  = $(FLOW_WORK)/base_src
+RTL_NAMES    = $(notdir $(sort $(wildcard $(TME_ROOT)/rtl/*.sv)))
+
+ifneq ($(BASE_PATCHES),)
+FLOW_RTL      ?= $(addprefix $(BASE_SOURCE)/rtl/,$(RTL_NAMES))
+FLOW_RTL_STAMP = $(BASE_SOURCE)/rtl.md5
+
+$(FLOW_RTL_STAMP): $(sort $(wildcard $(TME_ROOT)/rtl/*.sv)) $(BASE_PATCHES)
+	rm -rf $(BASE_SOURCE)/new
+	mkdir -p $(BASE_SOURCE)/new
+	cp -r $(TME_ROOT)/rtl $(BASE_SOURCE)/new/
+	for patch in $$(printf '%s\n' $(BASE_PATCHES) | sort -r); do \
+	  patch -R -p1 --no-backup-if-mismatch -s -d $(BASE_SOURCE)/new < $$patch || exit 1; \
+	done
+	cd $(BASE_SOURCE)/new && cat $(addprefix rtl/,$(RTL_NAMES)) | md5sum > rtl.md5
+	if cmp -s $(BASE_SOURCE)/new/rtl.md5 $@; then rm -rf $(BASE_SOURCE)/new; \
+	else rm -rf $(BASE_SOURCE)/rtl; mv $(BASE_SOURCE)/new/rtl $(BASE_SOURCE)/rtl; \
+	  mv $(BASE_SOURCE)/new/rtl.md5 $@; rm -rf $(BASE_SOURCE)/new; fi
+else
+FLOW_RTL      ?= $(sort $(wildcard $(TME_ROOT)/rtl/*.sv))
+FLOW_RTL_STAMP = $(FLOW_RTL)
+endif
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -40,7 +74,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(TME_ROOT)/flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL_STAMP) $(TME_ROOT)/flow/config.mk
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Synthesis takes only the clock period from the SDC, so a new SDC
@@ -181,10 +215,11 @@ scan-links: $(FLOW_RESULTS)/4_cts.odb
 # command's SS extraction
 GATHER_SPEF ?= build/signoff/tme/parasitics/SS.spef
 
-gather-report: $(FLOW_RESULTS)/6_final.odb
+gather-report:
+	test -s $(RELEASE_RESULTS)/6_final.odb
 	test -s $(GATHER_SPEF)
 	$(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_gather.tcl RUN_LOG_NAME_STEM=gather_report \
-		REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(abspath $(GATHER_SPEF))
+		REPORT_DB=$(RELEASE_RESULTS)/6_final.odb REPORT_SPEF=$(abspath $(GATHER_SPEF))
 	grep -E '^(unit centre|Startpoint|Endpoint| *-?[0-9.]+ +slack)' $(FLOW_LOGS)/gather_report.log
 
 # Scan links between clk and ring_clk, and scan_en, in shift at SS and
@@ -196,11 +231,11 @@ SHIFT_SDC_ROOT ?= $(TME_ROOT)
 SHIFT_STEM     ?= shift_report
 
 shift-report:
-	test -s $(FLOW_RESULTS)/6_final.odb
+	test -s $(RELEASE_RESULTS)/6_final.odb
 	@set -e; for corner in SS FF; do \
 	  test -s $(SHIFT_SPEF_DIR)/$$corner.spef; \
 	  $(ORFS_CTS) run RUN_SCRIPT=$(TME_ROOT)/flow/report_shift.tcl RUN_LOG_NAME_STEM=$(SHIFT_STEM)_$$corner \
-	    REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_CORNER=$$corner \
+	    REPORT_DB=$(RELEASE_RESULTS)/6_final.odb REPORT_CORNER=$$corner \
 	    REPORT_SPEF=$(abspath $(SHIFT_SPEF_DIR))/$$corner.spef REPORT_SDC_ROOT=$(SHIFT_SDC_ROOT) >/dev/null; \
 	  grep '^shift ' $(FLOW_LOGS)/$(SHIFT_STEM)_$$corner.log; \
 	  grep -q "^shift $$corner done" $(FLOW_LOGS)/$(SHIFT_STEM)_$$corner.log; \
@@ -214,9 +249,10 @@ route-check-fault: $(FLOW_RESULTS)/5_route.odb
 		$(FLOW_WORK)/logs/asap7/tme/$(FLOW_VARIANT)/route_check_fault.log
 
 # Hold buffers after the tree's repair and in the final database
-hold-report: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/6_final.odb
+hold-report:
+	test -s $(FLOW_RESULTS)/4_cts.odb && test -s $(RELEASE_RESULTS)/6_final.odb
 	REPORT_DB=$(FLOW_RESULTS)/4_cts.odb openroad -exit -no_splash $(TME_ROOT)/flow/report_hold.tcl
-	REPORT_DB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_splash $(TME_ROOT)/flow/report_hold.tcl
+	REPORT_DB=$(RELEASE_RESULTS)/6_final.odb openroad -exit -no_splash $(TME_ROOT)/flow/report_hold.tcl
 
 # Feed points for the [power] table of signoff/implementation.toml
 bumps: $(FLOW_RESULTS)/2_floorplan.odb

@@ -6,7 +6,7 @@
 # the extraction, to try the views on a database without routing.
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_WORK       ?= build/handoff_work
-HANDOFF_SOURCE     ?= $(FLOW_RESULTS)
+HANDOFF_SOURCE     ?= $(RELEASE_RESULTS)
 HANDOFF_CHAINS     ?= handoff/tme_scan_chains.txt
 HANDOFF_PARASITICS ?= extract
 HANDOFF_MODES       = func shift capture bist

@@ -22,12 +22,14 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # ------------------------------------------------------------------
-# Stage of the database that layout checks read
+# Flow variant and stage of the database that layout checks read
 # ------------------------------------------------------------------
-# CI reads the placed database with -D stage=3_place.
+# The release is the ECO stage's variant eco2 on the base layout of
+# release 1.2's RTL (flow/eco_patch.mk). CI reads the base's placed
+# database with -D flow_variant=base -D stage=3_place.
 
 [vars]
-flow_variant = "base"
+flow_variant = "eco2"
 stage        = "6_final"
 power_run    = "test=workload"
 

@@ -13,7 +13,7 @@ OWN_BUILD := build/checks
 # only the netlist is simulated.
 
 FOUR_STATE_BUILD   := $(OWN_BUILD)/four_state
-FOUR_STATE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FOUR_STATE_NETLIST ?= $(RELEASE_RESULTS)/6_final.v
 FOUR_STATE_CELLS   := $(FOUR_STATE_BUILD)/cells.v
 FOUR_STATE_MODELS  := $(addprefix tb/models/,fakeram7_64x256.sv fakeram7_128x64.sv fakeram_256x128.sv)
 FOUR_STATE_BENCH   := tests/cases/four_state_tb.sv
@@ -55,7 +55,7 @@ four-state-fault: $(FOUR_STATE_CELLS)
 # ----------------------------------------------------------------------
 # The specification limits SLVT cells by count, not by area.
 
-SLVT_DB        ?= $(FLOW_RESULTS)/6_final.odb
+SLVT_DB        ?= $(RELEASE_RESULTS)/6_final.odb
 SLVT_LIMIT_PCT  = 28
 SLVT_CHECK      = SLVT_DB=$(SLVT_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
                   openroad -exit -no_splash -threads 4 tests/cases/slvt_share.tcl
@@ -123,7 +123,7 @@ power-pair-fault: $(POWER_REPORTS)
 # buffers on scan links and 800 in all (1,592 and 1,872 in release 1.1).
 # The faults are release 1.1's count and a report without its line.
 
-HOLD_DATABASE  ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_DATABASE  ?= $(RELEASE_RESULTS)/6_final.odb
 HOLD_SCAN_MAX  := 400
 HOLD_TOTAL_MAX := 800
 HOLD_CHECK      = awk -v scan_max=$(HOLD_SCAN_MAX) -v total_max=$(HOLD_TOTAL_MAX) -f tests/cases/hold_buffers.awk

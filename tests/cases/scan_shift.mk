@@ -3,9 +3,9 @@
 # ======================================================================
 
 SCAN_BUILD    := build/scan
-SCAN_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
-SCAN_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
-SCAN_CHAINS   ?= $(FLOW_RESULTS)/scan_chains.txt
+SCAN_DATABASE ?= $(RELEASE_RESULTS)/6_final.odb
+SCAN_NETLIST  ?= $(RELEASE_RESULTS)/6_final.v
+SCAN_CHAINS   ?= $(RELEASE_RESULTS)/scan_chains.txt
 SCAN_BENCH    := tests/cases/scan_shift_tb.sv
 SCAN_MODELS   := $(addprefix tb/models/,fakeram7_64x256.sv fakeram7_128x64.sv fakeram_256x128.sv)
 SCAN_CELLS    := $(SCAN_BUILD)/cells.v

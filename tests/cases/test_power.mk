@@ -2,7 +2,7 @@
 # test_power.mk    Power and static drop of the test loads
 # ======================================================================
 
-TEST_POWER_RESULTS  ?= $(FLOW_RESULTS)
+TEST_POWER_RESULTS  ?= $(RELEASE_RESULTS)
 TEST_POWER_DATABASE ?= $(TEST_POWER_RESULTS)/6_final.odb
 TEST_POWER_NETLIST  ?= $(TEST_POWER_RESULTS)/6_final.v
 TEST_POWER_CHAINS   ?= $(TEST_POWER_RESULTS)/scan_chains.txt
