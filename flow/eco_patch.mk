@@ -66,6 +66,10 @@ $(ECO_BUILD)/rtl.md5: $(ECO_RTL)
 $(ECO_RESULTS)/1_2_yosys.v: $(ECO_BUILD)/rtl.md5 $(TME_ROOT)/flow/config.mk
 	$(ORFS_ECO) do-yosys-canonicalize do-yosys
 
+# The base's synthesized netlist comes with its synthesis stage
+$(BASE_RESULTS)/1_2_yosys.v: $(BASE_RESULTS)/1_synth.odb
+	test -s $@
+
 # The base's final database, the stage's starting point
 $(ECO_RESULTS)/6_base.odb: $(BASE_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
