@@ -331,4 +331,6 @@ The findings are listed below.
        links and ``scan_en`` timed in shift at every corner by the
        sign-off command, and ``make shift-report`` before and after.
        r22 missed hold from ``scan_en`` by 25.4 ps, which the flow's
-       hold bound on ``scan_en`` mended in r23
+       hold bound on ``scan_en`` mended in r23. The release run of
+       1.2.1, r25 (runs/r24_release_1_2_1_eco.rst), times them the
+       same way on release 1.2.1's layout

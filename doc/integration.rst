@@ -158,7 +158,7 @@ lockup latches. The two links through those latches are timed in shift
 as paths of that one timing, setup and hold, and ``scan_en`` is timed
 there as an input with the 4 ns budget of every port in shift (table
 below). ``tme_shift.sdc`` of the hand-off carries both checks. In run
-r23 the links leave at least 4.3 ns of setup and 4.8 ns of hold at
+r25 the links leave at least 4.3 ns of setup and 4.8 ns of hold at
 every corner, so the skew between the two clock ports in shift must
 stay within 4 ns. At-speed capture needs two ``clk`` pulses at
 850 MHz, which the chip's clock control supplies. The block contains no divided
@@ -286,9 +286,9 @@ and ``ring_rst_n`` directly. A scan session follows the steps below.
 7. Leave by a TAP reset, which clears test mode.
 
 The sixteen chains have their own ``scan_in`` and ``scan_out`` ports.
-In runs r19, r21 and r23 they hold 478 to 479 flops each (7,651 in
-all) and two lockup latches, both in one chain (chain 4 in r21, chain 1
-in r23) where it passes the
+In runs r19, r21 and r25 they hold 478 to 479 flops each (7,651 in
+all) and two lockup latches, both in one chain (chain 4 in r21 and
+r25, whose chains are those of r21) where it passes the
 ``ring_clk`` flops. The chains follow the clock tree, so their order
 differs from that of releases 1.0 and 1.1 (section 14). Each ``scan_out`` is driven by a buffer at
 its port, with the repeaters that the repair put on the wire from the
@@ -296,13 +296,13 @@ chain's last flop. Every scan flop has only an inverting output, so the chain
 description gives the inversion parity of every cell and chain. In
 functional operation ``scan_en`` must be low.
 
-The gap of step 5 comes from the shift check of ``scan_en`` in run
-r23. Its path from the port to the farthest enable pin
-(``u_egress.dma_held[114]``) had 2.52 ns of slack at SS with the 4 ns
-budget in the 10 ns period, so it needs 3.48 ns from the port's edge
-to the next clock edge, the 300 ps of setup uncertainty included. Its
-hold with an external delay of 0 has 136 ps to spare at SS and 58 ps
-at FF.
+The gap of step 5 comes from the shift check of ``scan_en``. In run
+r25 its path from the port to the farthest enable pin
+(``u_egress.dma_queue[478]``) had 2.71 ns of slack at SS with the 4 ns
+budget in the 10 ns period, so it needs 3.29 ns from the port's edge
+to the next clock edge, the 300 ps of setup uncertainty included, and
+the 3.5 ns of step 5 leave 0.2 ns beyond that. Its hold with an
+external delay of 0 has 142 ps to spare at SS and 61 ps at FF.
 
 8.2 Memory BIST
 ---------------
@@ -533,12 +533,19 @@ samples, so for release 1.2 the rule below holds as a bound only for
 r19's layout, and stays open for r21's (``capture_bound`` in
 ``signoff/pending``).
 
+Release 1.2.1 keeps r21's netlist, placement and grid and adds two
+gates by an ECO. ``make test-power`` on its final netlist (run r25)
+gave shift worst 10.10 mW and 0.314%, capture worst 61.14 mW and
+1.713%, capture mean 54.16 mW and 1.434%, and a bound of 115.08 mW and
+4.213% (pattern 4), so what is said of r21 here holds for it.
+
 The tester's rule follows from these figures. Shift at the
 specification's 100 MHz, where random fill may be used. After each
 load, apply one launch and one capture pulse of ``clk`` at 850 MHz
 (launch on capture), then shift again. Under that rule no load can
 drop more than 2.312% in the block of r19's layout, however it is
-filled; in release 1.2 (r21) the bound is 4.215%, so a random fill
+filled; in release 1.2 (r21) the bound is 4.215%, and 4.213% in
+release 1.2.1, so a random fill
 is covered only by the sixteen measured patterns (worst 1.714%). A longer
 burst of at-speed pulses after a load was not measured and is not
 covered by the bound. Where the chip's budget cannot take the block's
@@ -555,9 +562,11 @@ runs/r14_release_run.rst) and release 1.1 by run r17
 r21 (runs/r21_release_1_2.rst): ``SIGNOFF PASS tme: 28 passed``,
 ``--release`` 29 passed, every own check passed; its capture-drop bound
 misses the block's 2.4% (section 10.2). Its first release run, r19,
-failed on two goals. The limits known
-at the hand-off of release 1.2 are listed below with their figures and
-the runs that gave them. Those of release 1.1 are given in the
+failed on two goals. Release 1.2.1 is signed off by run r25
+(runs/r24_release_1_2_1_eco.rst): ``SIGNOFF PASS tme: 29 passed``,
+``--release`` 30 passed, every own check passed, with the same
+capture-drop miss. The limits known at the hand-off of release 1.2.1
+are listed below with their figures and the runs that gave them. Those of release 1.1 are given in the
 Meizhou-TME specification, section 20.8.
 
 .. table:: Known limits
@@ -565,15 +574,16 @@ Meizhou-TME specification, section 20.8.
    ================================  ==============================================  ==================
    Limit                             Figure                                          Run
    ================================  ==============================================  ==================
-   Setup at SS in func, capture      +30.0 ps, from ``u_bucket1.u_macro`` through    r21
+   Setup at SS in func, capture      +21.9 ps, from ``u_bucket1.u_macro`` through    r25
    and bist                          the bind's way compare into ``u_template0``
-   Hold                              +6.6 ps at FF, ``u_map_cache`` into the         r21
-                                     typical-only view of ``u_arrival1``
-   Scan capture drop                 1.714% worst of sixteen patterns, bound of      r21, ``make
-                                     4.215%, over the block's 2.4% (section 10.2)    test-power``
+   Hold                              +7.2 ps at FF in shift, capture and bist,       r25
+                                     ``u_mbist`` into the typical-only view of
+                                     ``u_counter3``
+   Scan capture drop                 1.713% worst of sixteen patterns, bound of      r25, ``make
+                                     4.213%, over the block's 2.4% (section 10.2)    test-power``
    Throughput with bursts of         1.318 cycles per fragment with 32 misses in a   bench ``workload``
    map-cache misses                  row, against 1.0
-   Placed cells                      55,711, against about 48,000 planned            r21
+   Placed cells                      55,714, against about 48,000 planned            r25
    Power-up order                    ``rst_n`` released before the ring reset has    four-state run
                                      acted leaves the configuration unknown
    SRAM views                        Typical timing and power only, empty GDS        every run
@@ -712,10 +722,12 @@ reasoned from the chain descriptions and was not simulated.
 
 Release 1.2.1 is release 1.2 with the status crossing kept whole
 through a core reset (the Meizhou-TME specification, section 12) and
-with the scan links and ``scan_en`` timed in shift (section 8.1), on a
-new layout of the same outline, pins, macros and limits. Its ports,
-ring registers, TAP map and IDCODE (``0x2A7E0001``) are those of
-release 1.2. The actions below apply when the chip moves from 1.2 to
+with the scan links and ``scan_en`` timed in shift (section 8.1). Its
+layout is that of release 1.2's netlist, with the outline, pins,
+macros, placement, clock trees and scan chains of release 1.2, and the
+status mend added by an ECO of two gates (specification, section 20).
+Its ports, ring registers, TAP map and IDCODE (``0x2A7E0001``) are
+those of release 1.2. The actions below apply when the chip moves from 1.2 to
 1.2.1.
 
 .. table:: Actions for release 1.2.1
@@ -727,9 +739,11 @@ release 1.2. The actions below apply when the chip moves from 1.2 to
                      view of 1.2 with them. ``tme_shift.sdc`` times ``scan_en``
                      with its 4 ns budget and the links between ``clk`` and
                      ``ring_clk`` as paths of one clock.
-   Scan patterns     Generate the patterns again from the netlist and the chain
-                     description of 1.2.1, whose chains hold the flops in another
-                     order, with both lockup latches in chain 1.
+   Scan patterns     Generate the patterns again from the netlist of 1.2.1, whose
+                     next-state logic of ``u_ring.status_req_q`` and
+                     ``u_ring.status_ack_q`` differs from 1.2's. The chain
+                     description equals that of 1.2, with both lockup latches in
+                     chain 4.
    Tester timing     Leave at least 3.5 ns between the ``scan_en`` edge and the
                      first at-speed pulse (section 8.1).
    ================  ================================================================

@@ -27,10 +27,12 @@ document gives the design behind it, the floorplan and clocking, and
 the sizes and margins that follow from them.
 
 This document describes revision 1.1 of the block, which differs from
-revision 1.0 only in the error order of later fragments and the IDCODE.
-Revision 1.1 was first built as an ECO on the layout of release 1.0
-(section 20). Release 1.2 builds it on a new layout, and section 21
-lists the releases.
+revision 1.0 only in the error order of later fragments and the IDCODE,
+with the status crossing of release 1.2.1 (section 12). Revision 1.1
+was first built as an ECO on the layout of release 1.0 (section 20).
+Release 1.2 builds it on a new layout, release 1.2.1 carries the status
+crossing into that layout by the same ECO stage, and section 21 lists
+the releases.
 
 The data flow runs from west to east, as shown below. Every item that
 produces an event passes the completion queue, so the events leave in
@@ -1550,23 +1552,24 @@ reset, the SLVT share, and the floorplan and scan targets in CI. An
 early IR run of the grid with the macro power is made before
 placement. Every run that decides something is recorded in ``runs/``.
 
-20. ECO of revision 1.1
-=======================
+20. ECO stage
+=============
 
-Revision 1.1 changed two behaviours of revision 1.0, the error order of
-later fragments and the IDCODE. It changed nothing at the ports, the
-ring registers, the clocks, resets, macros or scan chains. Release 1.1
-built it as an ECO on the signed-off final database of release 1.0, so
-its outline, pins and clock trees were those of section 14.1, and no
-cell of revision 1.0 was moved. The ECO stage of this section remains
-the block's flow for an ECO on a frozen database. Release 1.2 builds
-revision 1.1 from the sources of the checkout on a new layout
-(section 21).
+The ECO stage carries a change of the RTL into a finished layout
+without moving any of its cells, so the outline, pins, clock trees and
+placement of the layout stay as they are. Release 1.1 built revision
+1.1 in this way on the signed-off final database of release 1.0. Release 1.2
+built revision 1.1 from the sources of the checkout on a new layout.
+Release 1.2.1 carries the status crossing of section 12 in this way
+into the layout of release 1.2's RTL (sections 20.1 and 20.2).
 
 20.1 Changes
 ------------
 
-The two changes are listed below with the RTL that holds them.
+Revision 1.1 changed two behaviours of revision 1.0, the error order of
+later fragments and the IDCODE, and nothing at the ports, the ring
+registers, the clocks, resets, macros or scan chains. The two changes
+are listed below with the RTL that holds them.
 
 .. table:: Changes in revision 1.1
 
@@ -1592,10 +1595,52 @@ counter, changes no state and produces no DMA write (section 8).
 The version field of IDCODE, bits 31:28, went from 1 to 2. The
 protocol models of section 19.2 were not changed.
 
+Release 1.2.1 changes the status handshake of ``tme_ring.sv`` (section
+12) and nothing else: the core reset no longer ends a status request,
+and the ring reset holds the acknowledge high. Synthesis keeps the
+reset as logic ahead of the D input, so two registers change their
+next-state function, listed below; ``status_start`` is unchanged.
+
+.. table:: Registers changed in release 1.2.1
+
+   ==========================  ================================  ==============================
+   Register                    Release 1.2                       Release 1.2.1
+   ==========================  ================================  ==============================
+   ``u_ring.status_req_q``     ``~rst & ~status_ack_sync``       ``~status_ack_sync &
+                                                                 (status_req_q | ~rst)``
+   ``u_ring.status_ack_q``     ``~ring_rst & status_req_sync``   ``ring_rst | status_req_sync``
+   ==========================  ================================  ==============================
+
+A flat synthesis maps the whole block anew for any change of the RTL.
+That of release 1.2.1's RTL gives 54,118 cells and 17,224.15 um2
+against 54,483 and 17,253.61 um2 for release 1.2's (the flow's
+synthesis reports), with the difference spread over many cell types,
+and a layout of it from the floorplan on missed the utilisation goal of
+section 14 (53.41%, run r23). The ECO keeps release 1.2's netlist and
+adds only the cones of the two registers.
+
 20.2 Sources
 ------------
 
-In release 1.1 the checkout's RTL, testbench and flow scripts stayed at
+The checkout holds release 1.2.1's RTL. ``eco/ring_status.patch``
+holds the change from release 1.2 (commit ``06d682c``). While eco/
+holds patches, the flow (``flow/flow.mk``) copies ``rtl/`` to
+``build/flow/base_src``, applies every patch there in reverse and lays
+out the copy, the base. Synthesis follows the copy's checksum, not its
+date. The base is release 1.2's RTL: its synthesis gives the
+17,253.61 um2 of release 1.2, and apart from the ``src`` attributes its
+netlist equals that of a synthesis of ``06d682c``'s ``rtl/`` (compared
+in run r24). The base is laid out with the flow and constraints of
+release 1.2.1, so its hold repair sees the bound on ``scan_en`` of
+section 11, and after the detailed route the drivers of nets within 3%
+of the slew limit take the SLVT flavour of their size (stage
+``5_4_swap``, ``flow/slew_swap.tcl``). The ECO
+stage (``flow/eco_patch.mk``) then synthesizes the checkout's RTL with
+the same settings and carries the change into the base's final
+database as the flow variant ``eco2``, which ``make signoff``, the own
+checks and ``make handoff`` read.
+
+In release 1.1 the arrangement was the reverse. The checkout's RTL, testbench and flow scripts stayed at
 revision 1.0, so that ``make`` rebuilt and signed off revision 1.0 as
 well. Revision 1.1 was held as four patches in ``eco/``. ``make
 eco-source`` applied them to a copy of ``rtl/``, ``tb/``, ``doc/``,
@@ -1693,17 +1738,28 @@ stage, so the margin stays empty and the patch of 11 cells stands; its
 cost on the worst path is given in section 20.8. The result is given
 below.
 
+For release 1.2.1 the same search compared the synthesis of release
+1.2's RTL (the base) with that of the checkout (run r24). It found the
+two registers of section 20.1 and no other input changed. Their new
+functions start from five nets of the base: the outputs of the two
+status synchronizers, of the register ``status_req_q`` itself and of
+the two gates that give the core and the ring reset, inverted
+(``_53513_`` and ``_60412_``). With the base's extracted
+parasitics the worst of them has 197.8 ps of setup slack, and the worst
+path of the base (21.9 ps in the flow's extraction) is not among them.
+The result of both ECOs is given below.
+
 .. table:: Result of the cone extraction
 
-   ======================================  ======
-   Item                                    Count
-   ======================================  ======
-   Inputs of registers, macros and ports   27,181
-   Inputs changed in function              4
-   Cells added                             11
-   Gates of the old cones removed          9
-   Nets changed by the patch               36
-   ======================================  ======
+   ======================================  =========  =============
+   Item                                    1.1 (r17)  1.2.1 (r24)
+   ======================================  =========  =============
+   Inputs of registers, macros and ports   27,181     27,181
+   Inputs changed in function              4          2
+   Cells added                             11         2
+   Gates of the old cones removed          9          1
+   Nets changed by the patch               36         10
+   ======================================  =========  =============
 
 Agreement over the patterns is not a proof. The first search drew the
 second family with a fixed word for each bus, and two buses that share
@@ -1718,7 +1774,7 @@ eco-patch-equiv``) before any routing, and stops when it fails.
 20.4 Patch and placement
 ------------------------
 
-``flow/eco_patch.tcl`` works on a copy of the 1.0 final database. It
+``flow/eco_patch.tcl`` works on a copy of the base's final database. It
 adds the new cells, connects them to the reused nets and moves the D
 input of each changed register to its new net. A gate of an old cone
 whose outputs are left without loads is removed, and the drivers of its
@@ -1730,13 +1786,20 @@ to. A cell that reads an SRAM pin can start inside the SRAM, where no
 row lies and no filler cell can make room (the legalizer failed with
 DPL-0036 on two such cells of the 24-cell trial in run r17), so such a
 cell starts just outside the SRAM's edge nearest to that pin. Only the new cells are
-then legalized, with every other cell locked, so no cell of revision
-1.0 moves. The filler cells near the new
+then legalized, with every other cell locked, so no cell of the base
+moves. The filler cells near the new
 cells are taken out before legalization. Those that no new cell covers
 afterwards are put back under their own names and in their own places,
 so that only the covered ones are removed, and filler cells are placed
 in the remaining gaps. The nets that the patch touched lose their wires
 and are listed for the route.
+
+In release 1.2.1 (run r24) the patch added ``eco2_cell94080``
+(NAND2x1, placed at 42.07, 9.18 um) and ``eco2_cell94070`` (OA21x2, at
+59.45, 24.57 um), removed the AND2x2 ``_94788_`` that had formed the
+old D input of ``u_ring.status_ack_q``, and listed ten nets for the
+route. Of 116 filler cells taken out, 106 went back in place, 10 were
+removed and 8 new ones filled the gaps.
 
 20.5 Route of the changed nets
 ------------------------------
@@ -1813,8 +1876,41 @@ its first iteration, or, without guides, fails on them. The flow's own
 final stage and GDS stream follow (``make eco-final`` and ``make
 eco-gds``).
 
+In release 1.2.1 (run r24) no held net lay over a new pin, so the ten
+changed nets were routed alone, with 56,745 nets held as 1,232,412
+special shapes (98,059 of them patch rectangles). The router ended with
+no violations in 1.5 minutes. The first check found two corner-spacing
+markers on routed nets, which two patch rectangles mended, and the
+second check and the one on the routed database found none. The whole
+stage, synthesis to GDS, took 11 minutes at eight threads.
+
 20.6 Sign-off
 -------------
+
+Release 1.2.1 is signed off with ``signoff/tme.toml`` by ``make
+signoff``, which builds the base, then the ECO stage, and signs off the
+ECO's final results. The configuration differs from that of release
+1.2 in the items below.
+
+.. table:: Sign-off configuration of release 1.2.1
+
+   ====================  ================================================================
+   Item                  Release 1.2.1
+   ====================  ================================================================
+   Design                ``design.json``, the checkout
+   Synthesized netlist   The checkout synthesized by ``make eco-synth``, against which
+                         the equivalence check proves the final netlist
+   Database              Final database of the ECO (flow variant ``eco2``)
+   ``[frozen]`` start    Final database of the base
+   ``[frozen]`` keep     Ports, pin shapes, pin order, outline, clock tree and placement
+   ``[frozen]`` except   ``_94788_``, the gate of the old cone that the patch removed
+   Patch-size goals      At most 2 cells added, 1 removed, 0 resized, 0 moved and 11
+                         nets rerouted (the ten routed nets and the removed gate's net)
+   ====================  ================================================================
+
+The patch-size goals are the ECO stage's own report before sign-off
+(run r24). The own checks and the hand-off read the ECO's final
+netlist and database.
 
 Release 1.1 was signed off with its own configuration,
 ``signoff/tme_eco1.toml`` (``make eco-signoff``). It includes the same
@@ -1846,6 +1942,10 @@ project's own checks ran again on the ECO's final netlist and database
 20.7 Hand-off
 -------------
 
+For release 1.2.1, ``make handoff`` builds the views from the ECO's
+final database. The chain description is traced from that database;
+the ECO changes no chain, so it equals the base's.
+
 For release 1.1, ``make eco-handoff`` built the views from the ECO's
 final database into ``build/handoff_eco1/``, with the checks of the
 Meizhou-TME integration notes, section 2. The TAP map was the patched
@@ -1857,7 +1957,39 @@ because the ECO changed no chain.
 20.8 Results
 ------------
 
-The figures of release 1.1 from run r17 are listed below beside those
+The figures of release 1.2.1 from its release run r25 are listed below
+beside those of release 1.2 (r21) and of r23, a layout of the mended
+RTL from its own synthesis, at the slow corner in func mode unless
+stated.
+
+.. table:: Release 1.2.1 against release 1.2 (runs r21, r23 and r25)
+
+   ===============================  ===============  ===============  ===============
+   Figure                           1.2 (r21)        r23              1.2.1 (r25)
+   ===============================  ===============  ===============  ===============
+   Sign-off                         SIGNOFF PASS,    SIGNOFF OPEN,    SIGNOFF PASS,
+                                    28               utilisation      29
+   Cells added, removed, moved      (new layout)     (new layout)     2, 1, 0
+   Nets rerouted                    (new layout)     (new layout)     11
+   Utilisation                      53.64%           53.41%, missed   53.64%
+   Setup, SS / TT / FF (ps)         +30.0 / +170.3   +28.4 / +166.6   +21.9 / +169.9
+                                    / +227.2         / +225.9         / +227.5
+   Hold, SS / TT / FF (ps)          +20.5 / +17.9 /  +23.4 / +18.6 /  +19.7 / +17.1 /
+                                    +6.6             +6.8             +7.2
+   Links in shift, setup / hold     vs 1.176 ns /    +4,341.7 /       +4,350.6 /
+   (ps, SS)                         not timed        +4,800.8         +4,841.3
+   ``scan_en`` in shift, setup /    not timed        +2,521.4 (SS) /  +2,707.8 (SS) /
+   hold (ps)                                         +57.9 (FF)       +60.8 (FF)
+   Hold buffers, scan / all         96 / 477         95 / 515         96 / 479
+   Workload power, IR drop          62.13 mW, 1.48%  62.17 mW, 1.41%  62.13 mW, 1.48%
+   ===============================  ===============  ===============  ===============
+
+The worst setup path is release 1.2's, from ``u_bucket1.u_macro`` through
+the bind's way compare into ``u_template0``. It has 8.1 ps less slack
+than in r21, because the base's hold repair, which now also serves
+``scan_en`` in shift, and the route after it are not r21's; the ECO's
+own cells lie on no path within 197 ps of it. The figures of release
+1.1 from run r17 are listed below beside those
 of release 1.0, at the slow corner in func mode unless stated.
 
 .. table:: Release 1.1 against release 1.0 (run r17)
@@ -1910,4 +2042,12 @@ layout of each.
                                                bound missed (integration notes, 10.2).
                                                First release run r19 at ``9346936`` failed
                                                two goals
+   1.2.1    1.1       2, 5, 3, 4   0x2A7E0001  Status crossing kept through a core reset
+                                               (section 12) and the shift checks of
+                                               section 11, as an ECO of two cells on the
+                                               layout of release 1.2's RTL (section 20),
+                                               signed off in run r25 at commit
+                                               ``b7e8f67``; capture-drop bound missed.
+                                               First layout r23 at ``e32fe00`` missed
+                                               utilisation
    =======  ========  ===========  ==========  ==============================================

@@ -43,6 +43,8 @@ derate. A dash means the stage did not produce the figure.
    r21  06d682c  GDS         +30.0     0           +6.6       0         0       18,505      55,711
    r22  a591e70  GDS         +30.3     0           -25.2      0         0       18,424      55,085
    r23  e32fe00  GDS         +28.4     0           +6.8       0         0       18,424      55,087
+   r24  c97f8a4  GDS, ECO    +21.9     0           +7.2       0         0       18,505      55,714
+   r25  b7e8f67  GDS, ECO    +21.9     0           +7.2       0         0       18,505      55,714
    ===  =======  ==========  ========  ==========  =========  ========  ======  ==========  ======
 
 Area is the design area of the flow's report, macros included (from
@@ -100,12 +102,18 @@ Records:
   ``740fd2a``, brought to ``e32fe00`` after its route: SIGNOFF OPEN,
   utilisation)
 
-signoff.csv holds the main figures of r23, written by its ``--record``
+* r24_release_1_2_1_eco.rst: release 1.2.1 as an ECO of the status
+  mend on the layout of release 1.2's RTL, r24 (development run, the
+  base from a clone of ``502d1bf`` with ``06d682c``'s ``tme_ring.sv``,
+  the ECO stage and sign-off at ``c97f8a4``) and r25 (release run,
+  fresh clone of ``b7e8f67``)
+
+signoff.csv holds the main figures of r25, written by its ``--record``
 run; the record check holds later runs to them. The rows of
 ``tme_eco1`` (release 1.1, r17) were dropped with that configuration
-and stand at commit ``96498bf``'s successors. The ECO rows of the table
+and stand at commit ``96498bf``'s successors. The ECO rows of release 1.1
 give no overflow, since the ECO stage has no global route of the whole
-block; r15 ran in a development build with the scripts of ``a355935``
+block, and those of r24 and r25 give the base's; r15 ran in a development build with the scripts of ``a355935``
 as they were written.
 
 The RTL was frozen at commit ``c2c68e2`` from r08 on. After it, an RTL
