@@ -664,7 +664,7 @@ listed below.
                      power feed are those of sections 3 to 5 and 9.
    Views             Take every view from one hand-off of revision 1.1, and mix no
                      view of revision 1.0 with them. The views of release 1.1 are
-                     those of ``make eco-handoff`` (section 2).
+                     those of ``make eco-handoff`` at ``96498bf`` (section 2).
    Tester            Expect IDCODE ``0x2A7E0001``. Scan pattern responses must be
                      computed on the netlist of 1.1, because the logic in front of
                      two scanned flops changed. Release 1.1 kept the chains and the
