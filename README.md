@@ -150,7 +150,7 @@ database with the scripts of `883d63d`.
 | Hand-off views (1.2.1) | `make handoff` (r25's results) | 15 views from r25's final database (`make handoff HANDOFF_SOURCE=<r25 results>`), 119 `pass` lines and no line starting `FAIL` in its log; chain description equal to its trace and to that of release 1.2; shift SDC with `scan_en` timed and the crossing bound from the handshake registers; TAP map of 1.1 with IDCODE `0x2A7E0001` |
 | Release run (1.2) | `make signoff SIGNOFF_RECORD=--record` (r21, fresh clone of `06d682c`) | `SIGNOFF PASS tme: 28 passed`; own checks passed; 130 minutes (82 to GDS) |
 
-CI (`.ci/run`) passed on clean clones of `b7e8f67`, which holds every code change of 1.2.1 (18 minutes), and of `3310b5e`, which adds the records, documents, chain description, pictures and runs/signoff.csv of r25 (24 minutes), each with an empty home and `SIGNOFF_JOBS=4` (`ci: 6 passed, 0 failed`); the commit after it changes this paragraph and one line of the integration notes. It runs the unit tests (`make ring-status-test`
+CI (`.ci/run`) passed on clean clones of `b7e8f67`, which holds every code change of 1.2.1 (18 minutes), and of `3310b5e`, which adds the records, documents, chain description, pictures and runs/signoff.csv of r25 (21 minutes), each with an empty home and `SIGNOFF_JOBS=4` (`ci: 6 passed, 0 failed`); the commit after it changes this paragraph and one line of the integration notes. It runs the unit tests (`make ring-status-test`
 among them), the lock, design and bench checks of the locked bench,
 coverage and mutants, and the flow of the base through placement.
 
