@@ -525,6 +525,12 @@ below.
                                                are transferred.
    Answer to a posting while events wait       The answer takes its place in the order of section 6 and
    behind DMA writes                           waits with them.
+   Posting while later fragments fill the      The posting waits, with ``post_ready`` low, until four of
+   queue of arrivals                           the eight entries are free. A later fragment issues while
+                                               two are free, so later fragments that keep the queue
+                                               fuller, such as completions that miss the map cache
+                                               (section 15), hold the posting for as long as they keep
+                                               coming.
    ==========================================  =========================================================
 
 9.4 Configuration
